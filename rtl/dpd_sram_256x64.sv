@@ -1,0 +1,20 @@
+// Accumulator store wrapper around the 256x64 SRAM macro.
+module dpd_sram_256x64 (
+  input  logic             clk,
+  input  logic             ce,      // access enable
+  input  logic             we,      // write when ce is high
+  input  logic [7:0]       addr,
+  input  logic [63:0]     wdata,
+  output logic [63:0]     rdata    // valid the cycle after a read access
+);
+
+  fakeram_256x64 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
