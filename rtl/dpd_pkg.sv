@@ -6,7 +6,7 @@ package dpd_pkg;
   parameter int SYMBOLS = 48;         // PAM4 symbols per lane per cycle
   parameter int SEGMENTS = 4;         // modulator electrode segments
   parameter int CODE_BITS = 4;        // drive code per symbol per segment
-  parameter int MAP_ENTRIES = 12;     // map entries per segment: 8, 12 or 16
+  parameter int MAP_ENTRIES = 16;     // map entries per segment: 8, 12 or 16
   parameter int MAX_DELAY = 7;        // segment delay in symbols
   parameter int DELAY_BITS = 3;
   parameter int SYMBOL_BITS = 2;
