@@ -1,0 +1,224 @@
+// AHB-Lite slave that carries register transfers to the dsp_clk engine.
+module dpd_ahb_slave (
+  input  logic        clk,
+  input  logic        rst_n,          // synchronous, from the hclk reset synchronizer
+  input  logic        test_mode,
+  input  logic        dsp_logic_rst_n, // dsp_clk domain's registered reset
+
+  // AHB-LITE
+  input  logic        hsel,
+  input  logic [15:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [2:0]  hburst,
+  input  logic [3:0]  hprot,
+  input  logic        hmastlock,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+
+  // HANDSHAKE TO THE ENGINE
+  output logic        req,
+  output logic [15:2] held_addr,
+  output logic        held_write,
+  output logic [31:0] held_wdata,
+  input  logic        ack,
+  input  logic        engine_idle,
+  input  logic [31:0] rsp_data,
+  input  logic        rsp_error
+);
+
+  import dpd_top_pkg::*;
+
+  typedef enum logic [1:0] {
+    S_IDLE,
+    S_WAIT,
+    S_ERROR
+  } state_t;
+
+  state_t state;
+
+  logic dsp_ready;
+  logic ack_sync;
+  logic idle_sync;
+
+  logic [1:0]  hold_grace;
+
+  logic [15:2] pending_addr;
+  logic        pending_write;
+
+  logic transfer;
+  logic size_error;
+  logic is_status;
+  logic global_mapped;
+  logic global_read_only;
+  logic lane_mapped;
+  logic lane_read_only;
+  logic map_region;
+  logic capture_region;
+  logic accum_region;
+  logic buffer_region;
+  logic mapped;
+  logic read_only;
+  logic local_error;
+  logic handshake_idle;
+
+  // CROSSINGS FROM DSP_CLK
+  // The dsp domain's reset clears this synchronizer at once, so even a single-cycle reset is seen.
+  dpd_reset_sync u_dsp_ready_sync (
+    .clk       (clk),
+    .rst_in_n  (dsp_logic_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (dsp_ready)
+  );
+
+  dpd_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ack),
+    .q     (ack_sync)
+  );
+
+  dpd_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_idle_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (engine_idle),
+    .q     (idle_sync)
+  );
+
+  // ADDRESS PHASE DECODE
+  assign transfer = hsel && hready && htrans[1];
+  assign size_error = (hsize > 3'd2) || (hwrite && (hsize != 3'd2));
+  assign is_status = (haddr[15:8] == 8'h00) && (haddr[7:2] == 6'h3F);
+  assign global_mapped = (haddr[15:8] == 8'h00) && (haddr[7:5] == 3'd0);
+  assign global_read_only = (haddr[4:2] == REG_ID) || (haddr[4:2] == REG_CAL_STATUS);
+  assign lane_mapped = (haddr[15:8] == 8'h01) && (haddr[5:2] <= LANE_REG_LAST);
+  assign lane_read_only = (haddr[5:2] == LANE_REG_MAP_ACTIVE) || (haddr[5:2] == LANE_REG_STATUS);
+  assign map_region = (haddr[15:12] == 4'h1) || (haddr[15:12] == 4'h2);
+  assign capture_region = (haddr[15:14] == 2'b01);
+  assign accum_region = (haddr[15:13] == 3'b100);
+  assign buffer_region = (haddr[15:10] == 6'b101000);
+  assign mapped = is_status || global_mapped || lane_mapped || map_region
+               || capture_region || accum_region || buffer_region;
+  assign read_only = is_status || (global_mapped && global_read_only) || (lane_mapped && lane_read_only)
+                  || capture_region || buffer_region;
+  assign local_error = size_error || !mapped || (hwrite && read_only) || (!dsp_ready && !is_status);
+
+  // Requests rise only after the engine has dropped its acknowledge and reports idle
+  assign handshake_idle = !req && !ack_sync && idle_sync;
+
+  // TRANSFER CONTROL
+  // The synchronized reset ends two or three edges after hresetn rises, while the master may
+  // start a transfer at once. Such a transfer is taken during reset and held with wait states
+  // for up to two further reset edges, so it is neither lost nor answered unserved. If hresetn
+  // falls again meanwhile, the held transfer is dropped after those two edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req <= 1'b0;
+      hresp <= 1'b0;
+      hold_grace <= 2'd0;
+      if ((state == S_ERROR) && (hold_grace != 2'd0)) begin
+        state <= S_IDLE;
+        hreadyout <= 1'b1;
+        hresp <= 1'b1;
+      end else if ((state == S_WAIT) && (hold_grace != 2'd0)) begin
+        hold_grace <= hold_grace - 2'd1;
+      end else if (transfer && local_error) begin
+        state <= S_ERROR;
+        hreadyout <= 1'b0;
+        hresp <= 1'b1;
+        hold_grace <= 2'd2;
+      end else if (transfer && !is_status) begin
+        state <= S_WAIT;
+        hreadyout <= 1'b0;
+        hold_grace <= 2'd2;
+      end else begin
+        state <= S_IDLE;
+        hreadyout <= 1'b1;
+      end
+    end else begin
+      hold_grace <= 2'd0;
+      case (state)
+        S_IDLE: begin
+          hreadyout <= 1'b1;
+          hresp <= 1'b0;
+          if (transfer && local_error) begin
+            state <= S_ERROR;
+            hreadyout <= 1'b0;
+            hresp <= 1'b1;
+          end else if (transfer && !is_status) begin
+            state <= S_WAIT;
+            hreadyout <= 1'b0;
+          end
+        end
+
+        S_WAIT: begin
+          if (!dsp_ready) begin
+            state <= S_ERROR;
+            hresp <= 1'b1;
+            req <= 1'b0;
+          end else if (req && ack_sync) begin
+            req <= 1'b0;
+            if (rsp_error) begin
+              state <= S_ERROR;
+              hresp <= 1'b1;
+            end else begin
+              state <= S_IDLE;
+              hreadyout <= 1'b1;
+            end
+          end else if (handshake_idle) begin
+            req <= 1'b1;
+          end
+        end
+
+        S_ERROR: begin
+          state <= S_IDLE;
+          hreadyout <= 1'b1;
+          hresp <= 1'b1;
+        end
+
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // PENDING TRANSFER
+  always_ff @(posedge clk) begin
+    if ((state != S_WAIT) && transfer) begin
+      pending_addr <= haddr[15:2];
+      pending_write <= hwrite;
+    end
+  end
+
+  // HELD REQUEST
+  // No reset: these change only while the handshake is idle, and the engine samples them
+  // after its synchronized request rises.
+  always_ff @(posedge clk) begin
+    if ((state == S_WAIT) && rst_n && dsp_ready && !req && handshake_idle) begin
+      held_addr <= pending_addr;
+      held_write <= pending_write;
+      held_wdata <= hwdata;
+    end
+  end
+
+  // READ DATA
+  always_ff @(posedge clk) begin
+    if ((state == S_IDLE) && transfer && is_status) begin
+      hrdata <= {31'd0, dsp_ready};
+    end else if ((state == S_WAIT) && dsp_ready && req && ack_sync) begin
+      hrdata <= rsp_data;
+    end
+  end
+
+endmodule
