@@ -1,0 +1,154 @@
+# MODE
+# SIGNOFF_MODE names func or shift. Without it (synthesis and layout) both sets of clocks stand
+# together, with test_mode and scan_en left free, so that the flow repairs shift paths as well.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+
+set functional [expr {$mode in {func flow}}]
+set scan [expr {$mode in {shift flow}}]
+
+# CLOCKS
+# The PHY makes dsp_clk from its ref_clk. The clock is defined at the port, and reaches the tree
+# through the PHY's ref_clk to dsp_clk arc. It runs in shift too, where it clocks the PHY alone.
+set dsp_period 903.3
+create_clock -name dsp_clk -period $dsp_period [get_ports phy_refclk]
+
+if {$functional} {
+    create_clock -name hclk -period 2500 [get_ports hclk]
+}
+
+if {$scan} {
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+}
+
+# The encoder's clock leaves on enc_clk after the dsp_clk mux, so in shift it carries scan_clk.
+if {$mode eq "shift"} {
+    create_generated_clock -name enc_clk -source [get_ports scan_clk] -divide_by 1 [get_ports enc_clk]
+} else {
+    create_generated_clock -name enc_clk -source [get_ports phy_refclk] -master_clock dsp_clk -divide_by 1 [get_ports enc_clk]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# The flow times both modes at once: the muxes never pass scan_clk and a functional clock together.
+if {$mode eq "flow"} {
+    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {dsp_clk hclk enc_clk}]
+}
+
+# MODE SETTINGS
+# test_mode selects scan_clk in the clock muxes and scan_en selects the chains.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so they take 10% each way.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# INGRESS
+set ingress [get_ports {in_l*_data* in_l*_valid in_sof}]
+if {$functional} {
+    set outside [at_mean_arrival dsp_clk]
+    set_input_delay {*}$outside -max 360 $ingress
+    set_input_delay {*}$outside -min 0 $ingress
+}
+
+# AHB-LITE
+set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready}]
+set ahb_outputs [get_ports {hrdata* hreadyout hresp}]
+if {$functional} {
+    set outside [at_mean_arrival hclk]
+    set_input_delay {*}$outside -max 1350 $ahb_inputs
+    set_input_delay {*}$outside -min 0 $ahb_inputs
+    set_output_delay {*}$outside -max 1350 $ahb_outputs
+    set_output_delay {*}$outside -min 0 $ahb_outputs
+}
+
+# CLOCK DOMAIN CROSSINGS
+# dsp_clk and hclk are asynchronous. Every crossing goes through a two-flop synchronizer or a
+# held register behind the handshake, so it is bounded to one dsp_clk period instead of being
+# timed, and hold across it is meaningless. The group keeps its paths, so the bound stands.
+if {$functional} {
+    set_clock_groups -asynchronous -allow_paths -group [get_clocks dsp_clk] -group [get_clocks hclk]
+    set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks hclk] $dsp_period
+    set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks hclk]
+    set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks dsp_clk] $dsp_period
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks dsp_clk]
+}
+
+# RESETS
+# dsp_rst_n and hresetn are asynchronous and enter through reset synchronizers (passed through in
+# test_mode), so they get a bound of one period of the clock that they reach and no hold check.
+if {$functional} {
+    set_input_delay 0 -clock dsp_clk [get_ports dsp_rst_n]
+    set_input_delay 0 -clock hclk [get_ports hresetn]
+    set_max_delay -ignore_clock_latency -from [get_ports dsp_rst_n] $dsp_period
+    set_max_delay -ignore_clock_latency -from [get_ports hresetn] 2500
+    set_false_path -hold -from [get_ports {dsp_rst_n hresetn}]
+}
+if {$mode eq "shift"} {
+    set_input_delay 0 -clock scan_clk [get_ports {dsp_rst_n hresetn}]
+    set_max_delay -ignore_clock_latency -from [get_ports {dsp_rst_n hresetn}] 10000
+    set_false_path -hold -from [get_ports {dsp_rst_n hresetn}]
+}
+
+# SCAN
+# In shift the tester drives and strobes every port on scan_clk.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+if {$scan} {
+    set outside [at_mean_arrival scan_clk]
+    set_input_delay {*}$outside -max 3000 $scan_inputs
+    set_input_delay {*}$outside -min 0 $scan_inputs
+    set_output_delay {*}$outside -max 3000 $scan_outputs
+    set_output_delay {*}$outside -min 0 $scan_outputs
+}
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 3000 $ingress
+    set_input_delay {*}$outside -min 0 $ingress
+    set_input_delay {*}$outside -max 3000 $ahb_inputs
+    set_input_delay {*}$outside -min 0 $ahb_inputs
+    set_output_delay {*}$outside -max 3000 $ahb_outputs
+    set_output_delay {*}$outside -min 0 $ahb_outputs
+}
+
+# In functional mode scan_in reaches only scan inputs that scan_en leaves unselected, and nothing
+# outside reads scan_out. Both get a nominal delay, so that they count as constrained, and a false path.
+if {$mode eq "func"} {
+    set_input_delay 0 -clock dsp_clk $scan_inputs
+    set_output_delay 0 -clock dsp_clk $scan_outputs
+    set_false_path -from $scan_inputs
+    set_false_path -to $scan_outputs
+}
+
+# In shift the drive registers shift on scan_clk while the PHY samples them on dsp_clk, and the
+# lanes' photodiode registers face the PHY the other way. Nothing taken across carries meaning, so
+# these crossings get a one-period bound and no hold check.
+if {$mode eq "shift"} {
+    set_max_delay -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks dsp_clk] $dsp_period
+    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks dsp_clk]
+    set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks scan_clk] $dsp_period
+    set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks scan_clk]
+}
