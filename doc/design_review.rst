@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was checked before design work by working concrete cases through it, against
+the requirements alone. Every fault below was shown with its failing case and is fixed
+in the plan and the interface specification. No target was relaxed. Rows R1 to R13 come
+from the first reading, and rows S1 to S6 from a second reading of the fixed plan.
+
+Bench runs are named as in the testbench. The flow checks are the flat timing script,
+the CI floorplan check and the sign-off checks named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With segment delays (0, 2, 4, 7) and a swap at a frame boundary, delaying the
+       symbols before the lookup codes the last 7 symbols of the old frame with the new
+       set on segment 3 and the old set on segment 0, 13 wrong codes at every swap.
+     - high
+     - Index and look up on the undelayed symbols, then delay the 4-bit codes per
+       segment with 7 codes of history. Latency stays 6.
+     - swap
+   * - R2
+     - The PHY gives all four lanes' samples in one cycle, and the single-port sample
+       buffer takes one write a cycle, so three samples are lost and stale words are
+       correlated again.
+     - high
+     - A holding register per lane, drained one word a cycle. Only words stored in the
+       current window are correlated.
+     - calibration
+   * - R3
+     - A delay register covering the pipeline and the PHY misses the window start's
+       transport, the lane's sample register and the path to the buffer, so every
+       sample lands two or more cycles late in an unrelated context.
+     - medium
+     - ``CAL_DELAY`` covers the PHY and optics alone. The sequencer adds a fixed term of
+       9 edges, counted in the RTL and equal in every lane.
+     - calibration, with a PHY model of known delay
+   * - R4
+     - A window takes about 400 cycles while firmware needs over 1.6 us to read 128
+       words, so window N + 2 overwrites the half being read, and nothing tells which
+       window a word came from.
+     - medium
+     - A hold flag per half, set when its window completes and cleared by firmware. The
+       sequencer waits before overwriting a held half. Each word carries its window
+       number.
+     - calibration
+   * - R5
+     - The two words of a 64-bit accumulator are read about 14 cycles apart while the
+       correlator adds to it, so the low word can come from before a carry and the high
+       word from after it.
+     - medium
+     - Reading the low word latches the entry, and the high word is read from the
+       latch.
+     - conflicts, with a preloaded entry that carries across bit 32
+   * - R6
+     - With ``dsp_rst_n`` low and ``hresetn`` high, the slave waits for an acknowledge
+       that never comes, and a commit acknowledged just before the reset is replayed
+       after it, writing zeros over a map set.
+     - high
+     - The ``dsp_clk`` reset state is synchronized into ``hclk`` (``dsp_ready``).
+       Transfers get ERROR while it is low, and one in flight ends with ERROR. The engine
+       acts only on a request that rises after its reset. Synchronizers use flops with an
+       asynchronous reset and stay out of the chains.
+     - dsp_reset
+   * - R7
+     - ``hresetn`` pulses while the engine holds a long capture read, and the first write
+       after the reset is acknowledged by the old read's acknowledge and never happens.
+     - high
+     - A four-phase handshake. ``hresetn`` synchronized into ``dsp_clk`` ends the
+       engine's service, and the slave holds its first transfer until the acknowledge is
+       low and the engine idle. A transfer in flight may or may not take effect, as the
+       interface specification says.
+     - hresetn
+   * - R8
+     - A byte store drives one byte lane, and with no byte enables the other three bytes
+       of a register or map word take undefined data. Some sizes and writes to capture
+       had no stated response.
+     - medium
+     - Writes must be 32 bits. Other write sizes, sizes above 32 bits and writes to
+       read-only registers and regions get ERROR.
+     - ahb_errors
+   * - R9
+     - A context that receives every sample wraps its 24-bit count after 524,288 windows
+       while its 40-bit sum keeps adding. ``CAL_POS`` of 48 to 63 selects symbols outside
+       the captured word.
+     - medium
+     - Sum and count saturate together, leaving the entry unchanged, with a sticky flag
+       per lane. ``CAL_POS`` above 47 gets ERROR.
+     - calibration (preloaded entry driven into saturation), ahb_errors
+   * - R10
+     - An ingress delay of 360 ps counted from ``phy_refclk``, while the ingress flops see
+       the clock about 0.5 ns later, fails hold on all 389 ingress bits by about 175 ps.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers, and the
+       encoder is clocked with a matched insertion (``enc_clk``, row S1).
+     - sign-off sdc and slack on ``dpd_top``, flat timing script
+   * - R11
+     - 105 um is 2,187.5 M5 pitches, so lanes 1 and 3 at a 105 um pitch sit half a track
+       off the die's grid, and their 805 south pins cannot drop straight onto the PHY.
+     - high
+     - Partition and macro origins snapped, x to 0.432 um and y to 8.64 um. The PHY's
+       pin groups follow the lanes, and their offsets are listed in PHY views and
+       assumptions.
+     - CI floorplan check (pins on tracks, each drive pin over its PHY pin), sign-off
+       routing on ``dpd_top``
+   * - R12
+     - At 52% utilization the partition is about 130 um tall, so the 84 um capture SRAM
+       cannot sit in its north half.
+     - medium
+     - Capture SRAM in the north-east corner over its full height, with the column widths
+       stated. The bottom band holds the lookup, delay and drive registers.
+     - partition placement run (utilization and congestion), CI floorplan check
+   * - R13
+     - The top SRAMs' M4 supply pins, joined by M5 straps, cannot reach M7 because both
+       are vertical, and a lane's M6 strap covers reserved M6 tracks.
+     - medium
+     - M6 straps over and around the top SRAMs. The lanes may cover free tracks with
+       their M6 straps, and their LEF shows which tracks stay free.
+     - sign-off grid and ir at both levels, CI floorplan check (free tracks against the
+       LEF)
+   * - S1
+     - The encoder had no way to receive the clock that the ingress budget is timed to,
+       so the 360 ps budget could not be met at the chip.
+     - high
+     - ``enc_clk`` output, a branch of the ``dsp_clk`` tree after the mux whose edge
+       leaves with the ingress registers' mean arrival. The integration notes state the
+       encoder's share.
+     - sign-off sdc and slack on ``dpd_top`` (generated clock on ``enc_clk``), flat
+       timing script
+   * - S2
+     - In a zero-delay simulation a PHY model that samples the codes on the same edge as
+       the drive register loads them sees the new value, so a latency one cycle short
+       passes and calibration is aligned one cycle wrong.
+     - medium
+     - The PHY model takes the codes present just before each edge, and the bench
+       requires a latency of exactly 6 with no spread.
+     - workload, calibration
+   * - S3
+     - A ``dsp_rst_n`` pulse shorter than an ``hclk`` cycle is missed by a plain
+       synchronizer, and the slave then waits for an acknowledge that the reset has
+       dropped, hanging the bus.
+     - high
+     - ``dsp_ready`` is an ``hclk`` reset synchronizer that the ``dsp_clk`` domain's reset
+       clears asynchronously, so every reset is seen.
+     - dsp_reset_short
+   * - S4
+     - Clearing an accumulator during a run as two word writes lets the correlator update
+       between them, leaving a sum and a count that belong to no state.
+     - medium
+     - The low word is staged and the high word writes the whole entry in one access,
+       never between a correlator read and its write-back.
+     - conflicts
+   * - S5
+     - A reset of one domain changed the handshake's held address and data while the
+       other domain was sampling them.
+     - medium
+     - The held registers have no reset and change only while the handshake is idle.
+     - dsp_reset, hresetn
+   * - S6
+     - Held samples could outlive their captured symbols, since the next window rewrites
+       the capture, and a capture read during a window returned a mix of two windows.
+     - medium
+     - A capture hold flag, the window number in every capture entry, and ERROR on a
+       capture read while a window is active.
+     - conflicts, calibration

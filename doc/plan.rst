@@ -1,0 +1,586 @@
+Zastrugi-DPD plan
+=================
+
+Zastrugi-DPD is the transmit predistorter of a 400G-DR4 optical transmitter. Each of
+its four lanes drives a traveling-wave modulator with four electrode segments. Every
+cycle a lane takes 48 PAM4 symbols from the FEC encoder and gives the transmit PHY one
+4-bit drive code per symbol per segment, 768 bits a lane and 3,072 in all. The PHY is
+part of the block. It sources the DSP clock, 1.107 GHz (903.3 ps), and the block is
+built in ASAP7. A calibration correlator measures the modulator's response in the
+background and never stalls the symbols.
+
+This plan gives the structure, the floorplan and the clocking. The behaviour at the
+ports and registers is specified in the interface specification, and the PHY's pins
+and timing in PHY views and assumptions.
+
+Levels
+------
+
+We harden one lane partition and place it four times under a flat top that also holds
+the PHY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 16 14 48
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Macros
+   * - top
+     - ``dpd_top``
+     - 1
+     - 13,000
+     - four accumulator SRAMs (``fakeram_256x64``), the sample buffer
+       (``fakeram7_256x32``) and the PHY ``u_phy`` (``dpd_txphy``)
+   * - partition
+     - ``dpd_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 23,000 each
+     - map-set SRAM (``fakeram7_64x256``) and capture SRAM (``fakeram_256x128``)
+
+About 105,000 cells, 13 SRAMs and the PHY are placed in all. The number of map entries
+per segment (``MAP_ENTRIES``, 12 planned, 8 or 16 allowed) moves the partition's size
+most, and is fixed at RTL freeze together with the partition height.
+
+Symbol pipeline
+---------------
+
+Every stage is one register and nothing stalls. We count rising ``dsp_clk`` edges from
+the edge E0 at which the top's ingress register takes a word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 10 60
+
+   * - Edge
+     - Register
+     - Level
+     - Work in front of it
+   * - E0
+     - ingress
+     - top
+     - none, one group of registers over each lane
+   * - E1
+     - lane input
+     - lane
+     - a cycle without valid enters as 48 zero symbols
+   * - E2
+     - index
+     - lane
+     - index of each of the 48 positions from its symbol and the one before
+   * - E3
+     - lookup
+     - lane
+     - 192 lookups in the active map, held in four copies of 12 positions each
+   * - E4
+     - segment delay
+     - lane
+     - each segment's codes delayed by 0 to 7 symbols
+   * - E5
+     - drive
+     - lane
+     - none, placed in the partition's bottom rows
+   * - E6
+     - PHY capture
+     - PHY
+     - the PHY takes the codes launched at E5
+
+The PHY takes the codes that are present just before each ``dsp_clk`` edge, that is the
+value that the drive register launched on the edge before. The latency from ingress to
+PHY is therefore exactly 6 edges in every lane, against a limit of 7 and with no spread
+between lanes. The behavioural PHY model follows the same rule, so that a
+zero-delay simulation counts the same edges as the silicon. Calibration aligns samples
+to symbols by this latency, which is fixed by construction.
+
+We look up before delaying, so every symbol of a frame is coded with one map set on all
+four segments, whatever their delays. The delay stage keeps the last 7 codes of each
+segment from the previous cycle.
+
+Each map bit feeds 48 lookups. Holding the active map in four copies cuts that to 12
+lookups a copy, and lets each copy sit beside the positions it serves.
+
+Clocking
+--------
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+- The PHY makes ``dsp_clk`` from ``ref_clk`` (top port ``phy_refclk``) and drives it from
+  the middle of its north face, at die (219.948, 60) um. The constraints define the
+  clock on ``phy_refclk`` and reach the tree through the PHY's fixed 100 ps arc, but
+  our figures count from the PHY's ``dsp_clk`` pin.
+- ``u_dsp_clk_mux`` sits beside that pin, just above the halo. In ``test_mode`` it
+  passes ``scan_clk``.
+- A balanced pre-tree, placed by hand in the 9.76 um strip between the halo and the
+  partitions, runs from the mux to each lane's ``clk`` pin (middle of its south edge)
+  and up the middle channel, between ``u_lane1`` and ``u_lane2``, to the top strip. The
+  PHY's pin lies in line with that channel (219.948 against its centre at 219.856), so
+  the trunk rises straight.
+- Each lane's tree is built in the lane's run. The top's tree starts where the trunk
+  enters the top strip and is balanced to the lanes' register arrivals as their timing
+  views give them.
+- ``enc_clk`` is a branch of the top tree after the mux, brought to the middle of the
+  north edge. Its edge leaves the block when the ingress registers see theirs, so the
+  FEC encoder runs on the same clock as our ingress (see the integration notes).
+- ``hclk`` enters on the north edge, passes ``u_hclk_mux`` and clocks only the AHB slave
+  and its synchronizers, in the middle of the top strip. It is asynchronous to
+  ``dsp_clk``.
+- ``scan_clk`` enters on the west edge and reaches both muxes. In shift mode it clocks
+  every scanned register of both trees, and ``enc_clk`` carries it too.
+
+PHY window
+~~~~~~~~~~
+
+The PHY captures 180 ps after each edge at its pin, with 45 ps setup and 20 ps hold,
+and we add our uncertainty of 30 ps for setup and 10 ps for hold. A drive code
+launched on edge N must therefore:
+
+- arrive at the PHY pin at most 903.3 + 180 - 45 - 30 = 1,008.3 ps after edge N, at SS,
+- change no earlier than 180 + 20 + 10 = 210 ps after edge N, at FF.
+
+A code reaches the PHY at the drive register's clock arrival plus its clock-to-output
+and about 18 um of M5. In the kit's Liberty a flop's clock-to-output is about 80 ps at
+SS and 40 ps at FF, and a buffer is about twice as fast at FF as at SS. Setup would
+allow an arrival of about 900 ps at SS, so the requirement's 600 ps limit binds. Hold
+needs an arrival of at least about 170 ps at FF, which is about 340 ps at SS. We
+therefore aim the drive registers at 400 to 520 ps at SS. That leaves 80 ps under the
+limit, and about 30 ps of hold margin at FF without a hold buffer on any of the 3,072
+drive bits.
+
+The photodiode samples switch 150 ps after the PHY's pin, before our lanes' sample
+registers see the same edge at either corner. Their 13 inputs a lane take a delay in
+the lane's input path for hold, about 300 ps at SS, and still have most of the cycle for
+setup.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - From the PHY's ``dsp_clk`` pin
+     - SS
+     - FF
+   * - to each lane's ``clk`` pin (pre-tree)
+     - at most 220 ps
+     - at least 90 ps
+   * - spread between the four ``clk`` pins
+     - 10 ps
+     - 10 ps
+   * - from a lane's ``clk`` pin to its registers
+     - at most 300 ps
+     -
+   * - to any ``dsp_clk`` register
+     - at most 600 ps (limit), aim 400 to 520
+     -
+   * - top registers on lane paths, ingress registers and ``enc_clk``, against the
+       lanes' mean
+     - within 30 ps
+     - within 30 ps
+
+The pre-tree's lower bound at FF is what keeps the drive outputs free of hold buffers.
+It is padded with buffers if the tree comes out faster. The 30 ps band is the skew that
+sign-off allows at port registers in this kit.
+
+Floorplan
+---------
+
+Placement grid
+~~~~~~~~~~~~~~
+
+Every partition and macro origin is snapped so that its tracks and sites coincide with
+the die's:
+
+- x on multiples of 0.432 um, the least common multiple of the site (0.054), M1 and M3
+  (0.036) and M5 (0.048),
+- y on multiples of 8.64 um, the least common multiple of the rows (0.27), M4 (0.048)
+  and M6 (0.064).
+
+The lanes stand over PHY lane groups that are nominally 105 um apart, but 105 um is
+2,187.5 M5 pitches. A lane at 105 um from the last would sit half an M5 track off the
+die's grid, and none of its 768 drive pins could drop straight onto the PHY. With the
+snap, the lanes stand 243 x 0.432 = 104.976 um apart, and the PHY's pin groups follow
+them, drifting by 24 nm a lane from the nominal pitch (PHY views and assumptions).
+
+Sizes and origins
+~~~~~~~~~~~~~~~~~
+
+- The die is 440 um wide, to match the PHY's 420 um with 10 um at each side.
+- The PHY is placed R0 at x = round(10 / 0.432) x 0.432 = 9.936 um, y = 0. Its 8 um halo
+  takes no cells, so the halo ends at y = 68 um.
+- The partitions' bottom edge is the first multiple of 8.64 um at least 4 um above the
+  halo, 9 x 8.64 = 77.76 um. The 9.76 um strip below them (36 rows) holds the pre-tree
+  buffers and the clock mux.
+- A partition is 98 um wide. Its x origin is 13.5 + 105 l um snapped to the grid, which
+  centres it over its PHY lane group. The channels between partitions are
+  104.976 - 98 = 6.976 um, within the 12 um allowed, and the die's side margins are
+  13.392 um (west) and 13.68 um (east).
+- The partition's first height is 130 um (481 rows). At 52% utilization that core holds
+  0.52 x 98 x 130 = 6,625 um2 of cells, taps and macros. The two SRAMs take
+  1,556 + 1,404 = 2,961 um2, which leaves 3,664 um2, or 0.16 um2 a cell for 23,000
+  cells with taps and scan. The height is fixed at RTL freeze from synthesis as
+  (cell area + tap area + 2,961 um2) / (0.52 x 98 um).
+- The top strip above the partitions holds SRAMs 42 um tall. The lanes end at
+  207.76 um. The SRAM row stands at 216.0 um (25 x 8.64), leaving an 8.24 um channel for
+  the buses that run east and west, and ends at 258.0 um. A 6 um band to the north edge
+  takes the pins. The die's first height is therefore 264 um, and it moves with the
+  partition height.
+
+.. list-table:: Origins (die coordinates, um)
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Instance
+     - Origin
+     - Size
+     - Orientation
+   * - PHY ``u_phy``
+     - (9.936, 0)
+     - 420 x 60
+     - R0
+   * - ``u_lane0``
+     - (13.392, 77.76)
+     - 98 x 130
+     - R0
+   * - ``u_lane1``
+     - (118.368, 77.76)
+     - 98 x 130
+     - R0
+   * - ``u_lane2``
+     - (223.344, 77.76)
+     - 98 x 130
+     - R0
+   * - ``u_lane3``
+     - (328.320, 77.76)
+     - 98 x 130
+     - R0
+   * - accumulator SRAM, lane 0
+     - (92.448, 216.0)
+     - 16.72 x 42
+     - MY
+   * - accumulator SRAM, lane 1
+     - (178.416, 216.0)
+     - 16.72 x 42
+     - MY
+   * - accumulator SRAM, lane 2
+     - (243.216, 216.0)
+     - 16.72 x 42
+     - R0
+   * - accumulator SRAM, lane 3
+     - (330.480, 216.0)
+     - 16.72 x 42
+     - R0
+   * - sample buffer
+     - (216.0, 216.0)
+     - 8.36 x 42
+     - R0
+
+The top's SRAMs face their pins (M4, on the west edge in R0) towards the middle, where
+the correlator sits. They stand clear of the columns over each lane's middle, where the
+ingress wires come down.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Lane macros (lane coordinates, um)
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Macro
+     - Origin
+     - Size
+     - Orientation
+   * - map-set SRAM, north-west
+     - (0, 77.76)
+     - 33.25 x 46.8
+     - MY
+   * - capture SRAM, north-east
+     - (81.216, 43.2)
+     - 16.72 x 84
+     - R0
+
+- Both SRAMs face their pins towards the middle. Between them is a column about 44 um
+  wide. There are about 78 um of full width below the map SRAM and a band of about
+  42 um below the capture SRAM.
+- The datapath runs north to south down the middle. The lookup, segment delay and
+  drive registers (about 1,500 flops with their muxes) fill the bottom band.
+- The drive registers take the bottom rows, each under its ``phy_drv`` pin.
+
+Pins
+~~~~
+
+.. list-table:: Lane pins
+   :header-rows: 1
+   :widths: 10 8 40 42
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place
+   * - south
+     - M5
+     - ``phy_trim[23:0]``, ``phy_drv[767:0]``, ``phy_pd[11:0]``, ``phy_pd_valid``
+     - one row, 0.096 um apart, each pin right over its PHY pin
+   * - south
+     - M5
+     - ``clk``
+     - x = 49.02 um, in the gap between drive bits 383 and 384
+   * - north
+     - M5
+     - ``rst_n``, ``sym_*``, ``cfg_*``, ``cap_*``, ``ctx_*``, ``cal_*``
+     - one row in that order from west to east, 0.192 um apart, centred in the column
+       between the SRAMs
+   * - west
+     - M4
+     - ``scan_in[3:0]``, ``scan_out[3:0]``, ``test_mode``, ``scan_en``
+     - between 10 and 74 um above the bottom edge, below the map SRAM
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 10 8 40 42
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place
+   * - north
+     - M5
+     - ``in_l<l>_data``, ``in_l<l>_valid``
+     - 0.192 um apart, centred over the middle of ``u_lane<l>``
+   * - north
+     - M5
+     - ``enc_clk``
+     - x = 219.948 um, over the PHY's clock pin
+   * - north
+     - M5
+     - AHB-Lite inputs with ``hclk`` and ``hresetn``
+     - west of ``enc_clk``, 0.192 um apart
+   * - north
+     - M5
+     - ``hrdata``, ``hreadyout``, ``hresp``
+     - east of ``enc_clk``, 0.192 um apart
+   * - north
+     - M5
+     - ``in_sof``, ``dsp_rst_n``
+     - west of the AHB-Lite inputs
+   * - west
+     - M6
+     - ``phy_refclk``
+     - level with the PHY's ``ref_clk`` pin (y = 30.032 um)
+   * - west
+     - M4
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - from y = 137.772 um up, 0.192 um apart
+
+The PHY's trims and samples have M6 pins, which the top reaches from the lanes' M5 pins
+by a via at the PHY's face. The supplies VDD and VSS are the M9 grid under the bump
+sites below, and AVDD and AVSS are the PHY's M9 bars.
+
+Partition port budgets
+----------------------
+
+Every lane input goes straight into a flop, with at most one gate in front, and every
+lane output comes straight from a flop. Ports between a lane and the top are therefore
+register to register, and each side gets half the period, counted from the mean clock
+arrival at the lane's port registers. The PHY ports take the PHY window instead,
+counted from the lane's ``clk`` pin with the pre-tree bounds of the insertion budget
+(90 ps early, 220 ps late):
+
+- ``phy_drv`` and ``phy_trim`` output delay, max 45 - 180 + 220 = 85 ps and
+  min 90 - (180 + 20) = -110 ps,
+- ``phy_pd`` and ``phy_pd_valid`` input delay, max 150 - 90 = 60 ps and
+  min 150 - 220 = -70 ps.
+
+Uncertainty (30 ps setup, 10 ps hold) comes on top of these in the constraints. These
+are the first cut, and the flat timing across both levels decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 18 18 20
+
+   * - Ports
+     - Dir
+     - Delay max, min
+     - Counted from
+     - Driver or load
+   * - ``sym_data``, ``sym_valid``, ``sym_sof``, ``rst_n``
+     - in
+     - 452, 0 ps
+     - mean arrival
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 452, 0 ps
+     - mean arrival
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``cap_start``, ``cap_window``, ``ctx_req``, ``ctx_addr``, ``ctx_pos``
+     - in
+     - 452, 0 ps
+     - mean arrival
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``cfg_ack``, ``cfg_rdata``, ``ctx_valid``, ``ctx_data``, ``cal_sample``,
+       ``cal_valid``
+     - out
+     - 452, 0 ps
+     - mean arrival
+     - 10 fF
+   * - ``phy_drv``, ``phy_trim``
+     - out
+     - 85, -110 ps
+     - ``clk`` pin
+     - 5 fF
+   * - ``phy_pd``, ``phy_pd_valid``
+     - in
+     - 60, -70 ps
+     - ``clk`` pin
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - half period, 0
+     - mean arrival
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_out``
+     - out
+     - half period, 0
+     - mean arrival
+     - 10 fF
+   * - ``clk``
+     - in
+     -
+     -
+     - ``BUFx4_ASAP7_75t_R``
+
+The 5 fF on the PHY outputs is the PHY's 1 fF pin and 18 um of M5. The 10 fF on the other
+outputs is a top wire of up to 50 um and one register or buffer. The top's ports
+have the requirement's budgets (ingress 360 ps, AHB-Lite 1.35 ns, both from the mean
+clock arrival), with ``BUFx4_ASAP7_75t_R`` drivers and 4 fF loads.
+
+Routing and power
+-----------------
+
+Layers
+~~~~~~
+
+- Partitions route on M2 to M6 and the top on M2 to M7.
+- The top crosses a partition only on M7 and on the M6 tracks that the partition leaves
+  free. The free tracks are every third one of the die's M6 tracks, at
+  y = 0.144 + 0.192 j um. Since 8.64 um is 45 of those steps, they fall at the same
+  place in all lanes.
+- A partition may cover a free track with its M6 supply straps. Its LEF abstract
+  obstructs M6 everywhere except the free tracks that stay open, so the top sees them
+  exactly.
+- Nothing routes over the PHY. Its obstructions cover M1 to M7, and only supply straps
+  run on M8 and M9 above it.
+
+Power grid
+~~~~~~~~~~
+
+- Partitions have M1 and M2 rails, M5 straps that also join the map and capture SRAMs'
+  M4 supply pins, and M6 straps, which are the partition's supply pins. The lanes are
+  identical and their origins lie on the 8.64 um grid, so the straps cover the same
+  free tracks in all four.
+- The top has M1 and M2 rails in its rows, M5 straps over its SRAMs and M6 straps
+  over and around them, because M5 reaches M7 only through M6 (both are vertical).
+- M7 straps run over the whole die and join the partitions' M6 pins and the top's M6.
+- M8 straps, 1.6 um wide, run at y = 2.7 + 10.8 k um (VDD) and y = 8.1 + 10.8 k um
+  (VSS). They are carried across the PHY over its M8 bars of the same net.
+- M9 straps, 1.6 um wide, run at x = 5.4 + 10.8 k um, alternately VDD (5.4, 27.0, ...)
+  and VSS (16.2, 37.8, ...), so each rail has a strap every 21.6 um. Over the PHY, each
+  of its AVDD and AVSS bars (x = 10.8 m um, m even) stands midway between two of them
+  and never joins the core grid.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of the supply per rail, analysed at the typical corner (0.7 V), so
+21 mV. Drops at the two levels add, so we share it out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Rail
+     - Partition
+     - Top
+     - Total
+   * - VDD
+     - 1% (7 mV)
+     - 2% (14 mV)
+     - 3% (21 mV)
+   * - VSS
+     - 1% (7 mV)
+     - 2% (14 mV)
+     - 3% (21 mV)
+
+Each SRAM is taken at 3 mW and the PHY at 60 mW, spread evenly over its M8 bars. The
+rest comes from the workload's activity. A partition is fed at its M6 supply pins. The
+top is fed at bump sites on M9, one lattice per rail with a pitch of 43.2 um (every
+other M9 strap of the rail) in each direction:
+
+- VDD at (27.0 + 43.2 i, 10.8 + 43.2 j) um, i = 0 to 9, j = 0 to 5, 60 sites,
+- VSS at (16.2 + 43.2 i, 32.4 + 43.2 j) um, i = 0 to 9, j = 0 to 5, 60 sites.
+
+Each site stands on an M9 strap of its rail, and the two lattices interleave, so a VDD
+and a VSS site are at least 24.1 um apart. M9 is thin in this kit, so a single
+source point would overstate the drop. Each bump is taken as a 16 um square pad, fed at
+points 2 um apart along the M9 strap under it. Over the PHY the source points lie on
+our straps only, not on the AVDD and AVSS bars.
+
+Threshold voltages
+------------------
+
+SLVT cells may be at most 25% of the cells, counted at each level and over the whole
+block, without fill, decap and tap cells. Synthesis maps to LVT and RVT only, and SLVT
+is allowed only in timing repair. A short script counts
+the cells of each kind on the final netlists, and a level that goes over is repaired
+with LVT instead.
+
+Scan
+----
+
+Scan covers every flop except the synchronizers, whose flops have an asynchronous reset
+(ASAP7's scan flops have none). Every other flop has a synchronous reset or none. Shift mode
+holds ``test_mode`` and ``scan_en`` at 1, and shifts at 100 MHz on ``scan_clk``. The
+clock muxes then drive both trees from ``scan_clk``, and the reset synchronizers pass
+their ports through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Chains
+     - Where
+     - Tree
+     - Flops a chain (estimate)
+   * - 0 to 15
+     - ``u_lane<l>`` has chains 4l to 4l + 3
+     - ``dsp_clk``
+     - about 1,050
+   * - 16 to 18
+     - top
+     - ``dsp_clk``
+     - about 450
+   * - 19
+     - top
+     - ``hclk``
+     - about 100
+
+- Chains are stitched by location after a first global placement, and none mixes the
+  two trees, so no lockup latch is needed.
+- A lane's chains enter and leave on its west edge, and the top carries them to the
+  die's west edge.
+- The kit's scan flop has only an inverted output, so a chain may invert. The scan shift
+  simulation takes each chain's polarity from the stitched netlist and checks every
+  chain end to end.
+
+Timing closure
+--------------
+
+Sign-off times both levels in both modes at SS and FF with extracted parasitics and 5%
+OCV. The top is timed against the lanes' views, which leave out paths inside the lanes,
+so a flat timing script reads both levels' netlists and parasitics together and checks
+every path across the boundary, the drive outputs against the PHY window above
+included.
