@@ -46,6 +46,7 @@ module dpd_ahb_slave (
   logic idle_sync;
 
   logic [1:0]  hold_grace;
+  logic        rst_n_previous;   // reset as seen at the last edge
 
   logic [15:2] pending_addr;
   logic        pending_write;
@@ -121,6 +122,13 @@ module dpd_ahb_slave (
   // start a transfer at once. Such a transfer is taken during reset and held with wait states
   // for up to two further reset edges, so it is neither lost nor answered unserved. If hresetn
   // falls again meanwhile, the held transfer is dropped after those two edges.
+  // An address phase seen at the first reset edge is never taken. It was issued before hresetn
+  // fell, by a master that the same reset has cleared, so its write data may never be driven
+  // and a write would store whatever lies on hwdata.
+  always_ff @(posedge clk) begin
+    rst_n_previous <= rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req <= 1'b0;
@@ -132,12 +140,12 @@ module dpd_ahb_slave (
         hresp <= 1'b1;
       end else if ((state == S_WAIT) && (hold_grace != 2'd0)) begin
         hold_grace <= hold_grace - 2'd1;
-      end else if (transfer && local_error) begin
+      end else if (transfer && !rst_n_previous && local_error) begin
         state <= S_ERROR;
         hreadyout <= 1'b0;
         hresp <= 1'b1;
         hold_grace <= 2'd2;
-      end else if (transfer && !is_status) begin
+      end else if (transfer && !rst_n_previous && !is_status) begin
         state <= S_WAIT;
         hreadyout <= 1'b0;
         hold_grace <= 2'd2;

@@ -75,6 +75,8 @@ module dpd_reg_engine (
   logic        req_previous;
   logic        req_rise;
   logic        aborted;
+  logic        bus_rst_settled_n;   // bus reset released at the last edge too
+  logic        idle_registered;
   logic        issue;
   logic        issue_global_write;
   logic        issue_lane;
@@ -101,9 +103,12 @@ module dpd_reg_engine (
   logic        decode_capture;
   logic        decode_accum;
   logic        decode_buffer;
+  logic        decode_unmapped;
   logic [1:0]  decode_lane_index;
   logic [11:0] decode_cfg_addr;
   logic        decode_error;
+
+  logic        capture_read_pending;
 
   logic [31:0] accum_staged_low;
   logic [31:0] accum_latched_high;
@@ -152,6 +157,8 @@ module dpd_reg_engine (
   assign decode_capture = (op_addr[15:14] == 2'b01);
   assign decode_accum = (op_addr[15:13] == 3'b100);
   assign decode_buffer = (op_addr[15:13] == 3'b101);
+  assign decode_unmapped = !(decode_global || decode_lane_reg || decode_map || decode_capture
+                             || decode_accum || decode_buffer);
 
   always_comb begin
     decode_lane_index = op_addr[7:6];
@@ -168,9 +175,12 @@ module dpd_reg_engine (
   end
 
   // Engine errors: CAL_POS beyond the last position, capture read during a window
+  // The slave answers unmapped addresses itself. One that still arrives gets ERROR here, so
+  // the engine never waits for an answer to an access that it did not issue.
   assign decode_error = (decode_global && op_write && (op_addr[4:2] == REG_CAL_POS)
                          && (op_wdata[5:0] > 6'(CONTEXT_POSITION_LAST)))
-                     || (decode_capture && capture_active);
+                     || (decode_capture && capture_active)
+                     || decode_unmapped;
 
   always_ff @(posedge clk) begin
     if (state == E_DECODE) begin
@@ -183,16 +193,22 @@ module dpd_reg_engine (
     end
   end
 
-  // A capture read accepted here finishes before the sequencer starts another window
+  // CAPTURE READ AGAINST A WINDOW START
+  // A capture read accepted here finishes before the sequencer starts another window. The
+  // claim is also driven in the decode cycle itself, so the sequencer cannot launch a window
+  // on the same edge at which the read passes its capture_active check.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture_read_busy <= 1'b0;
+      capture_read_pending <= 1'b0;
     end else if (state == E_DECODE) begin
-      capture_read_busy <= decode_capture && !decode_error;
+      capture_read_pending <= decode_capture && !decode_error;
     end else if (state == E_RESPOND) begin
-      capture_read_busy <= 1'b0;
+      capture_read_pending <= 1'b0;
     end
   end
+
+  assign capture_read_busy = capture_read_pending
+                          || ((state == E_DECODE) && decode_capture && !capture_active);
 
   // ENGINE SEQUENCE
   // Action strobes are decoded a cycle ahead, so every enable below comes from one register.
@@ -300,13 +316,35 @@ module dpd_reg_engine (
     end
   end
 
+  // IDLE REPORT
+  // Each side of the handshake is reset on its own, at any phase. With req high and ack low,
+  // the old request is either ignored (req_previous held high by the abort) or served whole
+  // from the held registers, which do not change until the slave sees idle. With ack high, the
+  // engine drops ack at the abort or when req falls. The slave raises its next request only
+  // while it sees ack low and idle high, so idle must promise that this rise is seen as an edge.
+  // Idle is therefore reported only with req seen low and one edge after the abort ends, by
+  // which time a request raised before hresetn fell has passed the synchronizer. Otherwise the
+  // old request could still be high here when the next one rises, and that one would hang.
+  // The abort also clears idle at once, outside the register, because with a slow dsp_clk the
+  // slave's own reset can end before the next dsp_clk edge. It would then see the idle of
+  // before hresetn and raise a request into the abort, where the rise is not taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine_idle <= 1'b0;
+      bus_rst_settled_n <= 1'b0;
     end else begin
-      engine_idle <= (state == E_IDLE) && !ack && bus_rst_n;
+      bus_rst_settled_n <= bus_rst_n;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_registered <= 1'b0;
+    end else begin
+      idle_registered <= (state == E_IDLE) && !ack && !req_sync && bus_rst_n && bus_rst_settled_n;
+    end
+  end
+
+  assign engine_idle = idle_registered && bus_rst_n;
 
   // GLOBAL REGISTERS
   always_ff @(posedge clk) begin
