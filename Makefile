@@ -1,0 +1,165 @@
+.DEFAULT_GOAL := lane
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs or its settings change, not their dates: the stamp holds
+# the hashes and the settings, and is rewritten only when these differ.
+# $(call content_stamp,STAMP,INPUTS,SETTINGS)
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+-include tb/bench.mk
+-include flow/top.mk
+
+# LANE PARTITION
+LANE_DIR := build/dpd_lane
+LANE_SDC := constraints/dpd_lane.sdc
+LANE_SIGNOFF ?= signoff/dpd_lane.toml
+LANE_RTL := rtl/dpd_pkg.sv \
+	rtl/dpd_sram_64x256.sv \
+	rtl/dpd_sram_256x128.sv \
+	rtl/dpd_lane_input.sv \
+	rtl/dpd_map_index.sv \
+	rtl/dpd_map_lookup.sv \
+	rtl/dpd_segment_delay.sv \
+	rtl/dpd_map_store.sv \
+	rtl/dpd_capture.sv \
+	rtl/dpd_lane_regs.sv \
+	rtl/dpd_lane.sv
+LANE_LAYOUT_ENV := RESULTS_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC)
+LANE_COMMON := tools/tools.mk flow/lane_libraries.tcl $(LANE_SDC)
+
+LANE_VIEWS := $(LANE_DIR)/dpd_lane.lef $(LANE_DIR)/dpd_lane_ss.lib $(LANE_DIR)/dpd_lane_tt.lib $(LANE_DIR)/dpd_lane_ff.lib
+
+.PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-groute lane-cts lane-route lane-gds lane-abstract \
+	lane-views lane-equiv lane-early lane-signoff-timing lane-signoff lane-clean
+lane: lane-gds lane-views
+lane-synth: $(LANE_DIR)/synth.v
+lane-floorplan: $(LANE_DIR)/1_floorplan.odb
+lane-pdn: $(LANE_DIR)/2_pdn.odb
+lane-place: $(LANE_DIR)/3_place.odb
+lane-groute: $(LANE_DIR)/groute.rpt
+lane-cts: $(LANE_DIR)/4_cts.odb
+lane-route: $(LANE_DIR)/5_route.odb
+lane-gds: $(LANE_DIR)/final.gds
+lane-abstract: $(LANE_DIR)/dpd_lane.lef
+lane-views: $(LANE_VIEWS)
+lane-equiv: $(LANE_DIR)/equiv/report.json
+
+LANE_SYNTH_WORDS := reset=rst_n $(LANE_RTL)
+$(eval $(call content_stamp,$(LANE_DIR)/synth.stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(LANE_SYNTH_WORDS)))
+$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
+	$(call synthesize,dpd_lane,$(LANE_DIR),$(LANE_SDC),$(LANE_SYNTH_WORDS))
+
+$(eval $(call content_stamp,$(LANE_DIR)/floorplan.stamp,$(LANE_DIR)/synth.v flow/lane_floorplan.tcl flow/scan_swap.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(LANE_DIR)/1_floorplan.odb: $(LANE_DIR)/floorplan.stamp
+	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_floorplan.tcl,$(LANE_DIR)/1_floorplan.log)
+
+$(eval $(call content_stamp,$(LANE_DIR)/pdn.stamp,$(LANE_DIR)/1_floorplan.odb flow/lane_pdn.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(LANE_DIR)/2_pdn.odb: $(LANE_DIR)/pdn.stamp
+	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_pdn.tcl,$(LANE_DIR)/2_pdn.log)
+
+$(eval $(call content_stamp,$(LANE_DIR)/place.stamp,$(LANE_DIR)/2_pdn.odb flow/lane_place.tcl flow/scan_stitch.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(LANE_DIR)/3_place.odb $(LANE_DIR)/placed.def $(LANE_DIR)/placed.v &: $(LANE_DIR)/place.stamp
+	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_place.tcl,$(LANE_DIR)/3_place.log)
+
+$(eval $(call content_stamp,$(LANE_DIR)/groute.stamp,$(LANE_DIR)/3_place.odb flow/lane_groute.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(LANE_DIR)/groute.rpt: $(LANE_DIR)/groute.stamp
+	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_groute.tcl,$(LANE_DIR)/groute.log)
+
+$(eval $(call content_stamp,$(LANE_DIR)/cts.stamp,$(LANE_DIR)/3_place.odb flow/lane_cts.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/cts.stamp
+	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_cts.tcl,$(LANE_DIR)/4_cts.log)
+
+LANE_ROUTED := $(LANE_DIR)/5_route.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.sdc $(LANE_DIR)/final.spef
+$(eval $(call content_stamp,$(LANE_DIR)/route.stamp,$(LANE_DIR)/4_cts.odb flow/lane_route.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(LANE_ROUTED) &: $(LANE_DIR)/route.stamp
+	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_route.tcl,$(LANE_DIR)/5_route.log)
+
+# GDS of the routed lane, the kit's cells streamed as instances. KLayout is an open tool, so it is run here.
+LANE_PYTHON := $(or $(PYTHON_EXE),python3)
+LANE_GDS_WORDS := $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
+$(eval $(call content_stamp,$(LANE_DIR)/gds.stamp,$(LANE_DIR)/final.def flow/lane_gds.py,$(LANE_GDS_WORDS)))
+$(LANE_DIR)/final.gds: $(LANE_DIR)/gds.stamp
+	$(LANE_PYTHON) flow/lane_gds.py $(LANE_GDS_WORDS) > $(LANE_DIR)/gds.log 2>&1 || { tail -30 $(LANE_DIR)/gds.log; exit 1; }
+
+# Abstract of the routed lane for the top.
+$(eval $(call content_stamp,$(LANE_DIR)/abstract.stamp,$(LANE_DIR)/5_route.odb flow/lane_abstract.tcl,$(LANE_LAYOUT_ENV)))
+$(LANE_DIR)/dpd_lane.lef: $(LANE_DIR)/abstract.stamp
+	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_abstract.tcl,$(LANE_DIR)/abstract.log)
+
+# Timing views, one session a corner, from the constraints without driving cells.
+LANE_VIEW_INPUTS := $(LANE_DIR)/5_route.odb $(LANE_DIR)/final.spef flow/lane_views.tcl $(LANE_COMMON)
+$(foreach view,ss tt ff,$(eval $(call content_stamp,$(LANE_DIR)/views_$(view).stamp,$(LANE_VIEW_INPUTS),$(LANE_LAYOUT_ENV) $(view))))
+$(LANE_DIR)/dpd_lane_%.lib: $(LANE_DIR)/views_%.stamp
+	$(LANE_LAYOUT_ENV) LANE_VIEW_CORNER=$* SDC_NO_DRIVERS=1 $(call layout,flow/lane_views.tcl,$(LANE_DIR)/views_$*.log)
+
+# The placed netlist, scan and repairs included, against the RTL.
+LANE_EQUIV_WORDS := top=dpd_lane work=$(LANE_DIR)/equiv netlist=$(LANE_DIR)/placed.v stages=$(LANE_DIR)/stages \
+	lib=$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib lib=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_RTL)
+$(eval $(call content_stamp,$(LANE_DIR)/equiv.stamp,$(LANE_DIR)/placed.v $(LANE_RTL) tools/equiv.sh tools/tools.mk,$(LANE_EQUIV_WORDS)))
+$(LANE_DIR)/equiv/report.json: $(LANE_DIR)/equiv.stamp
+	$(call prove,$(LANE_EQUIV_WORDS))
+
+# Constraints and taps of the placed lane, before routing.
+lane-early: $(LANE_DIR)/placed.def
+	signoff run -j 4 $(LANE_SIGNOFF) --early $(LANE_DIR)/placed.def
+
+# Slack, limits and clock trees of the routed lane, in a few minutes, between layouts.
+lane-signoff-timing: $(LANE_DIR)/final.gds $(LANE_DIR)/final.def
+	signoff run -j 4 $(LANE_SIGNOFF) --only slack,electrical,clocks --out $(LANE_DIR)/signoff_timing
+
+# Every check of sign-off on the routed lane; one such run at a time, since it takes much memory.
+lane-signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/final.def
+	signoff run -j 4 $(LANE_SIGNOFF)
+
+lane-clean:
+	rm -rf $(LANE_DIR)
+
+# FLOORPLAN CHECK
+# The placed and the routed lane against the floorplan and scan targets, then bad copies of the placed lane,
+# each of which the check must fail for its own reason.
+CHECK_DIR := build/check
+CHECK_PNR := openroad -no_init -threads 2 -exit
+LANE_CHECK_ENV := LANE_ABSTRACT=$(LANE_DIR)/dpd_lane.lef PHY_LEF=views/dpd_txphy.lef \
+	LANE_FLOW_SCRIPTS="$(wildcard flow/lane_*.tcl)"
+
+.PHONY: lane-check lane-check-bad
+lane-check: $(LANE_DIR)/placed.def $(LANE_DIR)/final.def $(LANE_DIR)/dpd_lane.lef views/dpd_txphy.lef
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for stage in placed final; do \
+		echo "$(LANE_DIR)/$$stage.def"; \
+		LANE_DEF=$(LANE_DIR)/$$stage.def $(LANE_CHECK_ENV) $(CHECK_PNR) flow/check_floorplan.tcl \
+			> $(CHECK_DIR)/$$stage.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL) ' $(CHECK_DIR)/$$stage.log || { tail -5 $(CHECK_DIR)/$$stage.log; status=1; }; \
+	done; exit $$status
+
+lane-check-bad: $(LANE_DIR)/placed.def $(LANE_DIR)/dpd_lane.lef views/dpd_txphy.lef
+	tests/lane_check_bad.sh $(LANE_DIR)/placed.def $(LANE_DIR)/dpd_lane.lef $(CHECK_DIR)/bad $(CHECK_PNR)
+
+# CONTINUOUS INTEGRATION
+# Included makefiles add their own targets to CI_TARGETS.
+# The bench, its coverage and its mutants are judged by sign-off on the RTL alone.
+.PHONY: function-check
+function-check:
+	signoff run -j 4 signoff/dpd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The top is judged early on its synthesized netlist, since CI places only the lane.
+.PHONY: top-early-synth
+top-early-synth: build/dpd_top/synth.v
+	signoff run -j 4 signoff/dpd_top.toml --early build/dpd_top/synth.v --out build/signoff/dpd_top.early
+
+CI_TARGETS += function-check lane-place lane-equiv lane-early lane-check lane-check-bad top-early-synth
+.PHONY: ci
+ci: $(CI_TARGETS)

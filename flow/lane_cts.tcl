@@ -1,0 +1,94 @@
+set results $::env(RESULTS_DIR)
+set platform $::env(PLATFORM_DIR)
+
+set lane_corners {slow fast}
+source flow/lane_libraries.tcl
+source flow/lane_reports.tcl
+read_db $results/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+set block [ord::get_db_block]
+set report $results/4_cts.rpt
+file delete $report
+
+# SRAM CLOCK PINS
+# The tree builder would put both SRAMs on a macro tree of its own choosing. Their clock pins are taken off
+# clk, so that the tree is built for the registers alone, and joined to it afterwards.
+set clock_net [[$block findBTerm clk] getNet]
+set ram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend ram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# CLOCK TREE
+# Clock wires are estimated as M5, the layer of the trunks, not by the platform's mean over all layers.
+# Skew is bounded, or the builder spends it on data paths and moves the port registers off the mean arrival.
+set_wire_rc -clock -layer M5
+set_cts_config -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R
+clock_tree_synthesis -max_skew 20 -apply_ndr none
+report_cts -out_file $results/4_cts_tree.rpt
+
+# SRAM BRANCHES
+# Each SRAM is clocked from the root buffer's net through two buffers of its own: one beside the root
+# buffer, so that the long wire stays off the tree's nets, and one at the SRAM's clock pin, so that the pin's
+# 25 fF is not driven through that wire. The fakeram views ask 50 ps of hold at every corner, and an SRAM
+# clocked this far ahead of the registers needs few hold buffers on its inputs. Its read data gains the
+# same time.
+foreach root_pin [$clock_net getITerms] {
+    if {[string match BUF* [[[$root_pin getInst] getMaster] getName]]} {
+        break
+    }
+}
+set root_net [[[$root_pin getInst] findITerm Y] getNet]
+lassign [[$root_pin getInst] getLocation] root_x root_y
+set root_location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+foreach iterm $ram_clock_pins {
+    set ram [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
+    $iterm connect $root_net
+    set pin_location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set pin_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $ram/clk] \
+        -location $pin_location -buffer_name clkbuf_sram -net_name clknet_sram]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins [get_full_name $pin_buffer]/A] \
+        -location $root_location -buffer_name clkbuf_sram -net_name clknet_sram
+    puts "sram clock: $ram from [$root_net getName]"
+}
+
+# BUDGETS AFTER THE TREE
+# The port budgets count from the mean clock arrival, so the constraints are read again now that the tree
+# gives one.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners cts_built $lane_corners $report
+report_clock_arrivals cts_built $lane_corners $report
+
+# REPAIR
+# Hold gets 10 ps in hand at both corners: about 5 ps for extraction, and the 4 to 6 ps by which flat
+# timing of the top reads hold inside a lane worse than the lane alone.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10 -hold_missed_only
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_corners cts $lane_corners $report
+report_clock_arrivals cts $lane_corners $report
+report_phy_window cts $report
+report_cell_count cts $report
+report_design_area >> $report
+report_clock_skew >> $report
+report_clock_latency >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_db $results/4_cts.odb
