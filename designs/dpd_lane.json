@@ -35,7 +35,6 @@
    "rtl/dpd_reset_sync.sv",
    "rtl/dpd_sram_256x64.sv",
    "rtl/dpd_sram_256x32.sv",
-   "rtl/dpd_txphy.sv",
    "rtl/dpd_ingress.sv",
    "rtl/dpd_ahb_slave.sv",
    "rtl/dpd_reg_engine.sv",

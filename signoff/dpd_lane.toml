@@ -14,6 +14,7 @@ sdc = ["constraints/dpd_lane.sdc"]
 name = "shift"
 sdc = ["constraints/dpd_lane.sdc"]
 
+# The lane is tested where it stands in the top, so the top's macros need their models here too.
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
@@ -22,26 +23,54 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
-# Port budgets of the partition (Zastrugi-DPD plan, partition port budgets). The first entry is the
-# loosest that any port has, against the pin; each named entry after it tightens it.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "dpd_txphy"
+lef = "views/dpd_txphy.lef"
+lib = { slow = "views/dpd_txphy_ss.lib", typical = "views/dpd_txphy_tt.lib", fast = "views/dpd_txphy_ff.lib" }
+model = ["tb/dpd_phy_pkg.sv", "models/dpd_txphy_model.sv"]
+
+# Port budgets of the partition (Zastrugi-DPD plan, partition port budgets). The first entry that matches a
+# port sets what its budget counts from: the PHY's pins against the lane's clock pin, every other port
+# against the mean clock arrival at its registers.
 [[timing.port]]
-name = "*"
-input_ns = [0.0, 0.09]
-output_ns = [0.0, 0.015]
+name = ["phy_drv*", "phy_trim*"]
+output_ns = [-0.14, 0.015]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "pin"
 
 [[timing.port]]
-name = ["rst_n", "sym_*", "cfg_*", "cap_*", "ctx_*", "cal_*", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+name = ["phy_pd*"]
+input_ns = [0.0, 0.09]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "pin"
+
+[[timing.port]]
+name = "*"
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
 
-[[timing.port]]
-name = ["phy_drv*", "phy_trim*"]
-output_ns = [-0.14, 0.015]
+[[allow]]
+what = "unread_input"
+names = ["cap_window[7]"]
+reason = "a capture word keeps the low 7 bits of the window number; the top's own buffer words keep all of it"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no clock mux or reset bypass of its own; the port is kept so that the lane's LEF and RTL agree with the top's scan plan"
 
 [[inserted]]
 hold = { scan_en = 0 }
