@@ -6,8 +6,11 @@ the requirements alone. Every fault below was shown with its failing case and is
 in the plan and the interface specification. No target was relaxed. Rows R1 to R13 come
 from the first reading, and rows S1 to S6 from a second reading of the fixed plan.
 
-Bench runs are named as in the testbench. The flow checks are the flat timing script,
-the CI floorplan check and the sign-off checks named.
+Bench runs are named as in the testbench (workload, swap, delays, calibration,
+conflicts, saturation, ahb_errors, dsp_reset, dsp_pulse and hclk_reset). The CI
+floorplan check is the one that ``make lane-check`` runs on the placed and the routed
+lane. Sign-off checks are named as the sign-off command names them. A cover that does
+not exist yet is marked as not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +53,8 @@ the CI floorplan check and the sign-off checks named.
      - A hold flag per half, set when its window completes and cleared by firmware. The
        sequencer waits before overwriting a held half. Each word carries its window
        number.
-     - calibration
+     - conflicts (a held half read during the next window, and a window that waits for
+       a held half), calibration
    * - R5
      - The two words of a 64-bit accumulator are read about 14 cycles apart while the
        correlator adds to it, so the low word can come from before a carry and the high
@@ -77,7 +81,7 @@ the CI floorplan check and the sign-off checks named.
        engine's service, and the slave holds its first transfer until the acknowledge is
        low and the engine idle. A transfer in flight may or may not take effect, as the
        interface specification says.
-     - hresetn
+     - hclk_reset
    * - R8
      - A byte store drives one byte lane, and with no byte enables the other three bytes
        of a register or map word take undefined data. Some sizes and writes to capture
@@ -93,14 +97,16 @@ the CI floorplan check and the sign-off checks named.
      - medium
      - Sum and count saturate together, leaving the entry unchanged, with a sticky flag
        per lane. ``CAL_POS`` above 47 gets ERROR.
-     - calibration (preloaded entry driven into saturation), ahb_errors
+     - saturation (preloaded entries driven into saturation), ahb_errors (``CAL_POS``
+       of 48 to 63)
    * - R10
      - An ingress delay of 360 ps counted from ``phy_refclk``, while the ingress flops see
        the clock about 0.5 ns later, fails hold on all 389 ingress bits by about 175 ps.
      - high
      - Port budgets count from the mean clock arrival at the port registers, and the
        encoder is clocked with a matched insertion (``enc_clk``, row S1).
-     - sign-off sdc and slack on ``dpd_top``, flat timing script
+     - sign-off sdc and constrained on ``dpd_top`` (early run on the synthesized netlist
+       in CI). Slack on the routed top and flat timing not yet run.
    * - R11
      - 105 um is 2,187.5 M5 pitches, so lanes 1 and 3 at a 105 um pitch sit half a track
        off the die's grid, and their 805 south pins cannot drop straight onto the PHY.
@@ -108,23 +114,25 @@ the CI floorplan check and the sign-off checks named.
      - Partition and macro origins snapped, x to 0.432 um and y to 8.64 um. The PHY's
        pin groups follow the lanes, and their offsets are listed in PHY views and
        assumptions.
-     - CI floorplan check (pins on tracks, each drive pin over its PHY pin), sign-off
-       routing on ``dpd_top``
+     - CI floorplan check (pins on tracks, every ``phy_*`` pin over its PHY pin in all
+       four lane groups). Sign-off routing on ``dpd_top`` not yet run.
    * - R12
      - At 52% utilization the partition is about 130 um tall, so the 84 um capture SRAM
        cannot sit in its north half.
      - medium
      - Capture SRAM in the north-east corner over its full height, with the column widths
        stated. The bottom band holds the lookup, delay and drive registers.
-     - partition placement run (utilization and congestion), CI floorplan check
+     - Lane placement at 12 map entries and Lane at 16 map entries, placement to GDS
+       (run records), CI floorplan check (utilization, macros)
    * - R13
      - The top SRAMs' M4 supply pins, joined by M5 straps, cannot reach M7 because both
        are vertical, and a lane's M6 strap covers reserved M6 tracks.
      - medium
      - M6 straps over and around the top SRAMs. The lanes may cover free tracks with
        their M6 straps, and their LEF shows which tracks stay free.
-     - sign-off grid and ir at both levels, CI floorplan check (free tracks against the
-       LEF)
+     - sign-off grid and ir on ``dpd_lane`` (Lane at 16 map entries, placement to GDS),
+       CI floorplan check (free M6 tracks against the LEF). Grid and ir on ``dpd_top``
+       not yet run.
    * - S1
      - The encoder had no way to receive the clock that the ingress budget is timed to,
        so the 360 ps budget could not be met at the chip.
@@ -132,8 +140,8 @@ the CI floorplan check and the sign-off checks named.
      - ``enc_clk`` output, a branch of the ``dsp_clk`` tree after the mux whose edge
        leaves with the ingress registers' mean arrival. The integration notes state the
        encoder's share.
-     - sign-off sdc and slack on ``dpd_top`` (generated clock on ``enc_clk``), flat
-       timing script
+     - generated clock on ``enc_clk`` in the top's constraints. Slack on the routed top
+       and flat timing not yet run.
    * - S2
      - In a zero-delay simulation a PHY model that samples the codes on the same edge as
        the drive register loads them sees the new value, so a latency one cycle short
@@ -149,7 +157,7 @@ the CI floorplan check and the sign-off checks named.
      - high
      - ``dsp_ready`` is an ``hclk`` reset synchronizer that the ``dsp_clk`` domain's reset
        clears asynchronously, so every reset is seen.
-     - dsp_reset_short
+     - dsp_pulse
    * - S4
      - Clearing an accumulator during a run as two word writes lets the correlator update
        between them, leaving a sum and a count that belong to no state.
@@ -162,7 +170,7 @@ the CI floorplan check and the sign-off checks named.
        other domain was sampling them.
      - medium
      - The held registers have no reset and change only while the handshake is idle.
-     - dsp_reset, hresetn
+     - dsp_reset, dsp_pulse, hclk_reset
    * - S6
      - Held samples could outlive their captured symbols, since the next window rewrites
        the capture, and a capture read during a window returned a mix of two windows.

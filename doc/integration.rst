@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-Zastrugi-DPD is delivered as one hard block, 440 um wide and about 264 um tall (the
-height is fixed at RTL freeze), with the transmit PHY on its south edge. The FEC encoder
-sits beside its north edge, where the ingress pins stand over each lane, and the fabric
-reaches its AHB-Lite slave at the middle of the same edge. The plan gives the pin
-positions, and the interface specification gives the behaviour at every port.
+Zastrugi-DPD is delivered as one hard block, 440 x 264 um, with the transmit PHY on its
+south edge. The height is confirmed at RTL freeze, which has not been declared yet. The
+FEC encoder sits beside its north edge, where the ingress pins stand over each lane, and
+the fabric reaches its AHB-Lite slave at the middle of the same edge. The plan gives the
+pin positions, and the interface specification gives the behaviour at every port.
 
 Encoder clock
 -------------
@@ -50,8 +50,9 @@ Supplies
   a rail with bumps on the lattice that the plan states, 43.2 um a rail. A chip grid that
   feeds it more sparsely must make up the difference above M9.
 - The PHY draws 60 mW from VDD through its M8 bars, and each of the 13 SRAMs is taken
-  at 3 mW. The rest of the block's power comes from the workload's activity and is in
-  the sign-off report.
+  at 3 mW. The PHY's figure is counted once, as its macro power in sign-off, since its
+  Liberty views carry no leakage. The rest of the block's power comes from the
+  workload's activity and is in the sign-off report.
 - AVDD and AVSS are the PHY's analog supply. They are the PHY's M9 bars, brought out
   unchanged as pins of the block, 1.6 um wide and running the PHY's full height at
   die x = 10.8 m um (AVDD for m = 2, 6, ... 38, AVSS for m = 4, 8, ... 36). They must be
@@ -67,10 +68,10 @@ Resets
 - ``dsp_rst_n`` acts only while ``dsp_clk`` runs, so ``phy_refclk`` must run during it.
   The block takes ingress words again from the fourth ``dsp_clk`` edge after the
   release, and words before it are dropped.
-- ``hresetn`` should be released synchronously to ``hclk``, as AHB-Lite expects. The slave
-  serves address phases from the third ``hclk`` edge after the release, so masters must
-  leave it alone for the first two ``hclk`` cycles. A transfer issued earlier is ignored
-  and answered OKAY, and is lost.
+- ``hresetn`` should be released synchronously to ``hclk``, as AHB-Lite expects. A master
+  may start a transfer in the first cycle after the release. The slave holds it with
+  wait states until its own reset has ended and then serves it. A transfer in flight
+  when ``hresetn`` falls may or may not take effect.
 - After ``dsp_rst_n``, firmware should poll ``SLAVE_STATUS`` until ``dsp_ready`` is 1.
   Every other access gets ERROR until then.
 - In ``test_mode`` the reset synchronizers pass both ports straight through.
@@ -92,7 +93,9 @@ Scan
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``:
+The block is handed off with the views below. The make target that gathers them into
+one folder is not written yet. Today ``make lane-views`` builds the lane's LEF and its
+Liberty at SS, TT and FF, and ``make top-gds`` the merged GDS.
 
 .. list-table::
    :header-rows: 1

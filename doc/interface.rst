@@ -106,8 +106,8 @@ For lane l and the word that the ingress register takes at edge t:
    48 zero symbols if it is 0. Cycles without valid are coded like any other.
 2. Each position p has a predecessor, sym[p - 1], or for p = 0 the symbol at position 47
    of the lane's previous cycle, valid or not.
-3. The index of position p is formed from its symbol v and predecessor q as the table
-   below gives for ``MAP_ENTRIES`` (12 in this block).
+3. The index of position p is 4 v + q, from its symbol v and its predecessor q
+   (``MAP_ENTRIES`` is 16 in this block).
 4. The code of segment s at position p is entry index[p] of segment s in the map that
    codes this cycle.
 5. Segment s is delayed by d_s symbols (0 to 7). With W[0..6] the codes of positions 41
@@ -116,29 +116,12 @@ For lane l and the word that the ingress register takes at edge t:
 6. The PHY takes the delayed codes at edge t + 6, code of segment s and position p in
    ``drv_l<l>[(48 s + p) * 4 + 3 : (48 s + p) * 4]``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - ``MAP_ENTRIES``
-     - Index
-     - Classes
-   * - 12
-     - 3 v + class
-     - 0 when v < q, 1 when v = q, 2 when v > q
-   * - 8
-     - 2 v + (v > q)
-     - up, not up
-   * - 16
-     - 4 v + q
-     - the predecessor itself
-
 The latency is exactly 6 ``dsp_clk`` edges in every lane, and the block takes a word in
 every cycle. ``in_sof`` is taken whether or not valid is set. It marks frame boundaries
 for map swaps and delay changes in all four lanes, and has no other effect.
 
 After a reset every lane codes with the linear default map, code = 5 x symbol for every
-segment and class, and every delay is 0.
+segment and predecessor, and every delay is 0.
 
 AHB-Lite slave
 --------------
@@ -337,8 +320,8 @@ Map sets
 
 A lane holds 64 map sets of 256 bits. Entry e of segment s is bits 64 s + 4 e to
 64 s + 4 e + 3 of its set, and word w of a set is bits 32 w to 32 w + 31. Word w therefore
-holds segment w / 2 (rounded down), entries 8 (w mod 2) to 8 (w mod 2) + 7. Entries from
-``MAP_ENTRIES`` to 15 are stored and read back but not used.
+holds segment w / 2 (rounded down), entries 8 (w mod 2) to 8 (w mod 2) + 7, so entry
+4 v + q of a segment codes symbol v after predecessor q.
 
 Writing a set
 ~~~~~~~~~~~~~
@@ -463,13 +446,20 @@ measured them. A sample is stamped with window cycle c when the PHY took the cod
 window cycle c exactly ``CAL_DELAY`` edges before that edge. Only samples with
 0 <= c <= 255 are stored.
 
-Inside the block the sequencer counts edges from S, the edge that launches the window.
-Window cycle c enters the lanes at S + 2 + c and reaches the PHY at S + 7 + c. A sample
-that the PHY drives after edge S + 7 + c + ``CAL_DELAY`` is taken by the lane's sample
-register one edge later and by the top's holding register one edge after that. The
-stamp is therefore c = A - ``CAL_DELAY`` - 9, where A is the number of edges from S to
-the edge at which the holding register takes the sample. The fixed term of 9 edges is
-``STAMP_FIXED`` in the RTL and is the same in every lane.
+Inside the block the correlator counts edges from S, the edge at which the sequencer
+loads the top's ``cap_start`` register to launch the window. The fixed term is counted
+edge by edge, the same in every lane:
+
+- 2 edges from S to the lane input register taking window cycle 0 (the lane registers
+  ``cap_start`` at S + 1 and takes cycle c at S + 2 + c),
+- 5 edges from the lane input register to the PHY, which takes cycle c at S + 7 + c,
+- 1 edge for the lane's sample register, which takes a sample that the PHY drives after
+  edge S + 7 + c + ``CAL_DELAY``,
+- 1 edge for the top's holding register.
+
+The stamp is therefore c = A - ``CAL_DELAY`` - 9, where A is the number of edges from S
+to the edge at which the holding register takes the sample. The term of 9 edges is
+``STAMP_FIXED`` in the RTL.
 
 Sample buffer
 ~~~~~~~~~~~~~
@@ -547,8 +537,9 @@ Requests that meet
      - Drain writes go first. Firmware and correlator reads wait, at most four cycles, and
        their order is free. A firmware read returns the word as stored when it is served.
    * - firmware capture read and a capture window
-     - A read served while the window is active gets ERROR. A read that the engine has
-       taken before the window starts completes first, and the sequencer waits for it.
+     - A read served while the window is active gets ERROR. A read that the engine takes
+       while no window is active, even in the cycle in which a window would start,
+       holds the window back until the read has been served.
    * - firmware capture read and context reads
      - The lane answers context reads first. The firmware read waits for a free cycle.
    * - map commit and swap read-ahead in a lane
@@ -602,22 +593,30 @@ and release only after two edges of their clock.
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~
 
-- The slave is reset from the first ``hclk`` edge after ``hresetn`` falls. In reset it
-  drives ``hreadyout`` 1 and ``hresp`` 0 and takes no transfer.
-- ``hresetn`` also reaches the ``dsp_clk`` domain through a synchronizer of its own and ends
-  the engine's service of a transfer in flight. An access that the engine has begun is
-  finished but not acknowledged. A transfer in flight when ``hresetn`` is asserted may
-  or may not take effect, and a write takes effect whole or not at all.
+- The slave is in reset at every ``hclk`` edge from the first after ``hresetn`` falls to
+  the second or third after it rises, as its synchronizer resolves the release.
+- At the first edge of its reset the slave ends a transfer in flight and drops an
+  address phase taken at that edge. Both complete with ``hreadyout`` 1 and ``hresp`` 0.
+  The dropped one has no effect, and the one in flight may or may not take effect.
+- An address phase taken at a later edge of the reset is decided as usual. It gets
+  ERROR where the section on ERROR says so, and a read of ``SLAVE_STATUS`` is answered
+  at once. Any other transfer is held with wait states and is served normally once the
+  slave has left reset and the engine has dropped its acknowledge and reports idle. A
+  transfer started in the first or second cycle after ``hresetn`` rises is therefore
+  always served. If the slave is still in reset at the third edge after it took the
+  transfer, the transfer is dropped instead and completes with ``hreadyout`` 1 and
+  ``hresp`` 0.
+- ``hresetn`` also reaches the ``dsp_clk`` domain through a synchronizer of its own and
+  ends the engine's service of a transfer in flight. An access that the engine has begun
+  is finished but not acknowledged, and a write takes effect whole or not at all.
 - Nothing else in the ``dsp_clk`` domain is reset. The symbols, the maps and delays, the
   registers and a calibration run carry on, and ``dsp_ready`` keeps its value.
-- The slave serves address phases from the third ``hclk`` edge after ``hresetn`` rises.
-  Its first transfer waits until the engine has dropped its acknowledge and reports
-  idle, and is then served normally.
 
 Ports in reset
 ~~~~~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A transfer that the
+slave holds during its reset is served only after the reset.
 
 .. list-table::
    :header-rows: 1
@@ -628,7 +627,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - Behaviour
    * - AHB-Lite
      - ``hclk`` domain
-     - ``hreadyout`` 1, ``hresp`` 0, transfers ignored
+     - transfer in flight ended, later transfers held with wait states until the reset
+       ends (see ``hresetn`` alone)
    * - AHB-Lite
      - ``dsp_clk`` domain
      - ERROR for every transfer but a read of ``SLAVE_STATUS``

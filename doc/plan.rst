@@ -40,9 +40,39 @@ the PHY.
      - 23,000 each
      - map-set SRAM (``fakeram7_64x256``) and capture SRAM (``fakeram_256x128``)
 
-About 105,000 cells, 13 SRAMs and the PHY are placed in all. The number of map entries
-per segment (``MAP_ENTRIES``, 12 planned, 8 or 16 allowed) moves the partition's size
-most, and is fixed at RTL freeze together with the partition height.
+About 105,000 cells, 13 SRAMs and the PHY are placed in all.
+
+The number of map entries per segment (``MAP_ENTRIES``) moves the partition's size most.
+The requirements planned 12 and allow 8 to 16, so we synthesized the lane at each
+allowed value at the slow corner, with registers kept (Lane trial synthesis and the
+number of map entries):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``MAP_ENTRIES``
+     - Cells
+     - Registers
+     - Area (um2)
+   * - 8
+     - 15,343
+     - 3,810
+     - 5,195
+   * - 12
+     - 17,509
+     - 4,178
+     - 5,559
+   * - 16
+     - 19,568
+     - 4,498
+     - 5,896
+
+Sixteen entries come nearest the partition estimate of 23,000 cells, so ``MAP_ENTRIES``
+is 16. Each code is then indexed by its symbol and the previous symbol itself, as
+index = 4 x symbol + previous symbol. Synthesis must keep registers, because the four
+copies of the active map are equal from reset and would otherwise be merged into one
+that feeds all 48 lookups.
 
 Symbol pipeline
 ---------------
@@ -101,6 +131,34 @@ segment from the previous cycle.
 Each map bit feeds 48 lookups. Holding the active map in four copies cuts that to 12
 lookups a copy, and lets each copy sit beside the positions it serves.
 
+Lane ports
+----------
+
+The top drives every lane control port from a register and takes every answer into a
+register. The lane's own behaviour at these ports is as follows.
+
+- ``cfg_req`` is a one-cycle strobe with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``.
+  The lane answers each request with a one-cycle ``cfg_ack`` and ``cfg_rdata`` (0 for a
+  write), and the top sends one request at a time. ``cfg_addr[11:10]`` selects the lane
+  registers (00, index in [3:0]), the map-set words (01, set x 8 + word in [8:0]) or the
+  capture words (1x, entry x 4 + word in [9:0]).
+- Lane register indexes 5 to 15 read 0 and ignore writes, and a capture write is
+  acknowledged and has no effect. ``MAP_ACTIVE`` reads 0x100 after reset. A ``MAP_NEXT``
+  write is acknowledged once the shadow register holds the set.
+- An armed swap takes place as the ``sym_sof`` cycle enters the index stage, so the
+  lookup of that cycle uses the new set. ``SEG_DELAY`` is taken when the same cycle
+  enters the segment-delay stage's input.
+- ``cap_start`` is a one-cycle pulse with ``cap_window``. Window cycle 0 is the word that
+  the lane input register takes at the edge after the lane registers ``cap_start``, and
+  the lane then writes 256 consecutive cycles. A ``cap_start`` during a window restarts
+  it.
+- ``ctx_req`` is a one-cycle pulse with ``ctx_addr`` and ``ctx_pos``. ``ctx_valid``
+  follows it by 3 cycles, with ``ctx_data``. A request that meets a capture window, or
+  whose ``ctx_pos`` is above 47, is answered with 0.
+- The capture SRAM serves capture writes first and context reads next, and a capture
+  read on the ``cfg`` bus waits for a free cycle.
+- ``cal_sample`` and ``cal_valid`` are ``phy_pd`` and ``phy_pd_valid`` one register later.
+
 Clocking
 --------
 
@@ -112,7 +170,10 @@ Clock structure
   clock on ``phy_refclk`` and reach the tree through the PHY's fixed 100 ps arc, but
   our figures count from the PHY's ``dsp_clk`` pin.
 - ``u_dsp_clk_mux`` sits beside that pin, just above the halo. In ``test_mode`` it
-  passes ``scan_clk``.
+  passes ``scan_clk``. Both clock muxes are built from fixed library cells, an inverter
+  and an AO22, so that case analysis on ``test_mode`` blocks the unused clock. A mux
+  that synthesis maps freely can come out with a consensus term that passes both
+  clocks (Clock mux mapped with a consensus term).
 - A balanced pre-tree, placed by hand in the 9.76 um strip between the halo and the
   partitions, runs from the mux to each lane's ``clk`` pin (middle of its south edge)
   and up the middle channel, between ``u_lane1`` and ``u_lane2``, to the top strip. The
@@ -140,19 +201,20 @@ launched on edge N must therefore:
 - arrive at the PHY pin at most 903.3 + 180 - 45 - 30 = 1,008.3 ps after edge N, at SS,
 - change no earlier than 180 + 20 + 10 = 210 ps after edge N, at FF.
 
-A code reaches the PHY at the drive register's clock arrival plus its clock-to-output
-and about 18 um of M5. In the kit's Liberty a flop's clock-to-output is about 80 ps at
-SS and 40 ps at FF, and a buffer is about twice as fast at FF as at SS. Setup would
-allow an arrival of about 900 ps at SS, so the requirement's 600 ps limit binds. Hold
-needs an arrival of at least about 170 ps at FF, which is about 340 ps at SS. We
-therefore aim the drive registers at 400 to 520 ps at SS. That leaves 80 ps under the
-limit, and about 30 ps of hold margin at FF without a hold buffer on any of the 3,072
-drive bits.
+The lane's constraints take the pre-tree to reach each lane's ``clk`` pin 60 ps (FF) to
+150 ps (SS) after the PHY's ``dsp_clk`` pin. The lane's own tree reaches its drive
+registers 225 to 231 ps after the ``clk`` pin at SS and 121 to 125 ps after it at FF
+(Lane at 16 map entries, placement to GDS). The drive registers therefore see the edge
+at most 150 + 231 = 381 ps after the PHY's pin at SS and at least 60 + 121 = 181 ps
+after it at FF. The pre-tree's upper bound binds setup at SS and its lower bound binds
+hold at FF. The lane's constraints turn this into output delays against its ``clk`` pin
+(Partition port budgets), and the routed lane meets them with +248.8 ps of setup slack
+at SS and +16.4 ps of hold slack at FF at its PHY pins.
 
-The photodiode samples switch 150 ps after the PHY's pin, before our lanes' sample
-registers see the same edge at either corner. Their 13 inputs a lane take a delay in
-the lane's input path for hold, about 300 ps at SS, and still have most of the cycle for
-setup.
+The photodiode samples switch 150 ps after the PHY's pin, that is 0 to 90 ps after the
+lane's ``clk`` pin, before the lane's sample registers see the same edge at either
+corner. Their 13 inputs a lane are repaired for hold in the lane's input path, and
+still have most of the cycle for setup.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -165,25 +227,22 @@ Insertion budget
      - SS
      - FF
    * - to each lane's ``clk`` pin (pre-tree)
-     - at most 220 ps
-     - at least 90 ps
-   * - spread between the four ``clk`` pins
-     - 10 ps
-     - 10 ps
-   * - from a lane's ``clk`` pin to its registers
-     - at most 300 ps
-     -
+     - at most 150 ps
+     - at least 60 ps
+   * - from a lane's ``clk`` pin to its drive registers (measured)
+     - 225 to 231 ps
+     - 121 to 125 ps
    * - to any ``dsp_clk`` register
-     - at most 600 ps (limit), aim 400 to 520
+     - at most 600 ps (limit)
      -
-   * - top registers on lane paths, ingress registers and ``enc_clk``, against the
-       lanes' mean
-     - within 30 ps
-     - within 30 ps
 
-The pre-tree's lower bound at FF is what keeps the drive outputs free of hold buffers.
-It is padded with buffers if the tree comes out faster. The 30 ps band is the skew that
-sign-off allows at port registers in this kit.
+The drive registers' arrival of at most 381 ps at SS is well under the limit of 600 ps.
+The pre-tree must keep to both of its bounds, because the lane's drive outputs were
+closed against them and are not repaired at the top. Its upper bound leaves about 110 ps
+for some 160 um of wire behind the mux, so the pre-tree buffers and the ``dsp_clk`` mux
+are SLVT cells. The top's own tree is balanced to the lanes' mean register arrival, and
+sign-off holds the registers at ports within 45 ps (5% of the period) of their level's
+mean arrival.
 
 Floorplan
 ---------
@@ -218,16 +277,18 @@ Sizes and origins
   centres it over its PHY lane group. The channels between partitions are
   104.976 - 98 = 6.976 um, within the 12 um allowed, and the die's side margins are
   13.392 um (west) and 13.68 um (east).
-- The partition's first height is 130 um (481 rows). At 52% utilization that core holds
-  0.52 x 98 x 130 = 6,625 um2 of cells, taps and macros. The two SRAMs take
-  1,556 + 1,404 = 2,961 um2, which leaves 3,664 um2, or 0.16 um2 a cell for 23,000
-  cells with taps and scan. The height is fixed at RTL freeze from synthesis as
-  (cell area + tap area + 2,961 um2) / (0.52 x 98 um).
+- The partition is 130 um tall. Its rows start three row heights above the south edge,
+  so that the ends of the M5 supply straps stand clear of the ``phy_drv`` pins, and end
+  one row height below the north edge. The two SRAMs take 1,556 + 1,404 = 2,961 um2.
+  The routed lane at 16 map entries fills 53.0% of its core with cells, taps and SRAMs
+  (Lane at 16 map entries, placement to GDS). That is near the 52% target, so the
+  outline stays 98 x 130 um. The height is confirmed at RTL freeze, which has not been
+  declared yet.
 - The top strip above the partitions holds SRAMs 42 um tall. The lanes end at
   207.76 um. The SRAM row stands at 216.0 um (25 x 8.64), leaving an 8.24 um channel for
   the buses that run east and west, and ends at 258.0 um. A 6 um band to the north edge
-  takes the pins. The die's first height is therefore 264 um, and it moves with the
-  partition height.
+  takes the pins. The die is therefore 264 um tall, and it moves with the partition
+  height.
 
 .. list-table:: Origins (die coordinates, um)
    :header-rows: 1
@@ -306,7 +367,8 @@ Inside a partition
   wide. There are about 78 um of full width below the map SRAM and a band of about
   42 um below the capture SRAM.
 - The datapath runs north to south down the middle. The lookup, segment delay and
-  drive registers (about 1,500 flops with their muxes) fill the bottom band.
+  drive registers (768 flops each, about 2,400 with the delay history) fill the bottom
+  band with their muxes.
 - The drive registers take the bottom rows, each under its ``phy_drv`` pin.
 
 Pins
@@ -375,27 +437,31 @@ Pins
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - from y = 137.772 um up, 0.192 um apart
 
-The PHY's trims and samples have M6 pins, which the top reaches from the lanes' M5 pins
-by a via at the PHY's face. The supplies VDD and VSS are the M9 grid under the bump
+Every PHY signal pin has a shape on M5 and one on M6, centred on the same track (PHY
+views and assumptions). The top's wire from each lane's M5 pin therefore drops straight
+onto the PHY pin's M5 shape. The supplies VDD and VSS are the M9 grid under the bump
 sites below, and AVDD and AVSS are the PHY's M9 bars.
 
 Partition port budgets
 ----------------------
 
-Every lane input goes straight into a flop, with at most one gate in front, and every
-lane output comes straight from a flop. Ports between a lane and the top are therefore
-register to register, and each side gets half the period, counted from the mean clock
-arrival at the lane's port registers. The PHY ports take the PHY window instead,
-counted from the lane's ``clk`` pin with the pre-tree bounds of the insertion budget
-(90 ps early, 220 ps late):
+Every functional lane input but ``rst_n`` is registered in the lane, and every lane
+output comes straight from a flop. ``rst_n`` reaches the synchronous reset of every flop
+through a buffer tree. Ports between a lane and the top are therefore register to
+register, and each side gets half the period (451.65 ps), counted from the mean clock
+arrival at the lane's port registers. The PHY ports take the PHY window instead, counted
+from the lane's ``clk`` pin with the pre-tree bounds of the insertion budget (60 ps
+early, 150 ps late):
 
-- ``phy_drv`` and ``phy_trim`` output delay, max 45 - 180 + 220 = 85 ps and
-  min 90 - (180 + 20) = -110 ps,
-- ``phy_pd`` and ``phy_pd_valid`` input delay, max 150 - 90 = 60 ps and
-  min 150 - 220 = -70 ps.
+- ``phy_drv`` and ``phy_trim`` output delay, max 45 - 180 + 150 = 15 ps and
+  min 60 - (180 + 20) = -140 ps,
+- ``phy_pd`` and ``phy_pd_valid`` input delay, max 150 - 60 = 90 ps and
+  min 150 - 150 = 0 ps.
 
-Uncertainty (30 ps setup, 10 ps hold) comes on top of these in the constraints. These
-are the first cut, and the flat timing across both levels decides.
+Uncertainty (30 ps setup, 10 ps hold) comes on top of these in the constraints. The
+lane's sign-off configuration holds the constraints to the same budgets, the PHY ports
+against the ``clk`` pin and the others against the mean arrival. Flat timing across both
+levels has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -408,33 +474,33 @@ are the first cut, and the flat timing across both levels decides.
      - Driver or load
    * - ``sym_data``, ``sym_valid``, ``sym_sof``, ``rst_n``
      - in
-     - 452, 0 ps
+     - 451.65, 0 ps
      - mean arrival
      - ``BUFx4_ASAP7_75t_R``
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
-     - 452, 0 ps
+     - 451.65, 0 ps
      - mean arrival
      - ``BUFx4_ASAP7_75t_R``
    * - ``cap_start``, ``cap_window``, ``ctx_req``, ``ctx_addr``, ``ctx_pos``
      - in
-     - 452, 0 ps
+     - 451.65, 0 ps
      - mean arrival
      - ``BUFx4_ASAP7_75t_R``
    * - ``cfg_ack``, ``cfg_rdata``, ``ctx_valid``, ``ctx_data``, ``cal_sample``,
        ``cal_valid``
      - out
-     - 452, 0 ps
+     - 451.65, 0 ps
      - mean arrival
      - 10 fF
    * - ``phy_drv``, ``phy_trim``
      - out
-     - 85, -110 ps
+     - 15, -140 ps
      - ``clk`` pin
      - 5 fF
    * - ``phy_pd``, ``phy_pd_valid``
      - in
-     - 60, -70 ps
+     - 90, 0 ps
      - ``clk`` pin
      - ``BUFx4_ASAP7_75t_R``
    * - ``test_mode``, ``scan_en``, ``scan_in``
@@ -516,9 +582,10 @@ The limit is 3% of the supply per rail, analysed at the typical corner (0.7 V), 
      - 3% (21 mV)
 
 Each SRAM is taken at 3 mW and the PHY at 60 mW, spread evenly over its M8 bars. The
-rest comes from the workload's activity. A partition is fed at its M6 supply pins. The
-top is fed at bump sites on M9, one lattice per rail with a pitch of 43.2 um (every
-other M9 strap of the rail) in each direction:
+PHY's 60 mW is counted once, as its macro power in the top's sign-off configuration, and
+its Liberty views carry no leakage. The rest comes from the workload's activity. A
+partition is fed at its M6 supply pins. The top is fed at bump sites on M9, one lattice
+per rail with a pitch of 43.2 um (every other M9 strap of the rail) in each direction:
 
 - VDD at (27.0 + 43.2 i, 10.8 + 43.2 j) um, i = 0 to 9, j = 0 to 5, 60 sites,
 - VSS at (16.2 + 43.2 i, 32.4 + 43.2 j) um, i = 0 to 9, j = 0 to 5, 60 sites.
@@ -533,9 +600,10 @@ Threshold voltages
 ------------------
 
 SLVT cells may be at most 25% of the cells, counted at each level and over the whole
-block, without fill, decap and tap cells. Synthesis maps to LVT and RVT only, and SLVT
-is allowed only in timing repair. A short script counts
-the cells of each kind on the final netlists, and a level that goes over is repaired
+block, without fill, decap and tap cells. Synthesis maps to LVT and RVT only. The lane's
+layout reads no SLVT library, so the lane has no SLVT cell. At the top, SLVT is used for
+the clock pre-tree and the ``dsp_clk`` mux and may be used in timing repair, and the
+top's reports count the SLVT cells of its netlist. A level that goes over is repaired
 with LVT instead.
 
 Scan
@@ -558,7 +626,7 @@ their ports through.
    * - 0 to 15
      - ``u_lane<l>`` has chains 4l to 4l + 3
      - ``dsp_clk``
-     - about 1,050
+     - about 1,125
    * - 16 to 18
      - top
      - ``dsp_clk``
@@ -573,14 +641,22 @@ their ports through.
 - A lane's chains enter and leave on its west edge, and the top carries them to the
   die's west edge.
 - The kit's scan flop has only an inverted output, so a chain may invert. The scan shift
-  simulation takes each chain's polarity from the stitched netlist and checks every
-  chain end to end.
+  simulation must take each chain's polarity from the stitched netlist and check every
+  chain end to end. It is not written yet.
+- The CI floorplan check (``make lane-check``) holds the placed and the routed lane to
+  four chains that differ in length by at most two flops.
 
 Timing closure
 --------------
 
 Sign-off times both levels in both modes at SS and FF with extracted parasitics and 5%
 OCV. The top is timed against the lanes' views, which leave out paths inside the lanes,
-so a flat timing script reads both levels' netlists and parasitics together and checks
-every path across the boundary, the drive outputs against the PHY window above
-included.
+so a flat timing script must read both levels' netlists and parasitics together and
+check every path across the boundary, the drive outputs against the PHY window above
+included. That script is not written yet, and the routed top has not been timed.
+
+As sign-off extracts and times the routed lane, its setup slack is +53.9 ps at SS
+and +214 ps at FF, and its hold slack is +33.8 ps at SS and +8.8 ps at FF (Lane at 16
+map entries, placement to GDS). That sign-off run passed every layout, decks and timing
+check and failed only on items of the lane's sign-off configuration, which were fixed
+afterwards.
