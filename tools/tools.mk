@@ -15,3 +15,7 @@ layout = $(PNR) -log $(2) $(1) > /dev/null 2>&1 \
 # $(call prove,WORDS): words are top=NAME, work=DIR, netlist=FILE, stages=DIR, lib=MACRO_LIB, then RTL files.
 # The job file that it writes pins the thread count, which the command line may not.
 prove = EQUIV="$(EQUIV)" tools/equiv.sh $(1)
+
+# $(SIMULATE) SOURCES TOP LOG: one four-state run from X of the files listed in SOURCES, which fails on $error.
+# Test scripts take it as their last words.
+SIMULATE = env SIM="$(SIM)" tools/simulate.sh
