@@ -148,6 +148,31 @@ lane-check: $(LANE_DIR)/placed.def $(LANE_DIR)/final.def $(LANE_DIR)/dpd_lane.le
 lane-check-bad: $(LANE_DIR)/placed.def $(LANE_DIR)/dpd_lane.lef views/dpd_txphy.lef
 	tests/lane_check_bad.sh $(LANE_DIR)/placed.def $(LANE_DIR)/dpd_lane.lef $(CHECK_DIR)/bad $(CHECK_PNR)
 
+# SCAN SHIFT AND RESET SIMULATIONS
+# The scan shift runs every chain of a routed netlist, as traced from that netlist. The reset check runs the
+# RTL through both resets from X. Each has bad copies that it must fail.
+SIM_DIR := build/own_checks
+SCAN_CELLS := $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+LANE_SCAN_MODELS := $(SCAN_CELLS) models/fakeram7_64x256.sv models/fakeram_256x128.sv
+TOP_SCAN_MODELS := $(LANE_SCAN_MODELS) models/fakeram_256x64.sv models/fakeram7_256x32.sv rtl/dpd_txphy.sv
+RESET_X_SOURCES := $(BENCH_RTL) tb/dpd_phy_pkg.sv $(BENCH_MODELS) $(BENCH_CELLS)
+
+.PHONY: lane-scan-sim lane-scan-sim-bad top-scan-sim reset-x-check reset-x-check-bad
+lane-scan-sim: $(LANE_DIR)/final.v
+	SCAN_MODELS="$(LANE_SCAN_MODELS)" tests/scan_shift.sh $(SIM_DIR)/lane_scan dpd_lane 0-3 $< -- $(SIMULATE)
+
+lane-scan-sim-bad: $(LANE_DIR)/final.v
+	SCAN_MODELS="$(LANE_SCAN_MODELS)" tests/scan_shift_bad.sh $(SIM_DIR)/lane_scan_bad dpd_lane 0-3 $< -- $(SIMULATE)
+
+top-scan-sim: build/dpd_top/final.v $(LANE_DIR)/final.v
+	SCAN_MODELS="$(TOP_SCAN_MODELS)" tests/scan_shift.sh $(SIM_DIR)/top_scan dpd_top 0-19 $^ -- $(SIMULATE)
+
+reset-x-check: $(RESET_X_SOURCES) tests/reset_x_tb.sv
+	tests/reset_x_check.sh $(SIM_DIR)/reset_x $(RESET_X_SOURCES) -- $(SIMULATE)
+
+reset-x-check-bad: $(RESET_X_SOURCES) tests/reset_x_tb.sv
+	tests/reset_x_bad.sh $(SIM_DIR)/reset_x_bad $(RESET_X_SOURCES) -- $(SIMULATE)
+
 # CONTINUOUS INTEGRATION
 # Included makefiles add their own targets to CI_TARGETS.
 # The bench, its coverage and its mutants are judged by sign-off on the RTL alone.
@@ -160,6 +185,7 @@ function-check:
 top-early-synth: build/dpd_top/synth.v
 	signoff run -j 4 signoff/dpd_top.toml --early build/dpd_top/synth.v --out build/signoff/dpd_top.early
 
-CI_TARGETS += function-check lane-place lane-equiv lane-early lane-check lane-check-bad top-early-synth
+CI_TARGETS += function-check lane-place lane-equiv lane-early lane-check lane-check-bad top-early-synth \
+	reset-x-check reset-x-check-bad lane-scan-sim lane-scan-sim-bad
 .PHONY: ci
 ci: $(CI_TARGETS)
