@@ -50,7 +50,16 @@
   "seconds": 40,
   "instance": "dut.u_lane0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=swap",
+   "+test=delays",
+   "+test=calibration",
+   "+test=conflicts",
+   "+test=saturation",
+   "+test=ahb_errors",
+   "+test=dsp_reset",
+   "+test=dsp_pulse",
+   "+test=hclk_reset"
   ]
  },
  "spec": "doc/plan.rst",
