@@ -86,6 +86,22 @@ if {$functional} {
     set_output_delay {*}$outside -min 0 $ahb_outputs
 }
 
+# ENCODER CLOCK
+# enc_clk must leave the block when the ingress registers see the same rising edge. Once the tree is built,
+# its rising edge is timed as data against the clock pin of an ingress register near the middle of the die,
+# and captured on the next edge, so that it may lie 30 ps either side of that register beyond the
+# uncertainty. Sign-off removes no reconvergence pessimism, so the 5% derates of the 450 ps of tree that the
+# two share are allowed on top of that. With ideal clocks the comparison means nothing, and the port is left
+# unconstrained.
+if {$functional && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set ingress_clock [get_pins {u_ingress1.sym_valid*/CLK}]
+    set shared_derate 45
+    set_output_delay -clock dsp_clk -reference_pin $ingress_clock -rise \
+        -max [expr {$dsp_period - 30 - 30 - $shared_derate}] [get_ports enc_clk]
+    set_output_delay -clock dsp_clk -reference_pin $ingress_clock -rise \
+        -min [expr {30 + 10 + $shared_derate}] [get_ports enc_clk]
+}
+
 # CLOCK DOMAIN CROSSINGS
 # dsp_clk and hclk are asynchronous. Every crossing goes through a two-flop synchronizer or a
 # held register behind the handshake, so it is bounded to one dsp_clk period instead of being
@@ -125,20 +141,44 @@ if {$scan} {
     set_output_delay {*}$outside -max 3000 $scan_outputs
     set_output_delay {*}$outside -min 0 $scan_outputs
 }
-if {$mode eq "shift"} {
-    set_input_delay {*}$outside -max 3000 $ingress
-    set_input_delay {*}$outside -min 0 $ingress
-    set_input_delay {*}$outside -max 3000 $ahb_inputs
-    set_input_delay {*}$outside -min 0 $ahb_inputs
-    set_output_delay {*}$outside -max 3000 $ahb_outputs
-    set_output_delay {*}$outside -min 0 $ahb_outputs
+
+# The flow leaves test_mode and scan_en free, so that shift paths are repaired too. The tester drives
+# them on scan_clk like the chains.
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -max 3000 [get_ports {test_mode scan_en}]
+    set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+}
+
+# test_mode stands still in every mode, and sign-off holds it by case analysis. Left free here, it would
+# be timed as a clock gate at the clock muxes against scan_clk, and repair would string buffers on it.
+if {$mode eq "flow"} {
+    set_false_path -from [get_ports test_mode]
+}
+
+# The functional ports are driven and strobed on scan_clk in shift as well. The flow adds these delays to
+# the functional ones, so that repair sees both modes.
+set add [expr {$mode eq "flow" ? "-add_delay" : ""}]
+if {$scan} {
+    set_input_delay {*}$outside -max 3000 {*}$add $ingress
+    set_input_delay {*}$outside -min 0 {*}$add $ingress
+    set_input_delay {*}$outside -max 3000 {*}$add $ahb_inputs
+    set_input_delay {*}$outside -min 0 {*}$add $ahb_inputs
+    set_output_delay {*}$outside -max 3000 {*}$add $ahb_outputs
+    set_output_delay {*}$outside -min 0 {*}$add $ahb_outputs
 }
 
 # In functional mode scan_in reaches only scan inputs that scan_en leaves unselected, and nothing
 # outside reads scan_out. Both get a nominal delay, so that they count as constrained, and a false path.
+# Chain 19 runs on the hclk tree, so its ports take hclk and cross no domain.
 if {$mode eq "func"} {
-    set_input_delay 0 -clock dsp_clk $scan_inputs
-    set_output_delay 0 -clock dsp_clk $scan_outputs
+    set dsp_chains {}
+    for {set chain 0} {$chain < 19} {incr chain} {
+        lappend dsp_chains $chain
+    }
+    set_input_delay 0 -clock dsp_clk [get_ports [lmap chain $dsp_chains {string cat "scan_in\[$chain\]"}]]
+    set_output_delay 0 -clock dsp_clk [get_ports [lmap chain $dsp_chains {string cat "scan_out\[$chain\]"}]]
+    set_input_delay 0 -clock hclk [get_ports {scan_in[19]}]
+    set_output_delay 0 -clock hclk [get_ports {scan_out[19]}]
     set_false_path -from $scan_inputs
     set_false_path -to $scan_outputs
 }

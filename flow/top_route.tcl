@@ -1,0 +1,103 @@
+set top_corners {slow fast}
+source flow/top_libraries.tcl
+source flow/top_reports.tcl
+
+set build $::env(TOP_BUILD)
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *SDF* ICG*}
+
+set block [ord::get_db_block]
+set report $build/route.rpt
+file delete $report
+
+# Sinks of the pre-tree, for the insertion report.
+set lane_pins {}
+set encoder_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dpd_lane"} {
+        lappend lane_pins [$inst findITerm clk]
+    }
+}
+foreach iterm [[[$block findBTerm enc_clk] getNet] getITerms] {
+    foreach input [[$iterm getInst] getITerms] {
+        if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getSigType] eq "SIGNAL"} {
+            lappend encoder_pins $input
+        }
+    }
+}
+set lane_views [dict create slow $::env(LANE_LIB) fast $::env(LANE_LIB_FAST)]
+
+# GLOBAL ROUTE
+# The top routes on M2 to M7. Over a lane it finds only M7 and the M6 tracks that the lane's abstract
+# leaves open, and nothing routes over the PHY. Overflow stops the stage.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners groute {slow fast} $report
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10 -hold_missed_only
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set worst_setup [report_corners groute_repaired {slow fast} $report]
+report_insertion groute_repaired $report
+
+# Detailed routing takes a layout that nearly meets timing, within 3% of the period.
+if {$worst_setup < -0.03 * 903.3} {
+    error "setup misses by $worst_setup ps on global routes"
+}
+
+# DETAILED ROUTE
+# Four threads, and a time limit, so that a route that does not converge ends with its markers reported.
+set_thread_count 4
+detailed_route -output_drc $build/route_drc.rpt -droute_time_limit 2400 -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+repair_routed_timing -setup_margin 5 -hold_margin 10 -hold_args -hold_missed_only \
+    -route_args [list -droute_time_limit 1200]
+detailed_route -check_only -output_drc $build/route_drc.rpt
+set file [open $build/route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
+puts "router markers: $markers"
+
+# FILL
+# Fillers alone go in after routing, since decap cells placed now could break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# OUTPUTS
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build/route.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_sdc $build/final.sdc
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_corners route {slow fast} $report
+report_insertion route $report
+report_cells route $report
+report_lines $report [list "route markers: $markers"]
+report_clock_skew >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+if {$markers} {
+    error "$markers markers of the router are left"
+}
