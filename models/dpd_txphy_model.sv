@@ -62,7 +62,7 @@ module dpd_txphy (
     dpd_phy_pkg::trim_now[3] = trim_l3;
 
     // SAMPLE EVERY EIGHTH EDGE
-    present = (edge_number % 8) == 0;
+    present = ((edge_number % 8) == 0) && dpd_phy_pkg::samples_enabled;
     if (present) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (edge_number > dpd_phy_pkg::delay_cycles) begin

@@ -11,6 +11,7 @@ package dpd_phy_pkg;
   int unsigned delay_cycles = 0;              // from taking codes to presenting their sample
   int unsigned sample_position = 30;          // last symbol position the sample depends on
   int unsigned sample_seed = 0;
+  bit samples_enabled = 1;                    // 0 holds pd_valid low
   longint unsigned sample_edge = 0;           // edge after which the last sample was presented
   logic [11:0] sample_now [4];
 

@@ -3,6 +3,7 @@ module dpd_tb;
 
   // CLOCKS AND RESETS
   real period_ns;
+  real nominal_period_ns;
   real hclk_half_ns;
   logic phy_refclk;
   logic hclk;
@@ -96,6 +97,7 @@ module dpd_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       $display("NOTE dsp clock period %0.4f ns", period_ns);
     end
+    nominal_period_ns = period_ns;
     forever begin
       #(period_ns / 2.0);
       phy_refclk = ~phy_refclk;
@@ -127,6 +129,9 @@ module dpd_tb;
   localparam int SAMPLE_LOG = 4096;
   localparam longint unsigned NO_TAG = 64'hFFFF_FFFF_FFFF_FFFF;
   localparam int LATENCY = 6;
+
+  // Bench outputs change this long after the clock edge, so the design never samples them as they switch
+  localparam real DRIVE_DELAY_NS = 0.1;
 
   lane_model lanes [4];
   accumulator_model accumulators;
@@ -303,6 +308,10 @@ module dpd_tb;
   endfunction
 
   // INGRESS DRIVER
+  logic [95:0] next_data [4];
+  logic next_valid [4];
+  logic next_sof;
+
   function automatic void drive_word(longint unsigned tag);
     logic [95:0] data [4];
     bit valid [4];
@@ -346,10 +355,10 @@ module dpd_tb;
     end
 
     for (int lane = 0; lane < 4; lane++) begin
-      in_data[lane] <= data[lane];
-      in_valid[lane] <= valid[lane];
+      next_data[lane] = data[lane];
+      next_valid[lane] = valid[lane];
     end
-    in_sof <= sof;
+    next_sof = sof;
 
     // Model of every lane for this word
     slot = int'(tag % EXPECT_RING);
@@ -389,6 +398,12 @@ module dpd_tb;
     check_edge(edge_number);
     log_sample(edge_number);
     drive_word(edge_number + 1);
+    #(DRIVE_DELAY_NS);
+    for (int lane = 0; lane < 4; lane++) begin
+      in_data[lane] = next_data[lane];
+      in_valid[lane] = next_valid[lane];
+    end
+    in_sof = next_sof;
   end
 
   // Words already in the pipeline are not checked, for a reset that is about to hit them
@@ -441,8 +456,10 @@ module dpd_tb;
     slave_resets = 0;
   end
 
+  // The master is reset with the slave, so it drives IDLE from the moment hresetn falls
   always @(negedge hresetn) begin
     slave_resets++;
+    htrans = IDLE;
   end
 
   // Nothing after a hung transfer can be judged
@@ -451,33 +468,54 @@ module dpd_tb;
     $finish;
   end
 
+  task automatic bus_edge();
+    @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
   // Outputs are sampled half a cycle before the edge that uses them
   task automatic bus_cycle(output bit ready, output bit response, output logic [31:0] data);
     @(negedge hclk);
     ready = hreadyout;
     response = hresp;
     data = hrdata;
-    @(posedge hclk);
+    bus_edge();
   endtask
 
   task automatic bus_idle();
-    hsel <= $urandom_range(1);
-    htrans <= IDLE;
-    hwrite <= $urandom_range(1);
-    haddr <= 16'($urandom);
-    hsize <= 3'd2;
+    hsel = 1'($urandom_range(1));
+    htrans = IDLE;
+    hwrite = 1'($urandom_range(1));
+    haddr = 16'($urandom);
+    hsize = 3'd2;
   endtask
 
   task automatic bus_address(bit write, logic [15:0] address, logic [2:0] size);
-    hsel <= 1'b1;
-    htrans <= NONSEQ;
-    haddr <= address;
-    hwrite <= write;
-    hsize <= size;
-    hburst <= 3'($urandom_range(1));
-    hprot <= 4'($urandom);
-    hmastlock <= 1'b0;
+    // A master held in reset starts nothing, and the caller sees the transfer aborted
+    if (!hresetn) begin
+      bus_idle();
+      return;
+    end
+    hsel = 1'b1;
+    htrans = NONSEQ;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    hburst = 3'($urandom_range(1));
+    hprot = 4'($urandom);
+    hmastlock = 1'b0;
   endtask
+
+  // An ERROR takes exactly two cycles, and an OKAY transfer never shows hresp during its wait states
+  function automatic void check_response_shape(bit error, int waits, bit before_ready, bit before_response,
+                                               bit response_in_waits, string what);
+    if (error && (waits < 1 || before_ready || !before_response)) begin
+      fail($sformatf("%s: ERROR response without its first cycle", what));
+    end
+    if (!error && response_in_waits) begin
+      fail($sformatf("%s: hresp raised during the wait states of an OKAY transfer", what));
+    end
+  endfunction
 
   // Loops that call tasks carry a pragma that keeps them rolled, because the simulator would otherwise
   // copy every task body into each pass and the bench would take many minutes to compile.
@@ -532,13 +570,16 @@ module dpd_tb;
     logic [31:0] data;
     int waits;
     int resets_at_start;
+    bit before_ready;
+    bit before_response;
+    bit response_in_waits;
     result.data = '0;
     result.error = 0;
     result.aborted = 0;
     result.waits = 0;
     resets_at_start = slave_resets;
     if (!aligned) begin
-      @(posedge hclk);
+      bus_edge();
     end
     bus_address(write, address, size);
 
@@ -561,11 +602,17 @@ module dpd_tb;
       return;
     end
     bus_idle();
-    hwdata <= write ? wdata : 32'($urandom);
+    hwdata = write ? wdata : 32'($urandom);
 
     // DATA PHASE
     waits = 0;
+    ready = 1;
+    response = 0;
+    response_in_waits = 0;
     do begin
+      before_ready = ready;
+      before_response = response;
+      response_in_waits |= response;
       bus_cycle(ready, response, data);
       waits++;
     end while (!ready && hresetn && slave_resets == resets_at_start && waits < BUS_LIMIT);
@@ -582,6 +629,8 @@ module dpd_tb;
     result.data = data;
     result.error = response;
     result.waits = waits - 1;
+    check_response_shape(response, waits - 1, before_ready, before_response, response_in_waits,
+                         $sformatf("%s %h", write ? "write" : "read", address));
   endtask
 
   task automatic serve_pair(input logic [15:0] address, input logic [31:0] wdata,
@@ -592,6 +641,9 @@ module dpd_tb;
     int waits;
     int resets_at_start;
     bit cancelled;
+    bit before_ready;
+    bit before_response;
+    bit response_in_waits;
     write_result.data = '0;
     write_result.error = 0;
     write_result.aborted = 0;
@@ -599,7 +651,7 @@ module dpd_tb;
     read_result = write_result;
     resets_at_start = slave_resets;
     if (!aligned) begin
-      @(posedge hclk);
+      bus_edge();
     end
     bus_address(1'b1, address, 3'd2);
     waits = 0;
@@ -618,10 +670,16 @@ module dpd_tb;
 
     // WRITE DATA PHASE, READ ADDRESS PHASE
     bus_address(1'b0, address, 3'd2);
-    hwdata <= wdata;
+    hwdata = wdata;
     waits = 0;
     cancelled = 0;
+    ready = 1;
+    response = 0;
+    response_in_waits = 0;
     do begin
+      before_ready = ready;
+      before_response = response;
+      response_in_waits |= response;
       bus_cycle(ready, response, data);
       waits++;
       if (!ready && response && !cancelled) begin
@@ -639,6 +697,8 @@ module dpd_tb;
     end
     write_result.error = response;
     write_result.waits = waits - 1;
+    check_response_shape(response, waits - 1, before_ready, before_response, response_in_waits,
+                         $sformatf("write %h", address));
     if (cancelled) begin
       read_result.aborted = 1;
       return;
@@ -646,9 +706,15 @@ module dpd_tb;
 
     // READ DATA PHASE
     bus_idle();
-    hwdata <= 32'($urandom);
+    hwdata = 32'($urandom);
     waits = 0;
+    ready = 1;
+    response = 0;
+    response_in_waits = 0;
     do begin
+      before_ready = ready;
+      before_response = response;
+      response_in_waits |= response;
       bus_cycle(ready, response, data);
       waits++;
     end while (!ready && hresetn && slave_resets == resets_at_start && waits < BUS_LIMIT);
@@ -661,6 +727,8 @@ module dpd_tb;
     read_result.data = data;
     read_result.error = response;
     read_result.waits = waits - 1;
+    check_response_shape(response, waits - 1, before_ready, before_response, response_in_waits,
+                         $sformatf("read-back %h", address));
   endtask
 
   always begin
@@ -1001,15 +1069,36 @@ module dpd_tb;
     drive_zero = 0;
   endtask
 
+  // In test mode scan_clk drives both trees, so enc_clk must follow it
+  task automatic check_test_mode_clock();
+    #1.0;
+    scan_clk = 1'b0;
+    test_mode = 1'b1;
+    #1.0;
+    /* verilator unroll_disable */
+    repeat (8) begin
+      #4.0;
+      scan_clk = ~scan_clk;
+      #1.0;
+      if (enc_clk !== scan_clk) begin
+        fail($sformatf("enc_clk is %b in test mode with scan_clk at %b", enc_clk, scan_clk));
+      end
+    end
+    #4.0;
+    test_mode = 1'b0;
+  endtask
+
   task automatic reset_all();
     int cycles;
     dsp_rst_n = 1'b0;
     hresetn = 1'b0;
     suspend_checks();
+    check_test_mode_clock();
     /* verilator unroll_disable */
     repeat (6) @(posedge hclk);
-    hresetn <= 1'b1;
-    #0.37;
+    #(DRIVE_DELAY_NS);
+    hresetn = 1'b1;
+    #0.27;
     dsp_rst_n = 1'b1;
     fork
       data_restart();
@@ -1708,6 +1797,27 @@ module dpd_tb;
     check_read(ADDR_CAL_SAT, 32'h2, 32'hF, "CAL_SAT after clearing lane 0");
     write_word(ADDR_CAL_SAT, 32'h2);
     check_read(ADDR_CAL_SAT, 32'h0, 32'hF, "CAL_SAT after clearing lane 1");
+
+    // A window in which the PHY presents no photodiode sample stores and adds nothing
+    dpd_phy_pkg::samples_enabled = 0;
+    write_word(ADDR_CAL_HOLD, 32'h7);
+    check_read(ADDR_CAL_HOLD, 32'h0, 32'h7, "CAL_HOLD cleared");
+    write_word(ADDR_CAL_CTRL, CTRL_START);
+    poll(ADDR_CAL_STATUS, 32'h1, 32'h0, 3000, "run of one window without samples ends", status);
+    dpd_phy_pkg::samples_enabled = 1;
+    if (status[15:8] != 8'd1) begin
+      fail($sformatf("CAL_STATUS counts %0d windows after a window without samples, expected 1", status[15:8]));
+    end
+    check_read(ADDR_CAL_HOLD, 32'h1, 32'h7, "half 0 held after a window without samples");
+    check_read(ADDR_CAL_SAT, 32'h0, 32'hF, "CAL_SAT after a window without samples");
+    /* verilator unroll_disable */
+    for (int word = 0; word < 128; word += 11) begin
+      check_read(sample_address(word), words[word], '1, "half 0 kept over a window without samples");
+    end
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 4; lane++) begin
+      check_accumulator(lane, entry[lane], $sformatf("lane %0d after a window without samples", lane));
+    end
   endtask
 
   // CONFLICTS ON ONE RESOURCE
@@ -2112,7 +2222,7 @@ module dpd_tb;
       fork
         data_restart();
       join_none
-      @(posedge hclk);
+      bus_edge();
       bus_transfer(1'b0, ADDR_ID, 3'd2, '0, result, 1'b1);
       expect_result(result, 1'b1, "read in the first cycle after the dsp reset, while dsp_ready is low");
       wait_dsp_ready(100, cycles);
@@ -2196,6 +2306,144 @@ module dpd_tb;
   endtask
 
   // HCLK RESET ALONE
+  // Address phases at the first and second hclk edges after a long hresetn fall in the slave's
+  // synchronized reset. Each must be answered as it would be later: served, or a two-cycle ERROR.
+  task automatic post_reset_transfers();
+    bus_result_t result;
+    /* verilator unroll_disable */
+    for (int start_edge = 1; start_edge <= 2; start_edge++) begin
+      /* verilator unroll_disable */
+      for (int kind = 0; kind < 6; kind++) begin
+        logic [31:0] value;
+        logic [23:0] trim_before;
+        string what;
+        value = $urandom & 32'h00FF_FFFF;
+        trim_before = lanes[1].trim;
+        what = $sformatf("transfer %0d at hclk edge %0d after hresetn", kind, start_edge);
+
+        bus_edge();
+        hresetn = 1'b0;
+        /* verilator unroll_disable */
+        repeat (3) bus_edge();
+        hresetn = 1'b1;
+        if (start_edge == 2) begin
+          bus_edge();
+        end
+        case (kind)
+          0: begin
+            bus_transfer(1'b1, lane_register(1, REG_PHY_TRIM), 3'd2, value, result, 1'b1);
+            expect_result(result, 1'b0, $sformatf("%s, PHY_TRIM write", what));
+            if (!result.error && !result.aborted) begin
+              model_write(lane_register(1, REG_PHY_TRIM), value);
+            end
+          end
+          1: begin
+            bus_transfer(1'b0, lane_register(1, REG_PHY_TRIM), 3'd2, '0, result, 1'b1);
+            expect_result(result, 1'b0, $sformatf("%s, PHY_TRIM read", what));
+            if (result.data[23:0] !== trim_before) begin
+              fail($sformatf("%s: PHY_TRIM read returned %h, expected %h", what, result.data, trim_before));
+            end
+          end
+          2: begin
+            bus_transfer(1'b0, 16'h0020, 3'd2, '0, result, 1'b1);
+            expect_result(result, 1'b1, $sformatf("%s, unmapped read", what));
+          end
+          3: begin
+            bus_transfer(1'b1, lane_register(1, REG_PHY_TRIM), 3'd0, value, result, 1'b1);
+            expect_result(result, 1'b1, $sformatf("%s, byte write", what));
+          end
+          4: begin
+            bus_transfer(1'b1, ADDR_CAL_POS, 3'd2, 32'd50, result, 1'b1);
+            expect_result(result, 1'b1, $sformatf("%s, CAL_POS write of 50", what));
+          end
+          default: begin
+            bus_transfer(1'b0, ADDR_SLAVE_STATUS, 3'd2, '0, result, 1'b1);
+            expect_result(result, 1'b0, $sformatf("%s, SLAVE_STATUS read", what));
+            if (result.data !== 32'h1 || result.waits != 0) begin
+              fail($sformatf("%s: SLAVE_STATUS read returned %h after %0d wait states, expected 1 without wait",
+                             what, result.data, result.waits));
+            end
+          end
+        endcase
+        check_trim(1);
+        check_read(ADDR_CAL_POS, shadow_global[ADDR_CAL_POS / 4], 32'h3F, $sformatf("%s, CAL_POS", what));
+      end
+    end
+  endtask
+
+  // The dsp clock is slowed so that an access in flight keeps the engine busy well after hresetn
+  // has ended, and the first transfer after the reset must wait for it
+  localparam real SLOW_PERIOD_NS = 8.0;
+
+  task automatic busy_engine_resets();
+    bus_result_t result;
+    bus_result_t read_result;
+    logic [31:0] status;
+    int taken;
+    period_ns = SLOW_PERIOD_NS;
+    dsp_edges(2);
+    taken = 0;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 8; round++) begin
+      int resets_before;
+      bit short_pulse;
+      logic [23:0] old_trim;
+      logic [23:0] new_trim;
+      logic [31:0] value;
+      short_pulse = round % 2 == 1;
+      old_trim = lanes[3].trim;
+      new_trim = 24'($urandom);
+      resets_before = slave_resets;
+      fork
+        begin
+          /* verilator unroll_disable */
+          repeat (6 + 4 * round) @(posedge hclk);
+          #0.6;
+          hresetn = 1'b0;
+          if (short_pulse) begin
+            #0.3;
+          end else begin
+            /* verilator unroll_disable */
+            repeat (2) bus_edge();
+          end
+          hresetn = 1'b1;
+        end
+      join_none
+      bus_transfer(1'b1, lane_register(3, REG_PHY_TRIM), 3'd2, {8'h0, new_trim}, result);
+      if (!result.aborted) begin
+        expect_result(result, 1'b0, "PHY_TRIM write that ended before hresetn");
+        old_trim = new_trim;
+      end
+      wait (slave_resets != resets_before);
+      wait (hresetn === 1'b1);
+
+      // First transfer after the release, while the engine still finishes the old access
+      value = $urandom & 32'h00FF_FFFF;
+      bus_write_read(lane_register(0, REG_PHY_TRIM), value, result, read_result, 1'b1);
+      expect_result(result, 1'b0, "write in the first cycle after hresetn, engine busy");
+      expect_result(read_result, 1'b0, "read-back in the first cycle after hresetn, engine busy");
+      if (!result.error && !result.aborted) begin
+        model_write(lane_register(0, REG_PHY_TRIM), value);
+      end
+      if (read_result.data[23:0] !== value[23:0]) begin
+        fail($sformatf("read-back after hresetn with the engine busy returned %h, expected %h", read_result.data, value));
+      end
+
+      // The interrupted write took effect whole or not at all
+      read_word(lane_register(3, REG_PHY_TRIM), status);
+      if (status[23:0] !== old_trim && status[23:0] !== new_trim) begin
+        fail($sformatf("PHY_TRIM written across hresetn reads %h, neither %h nor %h", status, old_trim, new_trim));
+      end
+      taken += status[23:0] == new_trim;
+      lanes[3].trim = status[23:0];
+      check_trim(3);
+      check_trim(0);
+    end
+    note($sformatf("%0d of 8 writes interrupted by hresetn with a slow dsp clock took effect", taken));
+    period_ns = nominal_period_ns;
+    dsp_edges(2);
+  endtask
+
   task automatic test_hclk_reset();
     bus_result_t result;
     bus_result_t read_result;
@@ -2256,7 +2504,6 @@ module dpd_tb;
         default: bus_transfer(1'b1, map_address(2, 7, 7), 3'd2, new_contents[255:224], result);
       endcase
       wait (slave_resets != resets_before);
-      bus_idle();
       if (short_pulse) begin
         note($sformatf("hresetn pulse of 0.3 ns, %0.1f ns after an hclk edge, PHY_TRIM write aborted %0d", 0.2 * (round - 8) + 0.1,
                        result.aborted));
@@ -2264,11 +2511,11 @@ module dpd_tb;
 
       // Write and read-back in the first cycle after the release
       if (short_pulse) begin
-        @(posedge hclk);
+        bus_edge();
       end else begin
         /* verilator unroll_disable */
-        repeat (4) @(posedge hclk);
-        hresetn <= 1'b1;
+        repeat (4) bus_edge();
+        hresetn = 1'b1;
       end
       value = $urandom & 32'h00FF_FFFF;
       bus_write_read(lane_register(0, REG_PHY_TRIM), value, result, read_result, 1'b1);
@@ -2307,6 +2554,8 @@ module dpd_tb;
       end
       check_read(ADDR_CAL_DELAY, 32'd3, 32'h3FF, "CAL_DELAY kept over hresetn");
     end
+    post_reset_transfers();
+    busy_engine_resets();
     write_word(ADDR_CAL_CTRL, CTRL_STOP);
     write_word(ADDR_CAL_HOLD, 32'h3);
     poll(ADDR_CAL_STATUS, 32'h1, 32'h0, 3000, "run ends after STOP", status);
