@@ -53,6 +53,10 @@ if {![info exists ::env(SDC_NO_DRIVERS)]} {
 }
 set south_outputs [get_ports {phy_drv[*] phy_trim[*]}]
 set_load 5 $south_outputs
+
+# The PHY's pins take at most 100 ps of transition. The lane's drivers are held to 70 ps, which leaves room
+# for the short top wire to the PHY (about 3 fF and 340 ohm) and for the slow corner.
+set_max_transition 70 $south_outputs
 set_load 10 [get_ports {cfg_ack cfg_rdata[*] ctx_valid ctx_data[*] cal_sample[*] cal_valid scan_out[*]}]
 
 # PHY INTERFACE
