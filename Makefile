@@ -188,4 +188,7 @@ top-early-synth: build/dpd_top/synth.v
 CI_TARGETS += function-check lane-place lane-equiv lane-early lane-check lane-check-bad top-early-synth \
 	reset-x-check reset-x-check-bad lane-scan-sim lane-scan-sim-bad
 .PHONY: ci
-ci: $(CI_TARGETS)
+# The top's synthesis reads the lane's timing view by its absolute path, so the lane is built first.
+ci:
+	$(MAKE) lane-views
+	$(MAKE) $(CI_TARGETS)
