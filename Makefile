@@ -173,6 +173,17 @@ reset-x-check: $(RESET_X_SOURCES) tests/reset_x_tb.sv
 reset-x-check-bad: $(RESET_X_SOURCES) tests/reset_x_tb.sv
 	tests/reset_x_bad.sh $(SIM_DIR)/reset_x_bad $(RESET_X_SOURCES) -- $(SIMULATE)
 
+# FLAT TIMING
+# Both levels read flat, each lane instance with its own parasitics, at SS and FF in both modes, with the
+# insertion from the PHY's clock pin, the lanes' port registers and the SLVT share. The bad run spoils one
+# input or limit a case and must see each fail.
+.PHONY: flat-timing flat-timing-bad
+flat-timing: build/dpd_top/final.spef $(LANE_DIR)/final.spef
+	tests/flat_timing.sh build/own_flat
+
+flat-timing-bad: build/dpd_top/final.spef $(LANE_DIR)/final.spef
+	tests/flat_timing_bad.sh build/own_flat/bad
+
 # CONTINUOUS INTEGRATION
 # Included makefiles add their own targets to CI_TARGETS.
 # The bench, its coverage and its mutants are judged by sign-off on the RTL alone.
