@@ -56,4 +56,7 @@ and at FF for hold, in ps). Overflow is from global routing.
      - 18,577 (3.5% SLVT)
      - 765fe0d
 
+Sign-off of the routed lane at 765fe0d passed every check but the record (runs/lane-signoff-765fe0d.rst).
+Flat timing of both levels fails hold at FF by 23.7 ps (runs/flat-timing-765fe0d.rst).
+
 The records beside this file give the cause and outcome of each run that decided something.
