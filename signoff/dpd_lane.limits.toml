@@ -23,3 +23,7 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 13098                        # 98 x 133.65 um, 52% utilization at RTL freeze

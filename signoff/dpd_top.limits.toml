@@ -53,3 +53,7 @@ max = 7
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 117766                       # 440 x 267.65 um, the outline at 52% utilization in the partitions at RTL freeze
