@@ -21,6 +21,7 @@ FORCE:
 
 -include tb/bench.mk
 -include flow/top.mk
+-include flow/handoff.mk
 
 # LANE PARTITION
 LANE_DIR := build/dpd_lane
@@ -89,10 +90,12 @@ $(LANE_ROUTED) &: $(LANE_DIR)/route.stamp
 
 # GDS of the routed lane, the kit's cells streamed as instances. KLayout is an open tool, so it is run here.
 LANE_PYTHON := $(or $(PYTHON_EXE),python3)
-LANE_GDS_WORDS := $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
-$(eval $(call content_stamp,$(LANE_DIR)/gds.stamp,$(LANE_DIR)/final.def flow/lane_gds.py,$(LANE_GDS_WORDS)))
+LANE_SRAMS := fakeram7_64x256 fakeram_256x128
+LANE_GDS_WORDS := $(LANE_DIR)/final.def $(LANE_DIR)/final.gds --flavors R L \
+	--lef $(foreach sram,$(LANE_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) --no-layout $(LANE_SRAMS)
+$(eval $(call content_stamp,$(LANE_DIR)/gds.stamp,$(LANE_DIR)/final.def flow/gds_merge.py,$(LANE_GDS_WORDS)))
 $(LANE_DIR)/final.gds: $(LANE_DIR)/gds.stamp
-	$(LANE_PYTHON) flow/lane_gds.py $(LANE_GDS_WORDS) > $(LANE_DIR)/gds.log 2>&1 || { tail -30 $(LANE_DIR)/gds.log; exit 1; }
+	$(LANE_PYTHON) flow/gds_merge.py $(LANE_GDS_WORDS) > $(LANE_DIR)/gds.log 2>&1 || { tail -30 $(LANE_DIR)/gds.log; exit 1; }
 
 # Abstract of the routed lane for the top.
 $(eval $(call content_stamp,$(LANE_DIR)/abstract.stamp,$(LANE_DIR)/5_route.odb flow/lane_abstract.tcl flow/lane_abstract_pins.py,$(LANE_LAYOUT_ENV)))

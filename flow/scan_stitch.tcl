@@ -1,26 +1,28 @@
 set block [ord::get_db_block]
 
-# SCAN FLOPS BY HEIGHT
-set flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        lappend flops [list $inst $x $y]
+# SETTINGS
+# A partition sources this file as it stands: every scan flop goes into chains 0 to 3, cut into bands of
+# equal count from south to north so that each chain stays near its own pins on the west edge, and each band
+# runs in a serpentine over strips eight rows high, counted from its southmost flop. The top sets these
+# variables before each source, once a clock tree.
+if {![info exists scan_flops]} {
+    set scan_flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend scan_flops $inst
+        }
     }
+    set scan_first_chain 0
+    set scan_chain_count 4
+    set scan_axis y                    ;# the cut and the strips run along y, the serpentine along x
+    set scan_strip [expr {8 * 270}]
+    set scan_strips_from chain         ;# chain: from its first flop; die: from the die's origin
 }
-set flops [lsort -integer -index 2 $flops]
-set total [llength $flops]
-
-# CHAINS
-# The scan flops are cut into four bands of equal count from south to north, chain j taking band j, so each
-# chain stays near its own pins on the west edge. Inside a band the chain runs in a serpentine over strips
-# eight rows high. SDFH has QN only, so every stage of a chain inverts.
-set chain_count 4
-set strip_height [expr {8 * 270}]
-if {$total < $chain_count} {
-    error "scan stitch: only $total scan flops"
+if {[llength $scan_flops] < $scan_chain_count} {
+    error "scan stitch: only [llength $scan_flops] scan flops for $scan_chain_count chains"
 }
 
+# HELPERS
 # The net on a pin or port, made if there is none.
 proc net_of {term name} {
     set net [$term getNet]
@@ -65,26 +67,63 @@ proc remove_unread {net} {
     }
 }
 
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set band [lrange $flops $first $last]
-
-    # Serpentine order: strips from south to north, east-bound and west-bound in turn.
-    set base [lindex $band 0 2]
-    set keyed {}
-    foreach flop $band {
-        lassign $flop inst x y
-        set strip [expr {($y - $base) / $strip_height}]
-        set along [expr {$strip % 2 ? -$x : $x}]
-        lappend keyed [list $inst $strip $along]
+# A flop whose output reaches a synchronizer (a flop with an asynchronous set or clear) is kept off the
+# end of a chain, so that scan_out never taps a crossing.
+proc feeds_synchronizer {inst} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        return 0
     }
-    set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+    foreach iterm [$net getITerms] {
+        if {[string match DFFASR* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# CHAINS
+# The flops are cut into chains of equal count along the axis. Inside a chain the order takes the strips in
+# turn along the axis and runs across each one, forward and back alternately. SDFH has QN only, so every
+# stage of a chain inverts.
+if {$scan_axis eq "y"} {
+    set cut_index 2
+    set along_index 1
+} else {
+    set cut_index 1
+    set along_index 2
+}
+set located {}
+foreach inst $scan_flops {
+    lassign [$inst getLocation] x y
+    lappend located [list $inst $x $y]
+}
+set located [lsort -integer -index $cut_index $located]
+set total [llength $located]
+
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set chain [expr {$scan_first_chain + $index}]
+    set group [lrange $located [expr {$index * $total / $scan_chain_count}] \
+        [expr {($index + 1) * $total / $scan_chain_count - 1}]]
+    set origin [expr {$scan_strips_from eq "chain" ? [lindex $group 0 $cut_index] : 0}]
+    set keyed {}
+    foreach flop $group {
+        set strip [expr {([lindex $flop $cut_index] - $origin) / $scan_strip}]
+        set along [lindex $flop $along_index]
+        lappend keyed [list [lindex $flop 0] $strip [expr {$strip % 2 ? -$along : $along}]]
+    }
+    set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+
+    set last [expr {[llength $ordered] - 1}]
+    for {set swap $last} {$swap >= 0 && [feeds_synchronizer [lindex $ordered $swap]]} {incr swap -1} {}
+    if {$swap < 0} {
+        error "scan stitch: every flop of chain $chain feeds a synchronizer"
+    }
+    set ordered [lreplace [linsert $ordered end [lindex $ordered $swap]] $swap $swap]
 
     set scan_input_port "scan_in\[$chain\]"
     set previous [net_of [$block findBTerm $scan_input_port] $scan_input_port]
-    foreach entry $ordered {
-        set inst [lindex $entry 0]
+    foreach inst $ordered {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
         $scan_input connect $previous
@@ -97,5 +136,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_output disconnect
     $scan_output connect $previous
     remove_unread $tie_net
-    puts "scan chain $chain: [llength $ordered] flops"
+    puts "scan chain $chain: [llength $ordered] flops, ends on [[lindex $ordered end] getName]"
 }

@@ -49,7 +49,7 @@ $(eval $(call content_stamp,$(TOP_DIR)/pdn.stamp,$(TOP_DIR)/floorplan.odb flow/t
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top_pdn.tcl,$(TOP_DIR)/pdn.log)
 
-$(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_DIR)/pdn.odb flow/top_place.tcl flow/top_scan.tcl $(TOP_COMMON),$(TOP_LAYOUT_ENV)))
+$(eval $(call content_stamp,$(TOP_DIR)/place.stamp,$(TOP_DIR)/pdn.odb flow/top_place.tcl flow/top_scan.tcl flow/scan_stitch.tcl $(TOP_COMMON),$(TOP_LAYOUT_ENV)))
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def $(TOP_DIR)/place.v &: $(TOP_DIR)/place.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top_place.tcl,$(TOP_DIR)/place.log)
 
@@ -68,10 +68,13 @@ $(TOP_ROUTED) &: $(TOP_DIR)/route.stamp
 
 # GDS of the routed top with the kit's cells and the lanes' own GDS. KLayout is an open tool, so it is run here.
 TOP_PYTHON := $(or $(PYTHON_EXE),python3)
-TOP_GDS_WORDS := $(TOP_DIR)/final.def $(LANE_GDS) $(TOP_DIR)/final.gds
-$(eval $(call content_stamp,$(TOP_DIR)/gds.stamp,$(TOP_DIR)/final.def $(LANE_GDS) $(LANE_LEF) views/dpd_txphy.lef flow/top_gds.py,$(TOP_GDS_WORDS)))
+TOP_SRAMS := fakeram_256x64 fakeram7_256x32
+TOP_GDS_WORDS := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds --flavors R L SL \
+	--lef $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) views/dpd_txphy.lef $(LANE_LEF) \
+	--partition $(LANE_GDS) --no-layout $(TOP_SRAMS) dpd_txphy
+$(eval $(call content_stamp,$(TOP_DIR)/gds.stamp,$(TOP_DIR)/final.def $(LANE_GDS) $(LANE_LEF) views/dpd_txphy.lef flow/gds_merge.py,$(TOP_GDS_WORDS)))
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
-	$(TOP_PYTHON) flow/top_gds.py $(TOP_GDS_WORDS) > $(TOP_DIR)/gds.log 2>&1 || { tail -30 $(TOP_DIR)/gds.log; exit 1; }
+	$(TOP_PYTHON) flow/gds_merge.py $(TOP_GDS_WORDS) > $(TOP_DIR)/gds.log 2>&1 || { tail -30 $(TOP_DIR)/gds.log; exit 1; }
 
 # Constraints and taps of the placed top, before the clock tree.
 top-early: $(TOP_DIR)/place.def

@@ -58,127 +58,29 @@ if {$dsp_tree eq "" || $bus_tree eq ""} {
 set dsp_flops [flops_below $dsp_tree]
 set bus_flops [flops_below $bus_tree]
 
-set scan_flops 0
+set flop_count 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        incr flop_count
     }
 }
-if {[llength $dsp_flops] + [llength $bus_flops] != $scan_flops} {
-    error "scan stitch: [llength $dsp_flops] + [llength $bus_flops] flops on the trees, $scan_flops scan flops"
-}
-
-# HELPERS
-# The net on a pin or port, made if there is none.
-proc net_of {term name} {
-    set net [$term getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $term connect $net
-    }
-    return $net
-}
-
-# Removes a net that nothing reads, with the cells that only drive it, and so on backwards (the tie cells
-# that held scan_out low).
-proc remove_unread {net} {
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-        return
-    }
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT"} {
-            return
-        }
-        set driver [$iterm getInst]
-        foreach other [$driver getITerms] {
-            if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
-                return
-            }
-        }
-        lappend drivers $driver
-    }
-    set inputs {}
-    foreach driver $drivers {
-        foreach iterm [$driver getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
-    foreach input [lsort -unique $inputs] {
-        remove_unread $input
-    }
-}
-
-# A flop whose output reaches a synchronizer (a flop with an asynchronous set or clear) is kept off the
-# end of a chain, so that scan_out never taps a crossing.
-proc feeds_synchronizer {inst} {
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {[string match DFFASR* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
+if {[llength $dsp_flops] + [llength $bus_flops] != $flop_count} {
+    error "scan stitch: [llength $dsp_flops] + [llength $bus_flops] flops on the trees, $flop_count scan flops"
 }
 
 # CHAINS
-# A tree's flops are cut into chains of equal count from west to east. Inside a chain the order runs in a
-# serpentine over columns 10 um wide, north-bound and south-bound in turn. SDFH has QN only, so every stage
-# of a chain inverts.
-proc stitch {flops first_chain chain_count} {
-    set block [ord::get_db_block]
-    set column [ord::microns_to_dbu 10]
-    set located {}
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
-        lappend located [list $inst $x $y]
-    }
-    set located [lsort -integer -index 1 $located]
-    set total [llength $located]
-    for {set index 0} {$index < $chain_count} {incr index} {
-        set chain [expr {$first_chain + $index}]
-        set group [lrange $located [expr {$index * $total / $chain_count}] \
-            [expr {($index + 1) * $total / $chain_count - 1}]]
-        set keyed {}
-        foreach flop $group {
-            lassign $flop inst x y
-            set strip [expr {$x / $column}]
-            lappend keyed [list $inst $strip [expr {$strip % 2 ? -$y : $y}]]
-        }
-        set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+# A tree's flops are cut into chains of equal count from west to east, and inside a chain the order runs in
+# a serpentine over columns 10 um wide, counted from the die's west edge.
+set scan_axis x
+set scan_strip [ord::microns_to_dbu 10]
+set scan_strips_from die
 
-        set last [expr {[llength $ordered] - 1}]
-        for {set swap $last} {$swap >= 0 && [feeds_synchronizer [lindex $ordered $swap]]} {incr swap -1} {}
-        if {$swap < 0} {
-            error "scan stitch: every flop of chain $chain feeds a synchronizer"
-        }
-        set ordered [lreplace [linsert $ordered end [lindex $ordered $swap]] $swap $swap]
+set scan_flops $dsp_flops
+set scan_first_chain 16
+set scan_chain_count 3
+source flow/scan_stitch.tcl
 
-        set scan_input_port "scan_in\[$chain\]"
-        set previous [net_of [$block findBTerm $scan_input_port] $scan_input_port]
-        foreach inst $ordered {
-            set scan_input [$inst findITerm SI]
-            $scan_input disconnect
-            $scan_input connect $previous
-            set previous [net_of [$inst findITerm QN] "scan_chain${chain}_[$inst getId]"]
-        }
-
-        # The RTL ties scan_out low; the port now leaves the last flop of its chain.
-        set scan_output [$block findBTerm "scan_out\[$chain\]"]
-        set tie_net [$scan_output getNet]
-        $scan_output disconnect
-        $scan_output connect $previous
-        remove_unread $tie_net
-        puts "scan chain $chain: [llength $ordered] flops, ends on [[lindex $ordered end] getName]"
-    }
-}
-
-stitch $dsp_flops 16 3
-stitch $bus_flops 19 1
+set scan_flops $bus_flops
+set scan_first_chain 19
+set scan_chain_count 1
+source flow/scan_stitch.tcl
