@@ -1,7 +1,10 @@
 # SETTINGS
-# The lane holds 52% at RTL freeze (cells, taps and macros over the core). Until then the height is the
-# first estimate and synthesis still moves, so only a placement far off that target fails.
-set utilization_band {0.45 0.60}
+# The outline is set at RTL freeze from 52% utilization (cells, taps and macros over the core), and the
+# routed lane must hold that within half a point. Placement ends with 1.4 to 2.0% less cell area than
+# routing (both measured at RTL freeze), so the placed lane's band is the routed one less that growth
+# (plan, Sizes and origins).
+set routed_band {0.515 0.525}
+set placed_band {0.505 0.518}
 
 # Standard cells keep 2 um from the SRAMs, where the power grid stage cuts the rows.
 set sram_halo 2.0
@@ -116,11 +119,19 @@ check utilization {
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy]}]
     set utilization [expr {$area / $core_area}]
-    lassign $utilization_band low high
+    # A lane with any routed signal net is judged as routed.
+    set stage placed
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            set stage routed
+            break
+        }
+    }
+    lassign [set ${stage}_band] low high
     list [expr {$utilization >= $low && $utilization <= $high}] \
-        [format "%.1f%% (%d instances, %.0f um2 over a core of %.0f um2), band %.0f to %.0f%%" \
+        [format "%.1f%% (%d instances, %.0f um2 over a core of %.0f um2), %s band %.1f to %.1f%%" \
             [expr {100 * $utilization}] $counted [expr {$area / $units / $units}] \
-            [expr {$core_area / $units / $units}] [expr {100 * $low}] [expr {100 * $high}]]
+            [expr {$core_area / $units / $units}] $stage [expr {100 * $low}] [expr {100 * $high}]]
 }
 
 # KEEP-OUTS
@@ -349,7 +360,9 @@ proc macro_fault {inst corner orientation pins} {
     if {$x % [dbu $::grid_x] || $y % [dbu $::grid_y]} {
         lappend faults "origin off the grid"
     }
-    if {$::height - [$box yMax] < 0 || $::height - [$box yMax] >= [dbu $::grid_y]} {
+    # As high as the grid allows inside the core, whose rows end below the north edge.
+    set core_top [[[ord::get_db_block] getCoreArea] yMax]
+    if {$core_top - [$box yMax] < 0 || $core_top - [$box yMax] >= [dbu $::grid_y]} {
         lappend faults "not at the north edge"
     }
     set side_gap [expr {$corner eq "west" ? [$box xMin] : $::width - [$box xMax]}]

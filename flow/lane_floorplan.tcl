@@ -15,16 +15,17 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # OUTLINE
-# The lane is 98 um wide and its first height is 130 um. Its origin sits on the die's 0.432 x 8.64 um grid,
-# so its tracks and sites coincide with the top's. The rows end one row height below the north edge, so that
-# no rail or strap end crosses the outline. They start three row heights above the south edge: the M5 straps
-# end at the first rail, and with one row a strap end stood 0.056 um above the phy_drv pins under it, closer
-# than M5 spacing allows. The wires of those pins also need room on M4 to step around the straps.
+# The lane is 98 um wide and 133.65 um tall, the outline that 52% utilization gives at RTL freeze (plan,
+# Sizes and origins). Its origin sits on the die's 0.432 x 8.64 um grid,
+# so its tracks and sites coincide with the top's. The M5 straps end at the first and last rails, so the rows
+# keep clear of the pins on both edges: with one row between, a strap end stood 0.056 um from the pins,
+# closer than M5 spacing allows. The rows start three row heights above the south edge, where the wires of
+# the phy_drv pins also need room on M4 to step around the straps, and end two below the north edge.
 set width 98.0
-set height 130.0
+set height 133.65
 set row_height 0.27
 initialize_floorplan -die_area [list 0 0 $width $height] \
-    -core_area [list 0 [expr {3 * $row_height}] $width [expr {$height - $row_height}]] -site asap7sc7p5t
+    -core_area [list 0 [expr {3 * $row_height}] $width [expr {$height - 2 * $row_height}]] -site asap7sc7p5t
 
 # TRACKS
 # Every third M6 track (y = 0.144 + 0.192 k) is left out, so the lane never routes on it and the top can
@@ -36,7 +37,7 @@ make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.192
 make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.080 -y_pitch 0.192
 
 # MACROS
-# Origins are snapped to 0.432 um in x and 8.64 um in y, as close to the north edge as that allows.
+# Origins are snapped to 0.432 um in x and 8.64 um in y, as close to the top of the core as that allows.
 proc find_macro {master_name} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq $master_name} {
@@ -46,6 +47,8 @@ proc find_macro {master_name} {
     error "no instance of $master_name"
 }
 
+set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+
 proc snap_down {value step} {
     expr {floor($value / $step + 1e-6) * $step}
 }
@@ -54,7 +57,7 @@ proc snap_down {value step} {
 set map_ram [find_macro fakeram7_64x256]
 set map_master [$map_ram getMaster]
 set map_height [ord::dbu_to_microns [$map_master getHeight]]
-set map_y [snap_down [expr {$height - $map_height}] 8.64]
+set map_y [snap_down [expr {$core_top - $map_height}] 8.64]
 place_macro -macro_name [$map_ram getName] -location [list 0 $map_y] -orientation MY -exact
 
 # Capture SRAM in the north-east corner, over its full height; its pins face the centre unmirrored.
@@ -63,7 +66,7 @@ set capture_master [$capture_ram getMaster]
 set capture_width [ord::dbu_to_microns [$capture_master getWidth]]
 set capture_height [ord::dbu_to_microns [$capture_master getHeight]]
 set capture_x [snap_down [expr {$width - $capture_width}] 0.432]
-set capture_y [snap_down [expr {$height - $capture_height}] 8.64]
+set capture_y [snap_down [expr {$core_top - $capture_height}] 8.64]
 place_macro -macro_name [$capture_ram getName] -location [list $capture_x $capture_y] -orientation R0 -exact
 
 foreach ram [list $map_ram $capture_ram] {

@@ -160,7 +160,8 @@ switch -- $bad_case {
         [plain_cell] setLocation [dbu 40.0] [expr {[[$block getDieArea] yMax] - [dbu 0.27]}]
     }
     overfull {
-        # Buffers are piled in the middle of the core until the cells take 62% of it.
+        # Buffers are piled in the middle of the core until the cells take 53% of it, half a point over the
+        # placed band.
         set buffer [$db findMaster BUFx24_ASAP7_75t_R]
         set core [$block getCoreArea]
         set area 0.0
@@ -171,13 +172,42 @@ switch -- $bad_case {
             }
             set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
         }
-        set target [expr {0.62 * [$core dx] * double([$core dy])}]
+        set target [expr {0.53 * [$core dx] * double([$core dy])}]
         set count 0
         while {$area < $target} {
             set inst [odb::dbInst_create $block $buffer "overfull_[incr count]"]
             $inst setLocation [dbu 45.0] [dbu 20.25]
             $inst setPlacementStatus PLACED
             set area [expr {$area + double([$buffer getWidth]) * [$buffer getHeight]}]
+        }
+    }
+    outline-130 -
+    outline-140 {
+        # The lane is given another height, with its rows ending two row heights below the new north
+        # edge: 130 um was the outline before RTL freeze, and 140 um is one that leaves the lane too empty.
+        set height [dbu [string range $bad_case 8 end]]
+        set die [$block getDieArea]
+        $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] $height]
+        set row_top [expr {$height - [dbu 0.54]}]
+        set rows [$block getRows]
+        set last [lindex $rows 0]
+        foreach row $rows {
+            set box [$row getBBox]
+            if {[$box yMax] > $row_top} {
+                odb::dbRow_destroy $row
+            } elseif {[$box yMin] > [[$last getBBox] yMin]} {
+                set last $row
+            }
+        }
+        set box [$last getBBox]
+        set site [$last getSite]
+        set y [[$last getBBox] yMin]
+        set count [expr {[$box dx] / [$site getWidth]}]
+        while {$y + 2 * [$site getHeight] <= $row_top} {
+            incr y [$site getHeight]
+            set orient [expr {[$last getOrient] eq "R0" ? "MX" : "R0"}]
+            set last [odb::dbRow_create $block extra_row_$y $site [$box xMin] $y $orient HORIZONTAL \
+                $count [$site getWidth]]
         }
     }
     free-track-obstructed {
