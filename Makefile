@@ -43,7 +43,7 @@ LANE_COMMON := tools/tools.mk flow/lane_libraries.tcl $(LANE_SDC)
 
 LANE_VIEWS := $(LANE_DIR)/dpd_lane.lef $(LANE_DIR)/dpd_lane_ss.lib $(LANE_DIR)/dpd_lane_tt.lib $(LANE_DIR)/dpd_lane_ff.lib
 
-.PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-groute lane-cts lane-route lane-gds lane-abstract \
+.PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-groute lane-cts lane-route lane-eco lane-gds lane-abstract \
 	lane-views lane-equiv lane-early lane-signoff-timing lane-signoff lane-clean
 lane: lane-gds lane-views
 lane-synth: $(LANE_DIR)/synth.v
@@ -53,6 +53,7 @@ lane-place: $(LANE_DIR)/3_place.odb
 lane-groute: $(LANE_DIR)/groute.rpt
 lane-cts: $(LANE_DIR)/4_cts.odb
 lane-route: $(LANE_DIR)/5_route.odb
+lane-eco: $(LANE_DIR)/6_eco.odb
 lane-gds: $(LANE_DIR)/final.gds
 lane-abstract: $(LANE_DIR)/dpd_lane.lef
 lane-views: $(LANE_VIEWS)
@@ -83,10 +84,15 @@ $(eval $(call content_stamp,$(LANE_DIR)/cts.stamp,$(LANE_DIR)/3_place.odb flow/l
 $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/cts.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_cts.tcl,$(LANE_DIR)/4_cts.log)
 
-LANE_ROUTED := $(LANE_DIR)/5_route.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.sdc $(LANE_DIR)/final.spef
 $(eval $(call content_stamp,$(LANE_DIR)/route.stamp,$(LANE_DIR)/4_cts.odb flow/lane_route.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
-$(LANE_ROUTED) &: $(LANE_DIR)/route.stamp
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_route.tcl,$(LANE_DIR)/5_route.log)
+
+# The last timing fixes on extracted wires, fill and the routed outputs.
+LANE_ROUTED := $(LANE_DIR)/6_eco.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.sdc $(LANE_DIR)/final.spef
+$(eval $(call content_stamp,$(LANE_DIR)/eco.stamp,$(LANE_DIR)/5_route.odb flow/lane_eco.tcl flow/eco_changes.tcl tools/eco_repair.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(LANE_ROUTED) &: $(LANE_DIR)/eco.stamp
+	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_eco.tcl,$(LANE_DIR)/6_eco.log)
 
 # GDS of the routed lane, the kit's cells streamed as instances. KLayout is an open tool, so it is run here.
 LANE_PYTHON := $(or $(PYTHON_EXE),python3)
@@ -98,13 +104,13 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/gds.stamp
 	$(LANE_PYTHON) flow/gds_merge.py $(LANE_GDS_WORDS) > $(LANE_DIR)/gds.log 2>&1 || { tail -30 $(LANE_DIR)/gds.log; exit 1; }
 
 # Abstract of the routed lane for the top.
-$(eval $(call content_stamp,$(LANE_DIR)/abstract.stamp,$(LANE_DIR)/5_route.odb flow/lane_abstract.tcl flow/lane_abstract_pins.py,$(LANE_LAYOUT_ENV)))
+$(eval $(call content_stamp,$(LANE_DIR)/abstract.stamp,$(LANE_DIR)/6_eco.odb flow/lane_abstract.tcl flow/lane_abstract_pins.py,$(LANE_LAYOUT_ENV)))
 $(LANE_DIR)/dpd_lane.lef: $(LANE_DIR)/abstract.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_abstract.tcl,$(LANE_DIR)/abstract.log)
 	$(LANE_PYTHON) flow/lane_abstract_pins.py $@ >> $(LANE_DIR)/abstract.log
 
 # Timing views, one session a corner, from the constraints without driving cells.
-LANE_VIEW_INPUTS := $(LANE_DIR)/5_route.odb $(LANE_DIR)/final.spef flow/lane_views.tcl $(LANE_COMMON)
+LANE_VIEW_INPUTS := $(LANE_DIR)/6_eco.odb $(LANE_DIR)/final.spef flow/lane_views.tcl $(LANE_COMMON)
 $(foreach view,ss tt ff,$(eval $(call content_stamp,$(LANE_DIR)/views_$(view).stamp,$(LANE_VIEW_INPUTS),$(LANE_LAYOUT_ENV) $(view))))
 $(LANE_DIR)/dpd_lane_%.lib: $(LANE_DIR)/views_%.stamp
 	$(LANE_LAYOUT_ENV) LANE_VIEW_CORNER=$* SDC_NO_DRIVERS=1 $(call layout,flow/lane_views.tcl,$(LANE_DIR)/views_$*.log)

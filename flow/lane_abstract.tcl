@@ -1,6 +1,6 @@
 set results $::env(RESULTS_DIR)
 
-read_db $results/5_route.odb
+read_db $results/6_eco.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]

@@ -54,11 +54,7 @@ puts "antenna violations on global routes: $antennas"
 set_thread_count 4
 detailed_route -output_drc $results/5_route_drc.rpt -droute_time_limit 2400 -verbose 1
 
-# REPAIR ON EXTRACTED WIRES
-# Hold is brought back to the 10 ps margin on extracted wires, where it reads a few ps off the estimate,
-# and the changed nets are routed anew.
-repair_routed_timing -setup_margin 5 -hold_margin 10 -hold_args -hold_missed_only \
-    -route_args [list -droute_time_limit 1200]
+# MARKERS
 detailed_route -check_only -output_drc $results/5_route_drc.rpt
 set file [open $results/5_route_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $file]]
@@ -69,56 +65,9 @@ if {$markers} {
     error "$markers markers of the router are left"
 }
 
-# FREE M6 TRACKS
-# No signal wire of the lane may lie on a track that the top keeps (y = 0.144 + 0.192 k um).
-set m6 [[ord::get_db_tech] findLayer M6]
-set shapes [odb::new_dbWireShapeItr]
-set shape [odb::new_dbShape]
-set on_free_tracks 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
-        continue
-    }
-    odb::dbWireShapeItr_begin $shapes $wire
-    while {[odb::dbWireShapeItr_next $shapes $shape]} {
-        if {[$shape isVia] || [$shape getTechLayer] ne $m6} {
-            continue
-        }
-        set middle [expr {([$shape yMin] + [$shape yMax]) / 2}]
-        if {($middle - 144) % 192 == 0} {
-            incr on_free_tracks
-        }
-    }
-}
-puts "M6 wires on free tracks: $on_free_tracks"
-if {$on_free_tracks} {
-    error "$on_free_tracks M6 wires of the lane lie on tracks kept for the top"
-}
-
-# FILL
-# Fillers alone go in after routing, since decap cells placed now could break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement
-
 # OUTPUTS
-# The database and DEF are written before extraction, which drops the router's patches.
+# The database is written before extraction, which drops the router's patches. The timing on extracted
+# wires is what the ECO stage starts from.
 write_db $results/5_route.odb
-write_def $results/final.def
-write_verilog $results/final.v
-write_sdc $results/final.sdc
-
-# TIMING ON EXTRACTED WIRES
 extract_parasitics
-write_spef $results/final.spef
-read_spef $results/final.spef
 report_corners route $lane_corners $report
-report_clock_arrivals route $lane_corners $report
-report_phy_window route $report
-report_cell_count route $report
-report_design_area >> $report
-report_clock_skew >> $report
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} >> $report
-report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -8,7 +8,7 @@ set platform $::env(PLATFORM_DIR)
 set view $::env(LANE_VIEW_CORNER)
 set lane_corners [list [dict get {ss slow tt typical ff fast} $view]]
 source flow/lane_libraries.tcl
-read_db $results/5_route.odb
+read_db $results/6_eco.odb
 
 # The constraints are read without driving cells (SDC_NO_DRIVERS), because the clock port's driver would
 # otherwise be counted into every arc of the view.

@@ -21,7 +21,7 @@ TOP_LAYOUT_ENV := TOP_BUILD=$(TOP_DIR) TOP_NETLIST=$(TOP_DIR)/synth.v TOP_SDC=$(
 TOP_COMMON := tools/tools.mk flow/top_libraries.tcl flow/top_lefs.tcl flow/top_reports.tcl $(TOP_SDC) $(PHY_VIEWS) $(LANE_LEF) \
 	$(LANE_LIB) $(LANE_LIB_FAST)
 
-.PHONY: top top-views top-synth top-floorplan top-pdn top-place top-groute top-cts top-route top-gds top-early \
+.PHONY: top top-views top-synth top-floorplan top-pdn top-place top-groute top-cts top-route top-eco top-gds top-early \
 	top-signoff-timing top-clean
 top: top-gds
 top-views: $(PHY_VIEWS)
@@ -32,6 +32,7 @@ top-place: $(TOP_DIR)/place.odb
 top-groute: $(TOP_DIR)/groute.rpt
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-gds: $(TOP_DIR)/final.gds
 
 $(PHY_VIEWS) &: views/dpd_txphy_views.tcl
@@ -61,10 +62,15 @@ $(eval $(call content_stamp,$(TOP_DIR)/cts.stamp,$(TOP_DIR)/place.odb flow/top_c
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top_cts.tcl,$(TOP_DIR)/cts.log)
 
-TOP_ROUTED := $(TOP_DIR)/route.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sdc $(TOP_DIR)/final.spef
 $(eval $(call content_stamp,$(TOP_DIR)/route.stamp,$(TOP_DIR)/cts.odb flow/top_route.tcl $(TOP_COMMON),$(TOP_LAYOUT_ENV)))
-$(TOP_ROUTED) &: $(TOP_DIR)/route.stamp
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top_route.tcl,$(TOP_DIR)/route.log)
+
+# The last timing fixes on extracted wires, fill and the routed outputs.
+TOP_ROUTED := $(TOP_DIR)/eco.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sdc $(TOP_DIR)/final.spef
+$(eval $(call content_stamp,$(TOP_DIR)/eco.stamp,$(TOP_DIR)/route.odb flow/top_eco.tcl flow/eco_changes.tcl tools/eco_repair.tcl $(TOP_COMMON),$(TOP_LAYOUT_ENV)))
+$(TOP_ROUTED) &: $(TOP_DIR)/eco.stamp
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top_eco.tcl,$(TOP_DIR)/eco.log)
 
 # GDS of the routed top with the kit's cells and the lanes' own GDS. KLayout is an open tool, so it is run here.
 TOP_PYTHON := $(or $(PYTHON_EXE),python3)

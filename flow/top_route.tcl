@@ -63,41 +63,20 @@ if {$worst_setup < -0.03 * 903.3} {
 set_thread_count 4
 detailed_route -output_drc $build/route_drc.rpt -droute_time_limit 2400 -verbose 1
 
-# REPAIR ON EXTRACTED WIRES
-repair_routed_timing -setup_margin 5 -hold_margin 10 -hold_args -hold_missed_only \
-    -route_args [list -droute_time_limit 1200]
+# MARKERS
 detailed_route -check_only -output_drc $build/route_drc.rpt
 set file [open $build/route_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $file]]
 close $file
 puts "router markers: $markers"
-
-# FILL
-# Fillers alone go in after routing, since decap cells placed now could break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
-
-# OUTPUTS
-# The database and DEF are written before extraction, which drops the router's patches.
-write_db $build/route.odb
-write_def $build/final.def
-write_verilog $build/final.v
-write_sdc $build/final.sdc
-
-# TIMING ON EXTRACTED WIRES
-extract_parasitics
-write_spef $build/final.spef
-read_spef $build/final.spef
-report_corners route {slow fast} $report
-report_insertion route $report
-report_cells route $report
-report_lines $report [list "route markers: $markers"]
-report_clock_skew >> $report
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} >> $report
-report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 if {$markers} {
     error "$markers markers of the router are left"
 }
+
+# OUTPUTS
+# The database is written before extraction, which drops the router's patches. The timing on extracted
+# wires is what the ECO stage starts from.
+write_db $build/route.odb
+extract_parasitics
+report_corners route {slow fast} $report
+report_insertion route $report

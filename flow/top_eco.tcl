@@ -1,0 +1,84 @@
+set top_corners {slow fast}
+source flow/top_libraries.tcl
+source flow/top_reports.tcl
+source flow/eco_changes.tcl
+
+set build $::env(TOP_BUILD)
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *SDF* ICG*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set report $build/eco.rpt
+file delete $report
+
+# Sinks of the pre-tree, for the insertion report.
+set lane_pins {}
+set encoder_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dpd_lane"} {
+        lappend lane_pins [$inst findITerm clk]
+    }
+}
+foreach iterm [[[$block findBTerm enc_clk] getNet] getITerms] {
+    foreach input [[$iterm getInst] getITerms] {
+        if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getSigType] eq "SIGNAL"} {
+            lappend encoder_pins $input
+        }
+    }
+}
+set lane_views [dict create slow $::env(LANE_LIB) fast $::env(LANE_LIB_FAST)]
+
+# REPAIR ON EXTRACTED WIRES
+# The last fixes, on extracted wires, where hold reads a few ps off the route stage's estimate. Larger
+# fixes belong to the earlier stages.
+set before [instance_masters]
+set eco_setup_margin 5
+set eco_hold_margin 10
+set eco_route_limit 1200
+source tools/eco_repair.tcl
+set changes [eco_changes $before]
+
+# MARKERS
+detailed_route -check_only -output_drc $build/eco_drc.rpt
+set file [open $build/eco_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
+puts "router markers after the ECO: $markers"
+
+# FILL
+# Fillers alone go in after routing, since decap cells placed now could break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# OUTPUTS
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build/eco.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_sdc $build/final.sdc
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_corners eco {slow fast} $report
+report_lines $report $changes
+report_insertion eco $report
+report_cells eco $report
+report_lines $report [list "eco markers: $markers"]
+report_clock_skew >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+if {$markers} {
+    error "$markers markers of the router are left"
+}
