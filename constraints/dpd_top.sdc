@@ -11,10 +11,15 @@ set functional [expr {$mode in {func flow}}]
 set scan [expr {$mode in {shift flow}}]
 
 # CLOCKS
-# The PHY makes dsp_clk from its ref_clk. The clock is defined at the port, and reaches the tree
-# through the PHY's ref_clk to dsp_clk arc. It runs in shift too, where it clocks the PHY alone.
+# The PHY makes dsp_clk from its ref_clk and drives the tree from its dsp_clk pin. The port's clock
+# times the PHY's own checks, which its views give against ref_clk. dsp_clk is generated at the PHY's
+# dsp_clk pin: with the port's clock carried through the PHY, the timer ends the common part of every
+# dsp_clk path at ref_clk, the reference of those checks, and removes no pessimism of the 300 to 450 ps
+# of tree below it. Both run in shift too, where they clock the PHY alone.
 set dsp_period 903.3
-create_clock -name dsp_clk -period $dsp_period [get_ports phy_refclk]
+create_clock -name phy_refclk -period $dsp_period [get_ports phy_refclk]
+create_generated_clock -name dsp_clk -source [get_ports phy_refclk] -master_clock phy_refclk -divide_by 1 \
+    [get_pins u_phy/dsp_clk]
 
 if {$functional} {
     create_clock -name hclk -period 2500 [get_ports hclk]
@@ -28,7 +33,8 @@ if {$scan} {
 if {$mode eq "shift"} {
     create_generated_clock -name enc_clk -source [get_ports scan_clk] -divide_by 1 [get_ports enc_clk]
 } else {
-    create_generated_clock -name enc_clk -source [get_ports phy_refclk] -master_clock dsp_clk -divide_by 1 [get_ports enc_clk]
+    create_generated_clock -name enc_clk -source [get_pins u_phy/dsp_clk] -master_clock dsp_clk -divide_by 1 \
+        [get_ports enc_clk]
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -36,7 +42,8 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # The flow times both modes at once: the muxes never pass scan_clk and a functional clock together.
 if {$mode eq "flow"} {
-    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {dsp_clk hclk enc_clk}]
+    set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+        -group [get_clocks {phy_refclk dsp_clk hclk enc_clk}]
 }
 
 # MODE SETTINGS
@@ -107,7 +114,7 @@ if {$functional && [info exists ::clock_tree_built] && $::clock_tree_built} {
 # held register behind the handshake, so it is bounded to one dsp_clk period instead of being
 # timed, and hold across it is meaningless. The group keeps its paths, so the bound stands.
 if {$functional} {
-    set_clock_groups -asynchronous -allow_paths -group [get_clocks dsp_clk] -group [get_clocks hclk]
+    set_clock_groups -asynchronous -allow_paths -group [get_clocks {phy_refclk dsp_clk}] -group [get_clocks hclk]
     set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks hclk] $dsp_period
     set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks hclk]
     set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks dsp_clk] $dsp_period
@@ -183,12 +190,12 @@ if {$mode eq "func"} {
     set_false_path -to $scan_outputs
 }
 
-# In shift the drive registers shift on scan_clk while the PHY samples them on dsp_clk, and the
-# lanes' photodiode registers face the PHY the other way. Nothing taken across carries meaning, so
-# these crossings get a one-period bound and no hold check.
+# In shift the drive registers shift on scan_clk while the PHY samples them on its reference clock,
+# and the lanes' photodiode registers face the PHY the other way. Nothing taken across carries meaning,
+# so these crossings get a one-period bound and no hold check.
 if {$mode eq "shift"} {
-    set_max_delay -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks dsp_clk] $dsp_period
-    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks dsp_clk]
-    set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks scan_clk] $dsp_period
-    set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks scan_clk]
+    set_max_delay -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks phy_refclk] $dsp_period
+    set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks phy_refclk]
+    set_max_delay -ignore_clock_latency -from [get_clocks phy_refclk] -to [get_clocks scan_clk] $dsp_period
+    set_false_path -hold -from [get_clocks phy_refclk] -to [get_clocks scan_clk]
 }

@@ -113,8 +113,19 @@ foreach iterm $lane_pins {
 # The trunk's middle and head stand in the channel. The head sits in the 8 um band between the lanes
 # and the SRAM row, under the sample buffer, and drives the top's own tree.
 set channel_x [expr {([dict get $lane_x u_lane1] + [dict get $lane_x u_lane2]) / 2}]
-set trunk_net [clock_buffer clkpre_trunk_middle $pretree_cell $root_net [expr {$channel_x - 0.4}] [row_y 143.0]]
-set head_net [clock_buffer clkpre_trunk_head $pretree_cell $trunk_net [expr {$channel_x - 0.4}] [row_y 210.5]]
+set lane_box [[$block findInst u_lane1] getBBox]
+set lane_bottom [ord::dbu_to_microns [$lane_box yMin]]
+set lane_top [ord::dbu_to_microns [$lane_box yMax]]
+set sram_bottom 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        set sram_bottom [ord::dbu_to_microns [[$inst getBBox] yMin]]
+    }
+}
+set trunk_net [clock_buffer clkpre_trunk_middle $pretree_cell $root_net [expr {$channel_x - 0.4}] \
+    [row_y [expr {($lane_bottom + $lane_top) / 2}]]]
+set head_net [clock_buffer clkpre_trunk_head $pretree_cell $trunk_net [expr {$channel_x - 0.4}] \
+    [row_y [expr {($lane_top + $sram_bottom) / 2 - 0.6}]]]
 move_pins $top_pins $head_net
 
 detailed_placement
@@ -128,7 +139,8 @@ foreach name {clkpre_root clkpre_west clkpre_east clkpre_trunk_middle clkpre_tru
 # TOP TREES
 # Trees are built below the trunk's head, below the hclk mux and below every clock gate, which the builder
 # balances against the rest. Without this list it would start from scan_clk and buffer the pre-tree anew.
-# RVT cells below an SLVT root give the top's registers about the latency of the lanes' own trees.
+# LVT cells below an SLVT root keep the top's registers some 50 ps ahead of the lanes' registers, so that
+# the delays below can bring them to the lanes exactly.
 set hclk_mux ""
 foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
     if {[string match AO22* [[[$iterm getInst] getMaster] getName]]} {
@@ -142,7 +154,7 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-set_cts_config -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_SL
 clock_tree_synthesis -clk_nets $tree_nets -max_skew 20 -apply_ndr none
 report_cts -out_file $build/cts_tree.rpt
@@ -243,14 +255,15 @@ proc read_constraints {} {
 read_constraints
 
 # BALANCE WITH THE LANES
-# The top's registers are brought to the lanes' mean at SS by delay buffers between the trunk's middle and
-# its head, each about 35 ps; the fast corner follows and is reported.
+# The top's registers are brought to within 12 ps of the lanes' mean at SS by delay buffers of about
+# 22 ps between the trunk's middle and its head. The tree's own latency moves by some 40 ps between
+# placements, and this takes it up. The fast corner follows and is reported.
 set lane_views [dict create slow $::env(LANE_LIB) fast $::env(LANE_LIB_FAST)]
 set delay_net $trunk_net
-for {set step 1} {$step <= 8} {incr step} {
+for {set step 1} {$step <= 12} {incr step} {
     set gap [expr {[lane_target slow] - [mean_clock_arrival dsp_clk slow]}]
     puts [format "balance: the top's registers are %.1f ps ahead of the lanes' at SS" $gap]
-    if {$gap < 25} {
+    if {$gap < 12} {
         break
     }
     set head [$block findInst clkpre_trunk_head]
@@ -262,21 +275,104 @@ for {set step 1} {$step <= 8} {incr step} {
     detailed_placement
     read_constraints
 }
+
+# BALANCE THE TREES IN TEST MODE
+# In test mode scan_clk reaches the hclk tree straight from its port, and the dsp_clk tree through the
+# pre-tree and the delays above, some 300 ps later. Paths between the trees, and the tester's port
+# timing against the mean of both, would then need that much hold delay each. Buffers ahead of the hclk
+# mux's scan_clk input bring the hclk tree to the top's dsp_clk registers at SS instead. The first
+# buffer gives the step, the rest go in at once, and the last one is kept only if it narrows the gap.
+proc scan_arrival {clock corner} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set inst [$pin instance]
+        if {[get_property $inst is_macro] || ![regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
+            continue
+        }
+        with_output_to_variable text {
+            report_arrival -scene $corner -digits 3 $pin
+        }
+        if {[regexp {\(scan_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            set total [expr {$total + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    expr {$total / $count}
+}
+
+proc test_mode_gap {} {
+    expr {[scan_arrival dsp_clk slow] - [scan_arrival hclk slow]}
+}
+
+set scan_input [$hclk_mux findITerm B1]
+lassign [$hclk_mux getLocation] mux_x mux_y
+set mux_x [ord::dbu_to_microns $mux_x]
+set mux_y [ord::dbu_to_microns $mux_y]
+set scan_delays 0
+proc add_scan_delay {} {
+    global scan_input scan_delays mux_x mux_y
+    incr scan_delays
+    set input [$scan_input getNet]
+    $scan_input disconnect
+    set net [clock_buffer clkscan_hclk_delay$scan_delays BUFx12f_ASAP7_75t_R $input $mux_x \
+        [expr {$mux_y - 0.27 * $scan_delays}]]
+    $scan_input connect $net
+}
+
+set gap [test_mode_gap]
+puts [format "test mode: the hclk tree is %.1f ps ahead of the dsp_clk registers at SS" $gap]
+add_scan_delay
+detailed_placement
+read_constraints
+set step [expr {$gap - [test_mode_gap]}]
+set count [expr {int(round($gap / $step)) - 1}]
+for {set index 0} {$index < $count} {incr index} {
+    add_scan_delay
+}
+detailed_placement
+read_constraints
+set gap [test_mode_gap]
+while {$gap > $step / 2 && $scan_delays < 24} {
+    add_scan_delay
+    detailed_placement
+    read_constraints
+    set gap [test_mode_gap]
+}
+puts [format "test mode: %d buffers of %.1f ps, the hclk tree %.1f ps ahead at SS" $scan_delays $step $gap]
+
 foreach inst [$block getInsts] {
-    if {[string match clkpre_* [$inst getName]]} {
+    if {[regexp {^(clkpre_|clkscan_)} [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
 report_insertion cts_built $report
 
+write_db $build/cts_built.odb
+
 # REPAIR
 # Hold gets 10 ps in hand at both corners, for extraction and flat timing. The drops to the PHY are left
-# alone: their hold rests on the pre-tree's arrival at the lanes' clk pins. Hold takes some 7,600 buffers,
-# more than repair adds unasked, because no reconvergence pessimism is removed and because in shift both
-# trees run on scan_clk, with their registers some 300 ps apart.
+# alone: their hold rests on the pre-tree's arrival at the lanes' clk pins. Most of the hold delay goes to
+# the input ports, whose budgets count from the mean clock arrival with no credit for the tree that the
+# reference register and the capturing one share. The kit's delay cells, barred elsewhere with the other
+# small cells, serve here at about a third of the buffers.
 repair_design
 repair_timing -setup -setup_margin 10
+unset_dont_use {HB*xp67_ASAP7_75t_R}
 repair_timing -hold -hold_margin 10 -hold_missed_only -max_buffer_percent 80
+
+# Flat timing reads the ports against the mean of every register, the lanes' included, and the register
+# nearest that mean was reached 17 ps earlier than the top's own at FF. The inputs timed on dsp_clk and
+# on scan_clk are repaired once more as if their data came 25 ps earlier (35 ps on scan_clk, whose
+# flat reference is earlier still).
+set ingress_ports [get_ports {in_l*_data* in_l*_valid in_sof}]
+set shift_ports [get_ports {in_l*_data* in_l*_valid in_sof scan_in* hsel haddr* htrans* hwrite hsize* hburst*
+    hprot* hmastlock hwdata* hready}]
+set_input_delay {*}[at_mean_arrival dsp_clk] -min -25 $ingress_ports
+set_input_delay {*}[at_mean_arrival scan_clk] -min -35 -add_delay $shift_ports
+repair_timing -hold -hold_margin 10 -hold_missed_only -max_buffer_percent 80
+set_dont_use {HB*xp67_ASAP7_75t_R}
+read_constraints
 detailed_placement
 check_placement
 

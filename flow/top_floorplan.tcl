@@ -28,7 +28,17 @@ proc place_fixed {name x y orientation} {
 }
 
 # DIE AND ROWS
-initialize_floorplan -site asap7sc7p5t -die_area {0 0 440 264} -core_area {0.432 0 439.56 264}
+# The die's height follows the partition's: the lanes start at 77.76 um, an 8.24 um channel and the
+# 42 um SRAM row follow them, and a 6 um band to the north edge takes the pins (plan, Sizes and origins).
+proc master_height {master_name} {
+    ord::dbu_to_microns [[[ord::get_db] findMaster $master_name] getHeight]
+}
+set lane_y 77.76
+set lane_top [expr {$lane_y + [master_height dpd_lane]}]
+set sram_y [snap [expr {$lane_top + 8.24}] 0.048]
+set die_height [expr {$sram_y + [master_height fakeram_256x64] + 6.0}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 440 $die_height] \
+    -core_area [list 0.432 0 439.56 $die_height]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7
 
@@ -56,7 +66,6 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # PARTITIONS
 # Each lane sits over its PHY lane group, its bottom edge the first 8.64 um step at least 4 um
 # above the halo.
-set lane_y 77.76
 set lane_x {}
 foreach lane {0 1 2 3} {
     lappend lane_x [snap [expr {13.5 + 105 * $lane}] 0.432]
@@ -64,8 +73,8 @@ foreach lane {0 1 2 3} {
 
 # TOP STRIP SRAMS
 # One accumulator over each lane and the sample buffer at the middle, pins facing the middle
-# (an SRAM's pins are on its west edge in R0).
-set sram_y 216.0
+# (an SRAM's pins are on its west edge in R0). The row's height is on the M4 track pitch, which its
+# pins use.
 foreach name [instances_of fakeram_256x64] lane {0 1 2 3} offset {79.056 60.048 19.872 2.160} orientation {MY MY R0 R0} {
     place_fixed $name [expr {[lindex $lane_x $lane] + $offset}] $sram_y $orientation
 }
@@ -89,7 +98,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Pins are 192 nm deep from the die edge, four M5 (or M4) tracks apart.
 set pitch 0.192
 set north_size {0.024 0.192}
-set north_y [expr {264.0 - 0.096}]
+set north_y [expr {$die_height - 0.096}]
 set west_size {0.192 0.024}
 set west_x 0.096
 

@@ -41,6 +41,5 @@ foreach corner $top_corners {
 }
 
 # TIMER
-# Sign-off times without removing clock reconvergence pessimism, so the flow does too: a path between two
-# registers keeps the early and late derates of the tree that their clocks share.
-sta::set_crpr_enabled 0
+# Sign-off removes the pessimism of the tree that launch and capture share, and so does the flow.
+sta::set_crpr_enabled 1

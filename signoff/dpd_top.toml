@@ -21,6 +21,14 @@ modes = ["shift"]
 period_ns = 0.9033
 uncertainty_ns = [0.010, 0.030]
 
+# The port's clock times the PHY's own checks, and dsp_clk is generated from it one to one at the PHY's
+# dsp_clk pin, so it takes dsp_clk's limits in both modes.
+[[timing.clock]]
+name = ["phy_refclk"]
+modes = ["func", "shift"]
+period_ns = 0.9033
+uncertainty_ns = [0.010, 0.030]
+
 # Shift mode moves only the chains at 100 MHz; functional ports keep their budgets in a third of that period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "in_*", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hmastlock", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp"]

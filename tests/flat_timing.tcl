@@ -64,17 +64,6 @@ foreach lane $lanes {
 set ::clock_tree_built 1
 source constraints/dpd_top.sdc
 
-# The timer ends the common part of every dsp_clk path at the PHY's ref_clk pin, because that pin is
-# also the reference of the PHY's input checks, and so removes no pessimism of the tree below it (about
-# 30 ps of hold inside the lanes at FF). The clock is defined again at that pin, 3 ps after the port,
-# and enc_clk with it. Uncertainty, exceptions and port delays stay as the constraints set them.
-set dsp_period [get_property [get_clocks dsp_clk] period]
-create_clock -name dsp_clk -period $dsp_period [get_pins u_phy/ref_clk]
-if {$mode eq "func"} {
-    create_generated_clock -name enc_clk -source [get_pins u_phy/ref_clk] -master_clock dsp_clk \
-        -divide_by 1 [get_ports enc_clk]
-}
-
 # In shift the clock gates' test enables are held at 1, and the timer then passes no edge through the
 # gates, so their registers go untimed. Holding the enables at 0 instead times the same clock path,
 # with the gates' enable checks on top.
