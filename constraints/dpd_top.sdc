@@ -69,7 +69,11 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing models are written without drivers (SDC_NO_DRIVERS), since the clock port's driver would be
+# counted into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
