@@ -137,6 +137,17 @@ lane-signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/final.def
 lane-clean:
 	rm -rf $(LANE_DIR)
 
+# PICTURES
+# The README's pictures of the routed top and lane, drawn from their GDS with the macros' outlines from
+# their LEFs. They are committed, so they are made only on request.
+SRAM_LEFS := $(foreach sram,fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram_256x128,$(PLATFORM_DIR)/lef/$(sram).lef)
+.PHONY: pictures
+pictures: build/dpd_top/final.gds build/dpd_top/final.def $(LANE_DIR)/final.gds $(LANE_DIR)/dpd_lane.lef
+	$(LANE_PYTHON) flow/layout_picture.py build/dpd_top/final.gds build/dpd_top/final.def \
+		doc/images/dpd_top_routed.png $(SRAM_LEFS) views/dpd_txphy.lef $(LANE_DIR)/dpd_lane.lef
+	$(LANE_PYTHON) flow/layout_picture.py $(LANE_DIR)/final.gds $(LANE_DIR)/final.def \
+		doc/images/dpd_lane_routed.png $(SRAM_LEFS)
+
 # FLOORPLAN CHECK
 # The placed and the routed lane against the floorplan and scan targets, then bad copies of the placed lane,
 # each of which the check must fail for its own reason.
