@@ -26,21 +26,25 @@ the PHY.
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells, routed
      - Macros
    * - top
      - ``dpd_top``
      - 1
-     - 13,000
+     - 10,858 (4,603 synthesized)
      - four accumulator SRAMs (``fakeram_256x64``), the sample buffer
        (``fakeram7_256x32``) and the PHY ``u_phy`` (``dpd_txphy``)
    * - partition
      - ``dpd_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 23,000 each
+     - 23,121 each (19,568 synthesized)
      - map-set SRAM (``fakeram7_64x256``) and capture SRAM (``fakeram_256x128``)
 
-About 105,000 cells, 13 SRAMs and the PHY are placed in all.
+The function is complete, so the figures are those of the routed layout (Top hold by path
+class). The first estimate of the top, 13,000 cells, assumed more logic than the top
+synthesized to; about 1,400 of its routed cells are hold delay, most of it on the input
+ports. In all 103,342 standard cells, 13 SRAMs and the PHY are placed (flat timing's
+count).
 
 The number of map entries per segment (``MAP_ENTRIES``) moves the partition's size most.
 The requirements planned 12 and allow 8 to 16, so we synthesized the lane at each
@@ -166,9 +170,12 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 - The PHY makes ``dsp_clk`` from ``ref_clk`` (top port ``phy_refclk``) and drives it from
-  the middle of its north face, at die (219.948, 60) um. The constraints define the
-  clock on ``phy_refclk`` and reach the tree through the PHY's fixed 100 ps arc, but
-  our figures count from the PHY's ``dsp_clk`` pin.
+  the middle of its north face, at die (219.948, 60) um. The constraints define a clock
+  on ``phy_refclk``, which times the PHY's own checks, and generate ``dsp_clk`` from it at
+  the PHY's ``dsp_clk`` pin through the PHY's fixed 100 ps arc. Our figures count from
+  that pin. Carried through the PHY as one clock, the timer ended the common part of
+  every ``dsp_clk`` path at ``ref_clk``, the reference of the PHY's checks, and removed no
+  pessimism of the tree below it (Top hold by path class).
 - ``u_dsp_clk_mux`` sits beside that pin, just above the halo. In ``test_mode`` it
   passes ``scan_clk``. Both clock muxes are built from fixed library cells, an inverter
   and an AO22, so that case analysis on ``test_mode`` blocks the unused clock. A mux
@@ -189,7 +196,41 @@ Clock structure
   and its synchronizers, in the middle of the top strip. It is asynchronous to
   ``dsp_clk``.
 - ``scan_clk`` enters on the west edge and reaches both muxes. In shift mode it clocks
-  every scanned register of both trees, and ``enc_clk`` carries it too.
+  every scanned register of both trees, and ``enc_clk`` carries it too. The ``dsp_clk``
+  tree is some 260 ps longer than the ``hclk`` tree, so 12 to 13 buffers ahead of the
+  ``hclk`` mux's ``scan_clk`` input bring the two trees within 10 ps of each other at SS
+  in test mode. Paths between the trees and the tester's port timing then need no more
+  hold delay than those inside one tree.
+
+Clock latency targets, each measured at SS from the PHY's ``dsp_clk`` pin and met by the
+flow's own feedback, so that a new placement does not move them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point
+     - Target
+     - How it is held
+   * - each lane's ``clk`` pin
+     - 60 ps (FF) to 150 ps (SS)
+     - fixed SLVT pre-tree, placed by hand
+   * - mean of the top's ``dsp_clk`` registers
+     - the lanes' mean register arrival, within 12 ps
+     - LVT tree, then 22 ps delay steps on the trunk until within 12 ps
+   * - mean of the ingress registers
+     - within 5% of the period (45 ps) of the top's mean
+     - a delay buffer on each ingress leaf
+   * - ``hclk`` tree in test mode
+     - the top's ``dsp_clk`` registers, within 13 ps
+     - 25 ps delay steps ahead of the ``hclk`` mux's ``scan_clk`` input
+
+The tree under the trunk's head moved its mean by about 40 ps between placements
+(341 to 417 ps). In the three placements built with these steps, the trunk took two delay
+steps each and the top's registers ended 3.0 ps later to 6.9 ps earlier than the lanes'
+mean at SS, and the hclk tree 7.7 ps later to 9.7 ps earlier than the dsp_clk registers
+in test mode. The routed top of the committed layout has its registers 0.3 ps from the
+lanes' mean at SS and 7.9 ps later at FF.
 
 PHY window
 ~~~~~~~~~~
@@ -277,21 +318,27 @@ Sizes and origins
   centres it over its PHY lane group. The channels between partitions are
   104.976 - 98 = 6.976 um, within the 12 um allowed, and the die's side margins are
   13.392 um (west) and 13.68 um (east).
-- The partition is 130 um tall. Its rows start three row heights above the south edge,
-  so that the ends of the M5 supply straps stand clear of the ``phy_drv`` pins, and end
-  one row height below the north edge. The two SRAMs take 1,556 + 1,404 = 2,961 um2.
-  At RTL freeze the routed lane fills 53.4% of its core with cells, taps and SRAMs
-  (6,742 um2 over 12,616 um2, floorplan check). At the 52% target its core would be
+- The partition's height is set at RTL freeze from 52% utilization of its core by cells,
+  taps and SRAMs. At RTL freeze the routed lane, then 130 um tall, took 6,742 um2 of
+  cells, taps and SRAMs (the two SRAMs 1,556 + 1,404 = 2,961 um2). At 52% its core is
   6,742 / 0.52 = 12,965 um2, which over the core's 97.86 um width is 132.49 um of rows,
-  so the partition would be 133.65 um tall (495 row heights of 0.27 um, four of them
-  outside the rows) and the die 267.65 um. The routed lane closes timing at 53.4% with
-  no global-route overflow, so we keep the 98 x 130 um outline and the 264 um die, 1.4
-  points above the target.
+  so the partition is 133.65 um tall (495 row heights of 0.27 um) and the die
+  267.65 um at most.
+- Its rows start three row heights above the south edge and end two below the north
+  edge, so that the ends of the M5 supply straps stand clear of the pins on both edges
+  (with one row at the north edge a strap end stood 0.056 um from the pins). That leaves
+  490 rows, a core of 97.86 x 132.3 um = 12,947 um2 as the floorplan check counts it
+  (12,960 um2 with the core's full width of 97.956 um).
+- Laid out at 98 x 133.65 um, the routed lane fills 52.0% of its core (6,734 um2) and the
+  placed lane 51.3% (6,643 um2). Placement ends with 1.4% (at 133.65 um) to 2.0% (at
+  130 um) less cell area than routing, so the floorplan check holds the routed lane to
+  51.5 to 52.5% and the placed lane to 52.5 / 1.014 = 51.8% down to 51.5 / 1.020 = 50.5%.
 - The top strip above the partitions holds SRAMs 42 um tall. The lanes end at
-  207.76 um. The SRAM row stands at 216.0 um (25 x 8.64), leaving an 8.24 um channel for
-  the buses that run east and west, and ends at 258.0 um. A 6 um band to the north edge
-  takes the pins. The die is therefore 264 um tall, and it moves with the partition
-  height.
+  211.41 um. The SRAM row stands 8.24 um above them, on the M4 pitch that its pins use,
+  at 4,576 x 0.048 = 219.648 um, leaving the 8.24 um channel for the buses that run east
+  and west, and ends at 261.648 um. A 6 um band to the north edge takes the pins. The
+  die is therefore 267.648 um tall (117,765 um2), and the floorplan script derives it
+  from the partition's height.
 
 .. list-table:: Origins (die coordinates, um)
    :header-rows: 1
@@ -307,38 +354,38 @@ Sizes and origins
      - R0
    * - ``u_lane0``
      - (13.392, 77.76)
-     - 98 x 130
+     - 98 x 133.65
      - R0
    * - ``u_lane1``
      - (118.368, 77.76)
-     - 98 x 130
+     - 98 x 133.65
      - R0
    * - ``u_lane2``
      - (223.344, 77.76)
-     - 98 x 130
+     - 98 x 133.65
      - R0
    * - ``u_lane3``
      - (328.320, 77.76)
-     - 98 x 130
+     - 98 x 133.65
      - R0
    * - accumulator SRAM, lane 0
-     - (92.448, 216.0)
+     - (92.448, 219.648)
      - 16.72 x 42
      - MY
    * - accumulator SRAM, lane 1
-     - (178.416, 216.0)
+     - (178.416, 219.648)
      - 16.72 x 42
      - MY
    * - accumulator SRAM, lane 2
-     - (243.216, 216.0)
+     - (243.216, 219.648)
      - 16.72 x 42
      - R0
    * - accumulator SRAM, lane 3
-     - (330.480, 216.0)
+     - (330.480, 219.648)
      - 16.72 x 42
      - R0
    * - sample buffer
-     - (216.0, 216.0)
+     - (216.0, 219.648)
      - 8.36 x 42
      - R0
 

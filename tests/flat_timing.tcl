@@ -83,16 +83,19 @@ with_output_to_variable text {
 puts [string trim $text]
 
 # SLACK
-set side [dict get {slow max fast min} $corner]
-set check [dict get {slow setup fast hold} $corner]
-set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-verdict [expr {$worst >= 0}] [format "%s worst %.1f ps, total %.1f ps" $check $worst $total]
-with_output_to_variable text {
-    report_checks -path_delay $side -group_path_count 5 -format end
+# Setup and hold at each corner. Hold keeps the layout flow's margin of 10 ps, since the levels are
+# closed apart and flat timing is where what one level left to the other shows.
+foreach {side check limit} {max setup 0.0 min hold 10.0} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    verdict [expr {$worst >= $limit}] [format "%s worst %.1f ps, total %.1f ps, limit %.0f ps" $check $worst \
+        $total $limit]
+    with_output_to_variable text {
+        report_checks -path_delay $side -group_path_count 5 -format end
+    }
+    puts $text
+    report_checks -path_delay $side -fields {slew cap fanout} -digits 1
 }
-puts $text
-report_checks -path_delay $side -fields {slew cap fanout} -digits 1
 
 # UNCONSTRAINED ENDPOINTS
 # Two kinds are expected. In func the chain heads' scan inputs come from scan_in, which the constraints

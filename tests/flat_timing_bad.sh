@@ -25,10 +25,15 @@ awk '
 extra=$output/extra.sdc
 echo 'set_case_analysis 0 [get_pins {u_correlator.accum_port_wdata[39]$_DFFE_PP_/CLK}]' >"$extra"
 
+# HOLD UNCERTAINTY
+# A hold uncertainty of 40 ps in place of 10 takes 30 ps from every hold check, more than the margin.
+uncertain=$output/uncertain.sdc
+echo 'set_clock_uncertainty -hold 40 [all_clocks]' >"$uncertain"
+
 # CASES
 # Each case runs the slow functional session with one input spoiled and names the line that must fail.
-# The case without a lane SPEF stops at once, so five sessions of one thread run at a time.
-names=(insertion port_skew slvt parasitics missing_spef unconstrained)
+# The case without a lane SPEF stops at once, so six sessions of one thread run at a time.
+names=(insertion port_skew slvt parasitics missing_spef unconstrained hold_margin)
 settings=(
     "INSERTION_LIMIT=100"
     "PORT_SKEW_LIMIT=1"
@@ -36,6 +41,7 @@ settings=(
     "LANE_SPEF=$scaled"
     "LANE_SPEF=$output/absent.spef"
     "EXTRA_SDC=$extra"
+    "EXTRA_SDC=$uncertain"
 )
 expected=(
     "^FAIL slow func insertion max"
@@ -44,6 +50,7 @@ expected=(
     "^FAIL slow func setup worst -"
     "^FAIL slow func missing input"
     "^FAIL slow func unconstrained endpoints [1-9]"
+    "^FAIL slow func hold worst"
 )
 
 pids=()
@@ -80,5 +87,5 @@ for index in "${!names[@]}"; do
         failed=1
     fi
 done
-rm -f "$scaled" "$extra"
+rm -f "$scaled" "$extra" "$uncertain"
 exit $failed
