@@ -17,27 +17,59 @@ BENCH_SOURCES := $(BENCH_RTL) tb/dpd_phy_pkg.sv $(BENCH_MODELS) $(BENCH_CELLS) $
 .PHONY: bench-build bench
 bench-build: $(BENCH_DIR)/obj/$(BENCH_TOP)
 
+BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	--x-initial unique --x-assign unique -j 4
+
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) design.json tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-		--x-initial unique --x-assign unique -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	$(BENCH_VERILATOR) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
 		--Mdir $(BENCH_DIR)/obj --top-module $(BENCH_TOP) -o $(BENCH_TOP) $(BENCH_SOURCES) \
 		> $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 # A run passes only when its last line, apart from figures and the simulator's own, is BENCH PASS
-bench: bench-build
+# $(call bench_runs,FOLDER,RUNS)
+define bench_runs
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(2); do \
 		start=$$(date +%s.%N); \
-		$(BENCH_DIR)/obj/$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
+		$(1)/obj/$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(1)/$$run.log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		last=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^[[:space:]]*$$' $(BENCH_DIR)/$$run.log | tail -1); \
-		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
+		last=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^[[:space:]]*$$' $(1)/$$run.log | tail -1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/$$run.log; then \
 			printf '%-12s pass %6.1f s\n' $$run $$seconds; \
 		else \
-			printf '%-12s FAIL %6.1f s  %s\n' $$run $$seconds "$$(grep -m1 'BENCH FAIL' $(BENCH_DIR)/$$run.log)"; \
+			printf '%-12s FAIL %6.1f s  %s\n' $$run $$seconds "$$(grep -m1 'BENCH FAIL' $(1)/$$run.log)"; \
 			failed=1; \
 		fi; \
 	done; \
-	grep -h '^FIGURE ' $(BENCH_DIR)/*.log; \
+	grep -h '^FIGURE ' $(1)/*.log; \
 	exit $$failed
+endef
+
+bench: bench-build
+	$(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS))
+
+# LONG RUNS
+# Runs of thousands of calibration windows stay out of design.json, so that sign-off's bench stays short.
+# The lanes' datapath sets their pace, so they are built apart with threads and a stronger compile.
+# A copy of the RTL folder can stand in for rtl/ (tests/bench_long_bad.sh).
+BENCH_LONG_DIR := build/bench_long
+BENCH_LONG_RUNS := window_limit window_wrap
+BENCH_LONG_RTL_DIR := rtl
+BENCH_LONG_SOURCES := $(patsubst rtl/%,$(BENCH_LONG_RTL_DIR)/%,$(BENCH_SOURCES))
+
+.PHONY: bench-long bench-long-bad
+bench-long: $(BENCH_LONG_DIR)/obj/$(BENCH_TOP)
+	$(call bench_runs,$(BENCH_LONG_DIR),$(BENCH_LONG_RUNS))
+
+$(BENCH_LONG_DIR)/obj/$(BENCH_TOP): $(BENCH_LONG_SOURCES) design.json tb/bench.mk
+	@mkdir -p $(BENCH_LONG_DIR)
+	$(BENCH_VERILATOR) --threads 4 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O2" \
+		--Mdir $(BENCH_LONG_DIR)/obj --top-module $(BENCH_TOP) -o $(BENCH_TOP) $(BENCH_LONG_SOURCES) \
+		> $(BENCH_LONG_DIR)/build.log 2>&1 || { tail -30 $(BENCH_LONG_DIR)/build.log; exit 1; }
+
+# Sequencer mutants that the long runs must fail
+BENCH_LONG_BAD_DIR := build/bench_long_bad
+
+bench-long-bad:
+	tests/bench_long_bad.sh $(BENCH_LONG_BAD_DIR)

@@ -115,7 +115,16 @@ module dpd_tb;
   end
 
   initial begin
+    string run;
     watchdog_ns = 60000.0;
+    // A window without samples takes about 0.25 us, so the long runs get room for twice their windows
+    if ($value$plusargs("test=%s", run)) begin
+      if (run == "window_limit") begin
+        watchdog_ns = 5.0e6;
+      end else if (run == "window_wrap") begin
+        watchdog_ns = 40.0e6;
+      end
+    end
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: run did not end within %0.0f ns", watchdog_ns));
@@ -2575,6 +2584,192 @@ module dpd_tb;
     poll(ADDR_CAL_STATUS, 32'h1, 32'h0, 3000, "run ends after STOP", status);
   endtask
 
+  // LONG CALIBRATION RUNS
+  // Firmware counts the windows by their hold flags and releases each half when it sees it held.
+  // A half is set again only by the window after next, which cannot start before that release, so
+  // every window is counted exactly once.
+  localparam int QUIET_READS = 4000;          // CAL_HOLD reads without a window before the run counts as stuck
+  localparam int LIMIT_WINDOWS = 16'h20A5;    // bit 13 of the count decides the end
+  localparam int WRAP_WINDOWS = 65536;
+
+  int windows_counted;
+  logic [1:0] halves_kept;                    // seen held and not yet released
+  int sampled_from;                           // first window of the current stretch with samples, or -1
+
+  // Windows are counted up to target. The halves of the last two stay held, so that the sequencer
+  // then waits before window target.
+  task automatic count_windows(int target);
+    logic [31:0] hold;
+    logic [31:0] status;
+    int quiet;
+    quiet = 0;
+    /* verilator unroll_disable */
+    while (windows_counted < target && failures == 0) begin
+      int half;
+      half = windows_counted % 2;
+      read_word(ADDR_CAL_HOLD, hold);
+      if (hold[half] && !halves_kept[half]) begin
+        windows_counted++;
+        quiet = 0;
+        if (windows_counted <= target - 2) begin
+          write_word(ADDR_CAL_HOLD, 32'(1 << half));
+        end else begin
+          halves_kept[half] = 1'b1;
+        end
+      end else if (hold[1 - half] && !halves_kept[1 - half]) begin
+        fail($sformatf("half %0d held out of turn after %0d windows", 1 - half, windows_counted));
+      end else begin
+        quiet++;
+        if (quiet % 64 == 0) begin
+          read_word(ADDR_CAL_STATUS, status);
+          if (!status[0]) begin
+            fail($sformatf("run ended after %0d windows, CAL_STATUS %h", windows_counted, status));
+          end else if (quiet >= QUIET_READS) begin
+            fail($sformatf("no window completes after %0d windows, CAL_STATUS %h", windows_counted, status));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic release_halves(logic [1:0] halves);
+    write_word(ADDR_CAL_HOLD, {30'd0, halves});
+    halves_kept &= ~halves;
+  endtask
+
+  // Photodiode samples are switched only while the sequencer waits, so a window has all its samples or none
+  task automatic set_sampling(bit enable);
+    if (enable && sampled_from < 0) begin
+      sampled_from = windows_counted;
+    end else if (!enable) begin
+      sampled_from = -1;
+    end
+    dpd_phy_pkg::samples_enabled = enable;
+  endtask
+
+  // Window numbers of the last window in the capture entries, and of the last two in the buffer where
+  // they had samples
+  task automatic check_window_numbers(string what);
+    int last;
+    logic [31:0] data;
+    last = windows_counted - 1;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 4; lane++) begin
+      read_word(capture_address(lane, 255, 3), data);
+      if (data[31:25] !== 7'(last)) begin
+        fail($sformatf("%s: capture of lane %0d holds window number %0d, expected %0d (window %0d)",
+                       what, lane, data[31:25], last % 128, last));
+      end
+    end
+    /* verilator unroll_disable */
+    for (int back = 0; back < 2; back++) begin
+      int window;
+      window = last - back;
+      if (sampled_from < 0 || window < sampled_from) begin
+        continue;
+      end
+      read_word(sample_address(128 * (window % 2) + 127 * back), data);
+      if (data[31:22] !== 10'(window) || data[13:12] !== 2'(3 * back)) begin
+        fail($sformatf("%s: buffer half %0d holds window %0d lane %0d, expected window %0d lane %0d",
+                       what, window % 2, data[31:22], data[13:12], window % 1024, 3 * back));
+      end
+    end
+  endtask
+
+  // The sequencer waits before window windows_counted, with that many windows finished
+  task automatic check_waiting(string what);
+    logic [31:0] status;
+    poll(ADDR_CAL_STATUS, 32'h3, 32'h3, 400, $sformatf("%s: waiting before window %0d", what, windows_counted), status);
+    if (status[15:8] !== 8'(windows_counted) || status[3:2] !== 2'b00) begin
+      fail($sformatf("%s: CAL_STATUS %h counts %0d windows, expected %0d (%0d windows) and no window in progress",
+                     what, status, status[15:8], windows_counted % 256, windows_counted));
+    end
+    check_read(ADDR_CAL_CTRL, CTRL_START, 32'h7, $sformatf("%s: CAL_CTRL while waiting", what));
+    check_read(ADDR_CAL_HOLD, 32'h3, 32'h7, $sformatf("%s: both halves held", what));
+    check_window_numbers(what);
+    note($sformatf("%s: CAL_STATUS %h", what, status));
+  endtask
+
+  // Once the run has ended, releasing both halves starts no window
+  task automatic check_ended(string what);
+    logic [31:0] status;
+    poll(ADDR_CAL_STATUS, 32'h3, 32'h0, 400, $sformatf("%s: run ended", what), status);
+    if (status[15:8] !== 8'(windows_counted) || status[3:2] !== 2'b00) begin
+      fail($sformatf("%s: CAL_STATUS %h counts %0d windows, expected %0d (%0d windows) and no window in progress",
+                     what, status, status[15:8], windows_counted % 256, windows_counted));
+    end
+    check_read(ADDR_CAL_CTRL, 32'h0, 32'h7, $sformatf("%s: CAL_CTRL after the run", what));
+    check_read(ADDR_CAL_HOLD, 32'h3, 32'h7, $sformatf("%s: both halves held after the run", what));
+    check_window_numbers(what);
+    release_halves(2'b11);
+    dsp_edges(2000);
+    check_read(ADDR_CAL_HOLD, 32'h0, 32'h7, $sformatf("%s: no window after the run", what));
+    check_read(ADDR_CAL_STATUS, {16'd0, 8'(windows_counted), 8'd0}, 32'hFF0F, $sformatf("%s: CAL_STATUS after the run", what));
+    note($sformatf("%s: %0d windows counted, CAL_STATUS %h", what, windows_counted, status));
+  endtask
+
+  // Stops at the listed window counts, each checked while the sequencer waits. A correlation of 128 words
+  // takes nearly eight times as long as a window without samples, so only the windows up to a stop that
+  // follows within two get samples.
+  task automatic count_through(int stops [$], string what);
+    set_sampling(stops[0] <= 2);
+    write_word(ADDR_CAL_CTRL, CTRL_START);
+    /* verilator unroll_disable */
+    foreach (stops[index]) begin
+      count_windows(stops[index]);
+      if (failures > 0) begin
+        return;
+      end
+      check_waiting($sformatf("%s at %0d windows", what, stops[index]));
+      if (index + 1 == stops.size()) begin
+        return;
+      end
+      set_sampling(stops[index + 1] <= windows_counted + 2);
+
+      // Window windows_counted needs its own half. The other half is the next stop's if that stop follows at once.
+      if (stops[index + 1] == windows_counted + 1) begin
+        release_halves(2'(1 << (windows_counted % 2)));
+      end else begin
+        release_halves(2'b11);
+      end
+    end
+  endtask
+
+  task automatic long_run_setup(int windows);
+    drive_zero = 1;
+    windows_counted = 0;
+    halves_kept = 2'b00;
+    sampled_from = -1;
+    configure_calibration(0, 30, windows);
+  endtask
+
+  // A run whose length has bit 13 set ends after exactly that many windows
+  task automatic test_window_limit();
+    int stops [$];
+    long_run_setup(LIMIT_WINDOWS);
+    stops = '{2, 254, 256, 8190, 8191, 8192, LIMIT_WINDOWS - 3, LIMIT_WINDOWS - 1};
+    count_through(stops, "limited run");
+    if (failures > 0) begin
+      return;
+    end
+    release_halves(2'(1 << (windows_counted % 2)));
+    count_windows(LIMIT_WINDOWS);
+    check_ended("limited run");
+  endtask
+
+  // A run without a window limit goes on through 65,536 windows until STOP
+  task automatic test_window_wrap();
+    int stops [$];
+    long_run_setup(0);
+    stops = '{2, 254, 256, 8190, 8192, 32766, 32768, WRAP_WINDOWS - 2, WRAP_WINDOWS - 1, WRAP_WINDOWS, WRAP_WINDOWS + 1};
+    count_through(stops, "open run");
+    if (failures > 0) begin
+      return;
+    end
+    write_word(ADDR_CAL_CTRL, CTRL_STOP);
+    check_ended("open run after STOP");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2594,6 +2789,8 @@ module dpd_tb;
       "dsp_reset": test_dsp_reset();
       "dsp_pulse": test_dsp_pulse();
       "hclk_reset": test_hclk_reset();
+      "window_limit": test_window_limit();
+      "window_wrap": test_window_wrap();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     dsp_edges(16);
