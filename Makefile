@@ -221,16 +221,20 @@ ir-levels-bad:
 # Both levels from their sources to GDS, the whole sign-off of the lane and then of the top, which
 # needs the lane's run, and the project's own checks. A failing step does not stop the others, and the
 # target fails at the end if any did.
+# The bench's long runs take some 22 minutes on 4 threads, so they run beside the rest.
 OWN_CHECKS := lane-check lane-check-bad lane-scan-sim lane-scan-sim-bad top-scan-sim reset-x-check \
-	reset-x-check-bad flat-timing flat-timing-bad ir-levels ir-levels-bad
+	reset-x-check-bad flat-timing flat-timing-bad ir-levels ir-levels-bad handoff handoff-check
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views
 	$(MAKE) lane top
 	status=0; \
+	$(MAKE) bench-long > $(BENCH_LONG_DIR).log 2>&1 & long=$$!; \
 	signoff run -j 8 $(LANE_SIGNOFF) || status=1; \
 	signoff run -j 8 signoff/dpd_top.toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; done; \
+	wait $$long || { echo "FAIL bench-long"; status=1; }; \
+	cat $(BENCH_LONG_DIR).log; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
