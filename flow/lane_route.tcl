@@ -70,4 +70,6 @@ if {$markers} {
 # wires is what the ECO stage starts from.
 write_db $results/5_route.odb
 extract_parasitics
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
 report_corners route $lane_corners $report

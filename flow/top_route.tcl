@@ -78,5 +78,7 @@ if {$markers} {
 # wires is what the ECO stage starts from.
 write_db $build/route.odb
 extract_parasitics
+write_spef $build/route.spef
+read_spef $build/route.spef
 report_corners route {slow fast} $report
 report_insertion route $report
