@@ -35,7 +35,8 @@ set lane_views [dict create slow $::env(LANE_LIB) fast $::env(LANE_LIB_FAST)]
 
 # GLOBAL ROUTE
 # The top routes on M2 to M7. Over a lane it finds only M7 and the M6 tracks that the lane's abstract
-# leaves open, and nothing routes over the PHY. Overflow stops the stage.
+# leaves open, and nothing routes over the PHY. The router leaves a few edges over capacity (3 tracks
+# at commit ef934e4) to detailed routing, whose markers stop the stage.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -17,52 +17,71 @@ and at FF for hold, in ps). Overflow is from global routing.
      - Commit
    * - dpd_lane
      - clock tree, repaired
-     - +18.1
+     - +26.3
+     - 0
+     - +10.0
+     - 
+     - 
+     - f0fea9a
+   * - dpd_lane
+     - route (extracted)
+     - +43.5
+     - 0
+     - +7.9
+     - 0 (171 tracks on the first routes)
+     - 
+     - f0fea9a
+   * - dpd_lane
+     - ECO
+     - +43.5
      - 0
      - +10.1
      - 
-     - 
-     - 765fe0d
-   * - dpd_lane
-     - route
-     - +32.4
-     - 0
-     - +10.0
-     - 0
-     - 23,466 (53.4% utilization)
-     - 765fe0d
+     - 23,121 (52.0% utilization)
+     - f0fea9a
    * - dpd_top
      - placement (before hold repair)
-     - +84.8
+     - +93.6
      - 0
-     - -163.1
+     - -151.9
      - 
-     - 7,100
-     - 8cca0d0
+     - 6,899
+     - f0fea9a
    * - dpd_top
      - clock tree, repaired
-     - -5.6
-     - -7.2
-     - +7.0
+     - +17.5
+     - 0
+     - +10.1
      - 
-     - 
-     - 8cca0d0
+     - 8,603 (1,381 hold delay cells)
+     - f0fea9a
    * - dpd_top
      - global route, repaired
-     - +8.5
+     - +45.2
      - 0
-     - +10.0
-     - 5 tracks on 5 edges
+     - +10.1
+     - 3 tracks on 3 edges, routed clean
      - 
-     - 8cca0d0
+     - f0fea9a
    * - dpd_top
-     - route
-     - +6.7
+     - route (extracted)
+     - +45.8
      - 0
-     - +10.0
+     - +6.1
      - 
-     - 18,004 (3.3% SLVT)
-     - 8cca0d0
+     - 
+     - f0fea9a
+   * - dpd_top
+     - ECO
+     - +45.8
+     - 0
+     - +10.1
+     - 
+     - 10,858 (5.2% SLVT)
+     - f0fea9a
+
+The stage figures of commit 8cca0d0, before the outline at 52% and the hold fixes, are in
+runs/top-signoff-8cca0d0.rst and runs/top-hold-classes.rst.
 
 Runs that decided something:
 
@@ -93,6 +112,24 @@ Runs that decided something:
    * - make signoff on a clean clone, 9ee96b1
      - lane PASS, top OPEN, own checks passed
      - below
+   * - Hold by path class, 7089d80 and 25166f4
+     - 8,295 hold buffers down to 1,381
+     - runs/top-hold-classes.rst
+   * - Whole sign-off of the lane, ef934e4
+     - SIGNOFF PASS, 28 checks, at 98 x 133.65 um
+     - runs/top-signoff-ef934e4.rst
+   * - Whole sign-off of the top, ef934e4
+     - SIGNOFF OPEN, 28 checks passed, IR open (tool row)
+     - runs/top-signoff-ef934e4.rst
+   * - IR of the top, ef934e4
+     - sign-off 5.2% / 6.6% at one PHY node; make ir-levels 0.65% / 0.69% summed
+     - runs/ir-phy-point-load.rst
+   * - Long bench runs of the window count, ef934e4
+     - pass; fail on the bit-13 mutant and a saturating count
+     - runs/bench-long.rst
+   * - Hand-off views, 7c70d41
+     - built and checked; six bad copies fail
+     - runs/handoff.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
