@@ -1,123 +1,314 @@
 Integration notes
 =================
 
-Zastrugi-DPD is delivered as one hard block, 440 x 264 um, with the transmit PHY on its
-south edge. The height is confirmed at RTL freeze, which has not been declared yet. The
-FEC encoder sits beside its north edge, where the ingress pins stand over each lane, and
-the fabric reaches its AHB-Lite slave at the middle of the same edge. The plan gives the
-pin positions, and the interface specification gives the behaviour at every port.
+Zastrugi-DPD is delivered as one hard block, 440 x 267.648 um, with the transmit PHY on
+its south edge. The height was fixed at RTL freeze, declared at commit 4fc2a52, from 52%
+utilization in the partitions (plan, Sizes and origins). The FEC encoder sits beside
+the north edge, where the ingress pins stand over each lane, and the fabric reaches the
+AHB-Lite slave at the middle of the same edge. The interface specification gives the
+behaviour at every port, and the timing and IR figures are in Flat timing and IR drop.
+
+Outline and pins
+----------------
+
+The block is a rectangle from (0, 0) to (440, 267.648) um, class BLOCK. Signal pins are
+0.192 um deep and stand 0.192 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place
+   * - north
+     - M5
+     - ``in_l<l>_data[95:0]``, ``in_l<l>_valid``
+     - centred over the middle of ``u_lane<l>``, lanes in order from west to east
+   * - north
+     - M5
+     - ``enc_clk``
+     - x = 219.948 um, over the PHY's clock pin
+   * - north
+     - M5
+     - AHB-Lite inputs with ``hclk`` and ``hresetn``
+     - west of ``enc_clk``
+   * - north
+     - M5
+     - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - east of ``enc_clk``
+   * - north
+     - M5
+     - ``dsp_rst_n``, ``in_sof``
+     - west of the AHB-Lite inputs (x = 206.124 and 206.508 um)
+   * - west
+     - M6
+     - ``phy_refclk``
+     - y = 30.032 um, level with the PHY's ``ref_clk`` pin
+   * - west
+     - M4
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - from y = 137.772 um up
+   * - south
+     -
+     - none
+     - the PHY's outline, 420 x 60 um at (9.936, 0) um, with an 8 um halo that takes no
+       cells
+   * - whole area
+     - M9
+     - ``VDD``, ``VSS``, ``AVDD``, ``AVSS``
+     - see Supplies
+
+The block's abstract obstructs M1 to M8 over the whole die, except a strip 0.25 um deep
+along each edge on the layers that carry pins there. M9 holds only the supply pins and
+carries no obstruction. No signal may be routed over the PHY (driver noise), so the chip
+must keep its own M9 signal wires off the PHY's outline, x = 9.936 to 429.936 um and
+y = 0 to 60 um.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``phy_refclk``
+     - ``phy_refclk`` (in)
+     - 903.3 ps
+     - the PHY's reference, from which it makes ``dsp_clk``
+   * - ``dsp_clk``
+     - the PHY's ``dsp_clk`` pin
+     - 903.3 ps
+     - 1.107 GHz, sourced by the PHY inside the block
+   * - ``enc_clk``
+     - ``enc_clk`` (out)
+     - 903.3 ps
+     - ``dsp_clk`` forwarded to the encoder, ``scan_clk`` in shift mode
+   * - ``hclk``
+     - ``hclk`` (in)
+     - 2,500 ps
+     - fabric clock, asynchronous to ``dsp_clk``
+   * - ``scan_clk``
+     - ``scan_clk`` (in)
+     - 10,000 ps
+     - shift mode only
+
+``phy_refclk`` must run whenever the block is in use or in reset, because ``dsp_clk``
+comes from it. Every clock takes 30 ps of setup and 10 ps of hold uncertainty.
+
+Constraints at chip level
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's constraints define a clock ``phy_refclk`` on the port ``phy_refclk``, which
+times the PHY's own checks (its views give them against ``ref_clk``). They generate
+``dsp_clk`` from it, divided by 1, at ``u_phy/dsp_clk``, and ``enc_clk`` from ``dsp_clk``
+at the port ``enc_clk``. A chip-level SDC should do the same:
+
+- define the chip's reference clock where it is made and let it reach ``phy_refclk``,
+- generate ``dsp_clk`` at the PHY's ``dsp_clk`` pin inside the block (``<block>/u_phy/dsp_clk``,
+  master clock the reference, divided by 1),
+- generate ``enc_clk`` at the block's ``enc_clk`` port from that ``dsp_clk``, and clock
+  the encoder's registers from it.
+
+A reference clock carried through the PHY's ``ref_clk`` to ``dsp_clk`` arc as one clock
+would make the timer end the common part of every ``dsp_clk`` path at ``ref_clk``. It
+would then remove no pessimism of the 300 to 450 ps of tree below the PHY's pin. With
+``dsp_clk`` generated at the pin, sign-off credited 33 to 38 ps of hold on the same
+functional paths at FF (Top hold by path class).
+
+The block's input and output delays on the ingress and AHB-Lite ports stand in for the
+encoder and the fabric. At chip level those paths are timed as they stand and the
+block's port delays are dropped. ``hclk`` stays asynchronous to ``dsp_clk`` and
+``phy_refclk``, and every crossing keeps the block's one-period bound.
 
 Encoder clock
 -------------
 
-The block's clock comes from the PHY, so the encoder must run on it too. ``enc_clk``
-carries ``dsp_clk`` out of the block at the middle of the north edge. Its edge leaves
-the pin at the mean time at which our ingress registers see the same edge, within
-30 ps.
+The block's clock comes from the PHY, so the encoder must run on it too. ``enc_clk`` is
+a branch of the top's tree after the ``dsp_clk`` mux and leaves the block when the
+ingress registers see the same edge. The constraints time its edge against an ingress
+register near the middle of the die and hold it within 30 ps of that register beyond the
+uncertainty.
 
-The ingress budget counts from that same time. It allows 360 ps at most (setup, at SS)
-and 0 ps at least (hold, at FF) for everything on the encoder's side:
+.. list-table:: Edge times after the PHY's ``dsp_clk`` pin (top flow report, commit ef934e4)
+   :header-rows: 1
+
+   * - Corner
+     - Ingress registers, mean
+     - ``enc_clk`` at the port
+   * - SS
+     - 326.7 ps
+     - 335.2 ps
+   * - FF
+     - 204.5 ps
+     - 214.9 ps
+
+The ingress budget counts from the mean arrival at the ingress registers. It allows at
+most 360 ps at SS and at least 0 ps at FF for everything on the encoder's side:
 
 - the encoder's own clock tree from the ``enc_clk`` pin to the registers that drive
   ``in_l<l>_data``, ``in_l<l>_valid`` and ``in_sof``,
 - their clock-to-output,
 - the wire to our pins.
 
-The encoder's launching registers should therefore sit close to the ``enc_clk`` pin
-with a short, balanced tree of their own. Matching is what the budget assumes, so an
-encoder whose tree is long would need an earlier tap of the clock, which the block does
-not offer. The flat timing of the chip, with ``enc_clk`` defined as a generated clock on
-the port, checks the result.
-
-In shift mode ``enc_clk`` carries ``scan_clk``.
-
-Other clocks
-------------
-
-- ``phy_refclk`` enters on the west edge at the PHY's height and goes straight to the
-  PHY's ``ref_clk``. It must run whenever the block is in use or in reset, because
-  ``dsp_clk`` comes from it.
-- ``hclk`` is the fabric clock, 400 MHz and asynchronous to ``dsp_clk``. The AHB-Lite
-  budgets are 1.35 ns of input and output delay, counted from the mean clock arrival at
-  the slave's registers.
-- ``scan_clk`` runs at 100 MHz in shift mode only.
+Since ``enc_clk`` leaves 8.5 ps after the ingress mean at SS, these three must take at
+most 351.5 ps together there. At FF it leaves 10.4 ps after the mean, so any real path
+meets the hold side. The encoder's launching registers should sit close to the
+``enc_clk`` pin with a short, balanced tree. An encoder whose tree is longer would need
+an earlier tap of the clock, which the block does not offer. In shift mode ``enc_clk``
+carries ``scan_clk``.
 
 Supplies
 --------
 
-- VDD and VSS are the core supply, joined on the block's M9 straps at
-  x = 5.4 + 10.8 k um, alternately VDD and VSS. The block meets its IR drop limit of 3%
-  a rail with bumps on the lattice that the plan states, 43.2 um a rail. A chip grid that
-  feeds it more sparsely must make up the difference above M9.
-- The PHY draws 60 mW from VDD through its M8 bars, and each of the 13 SRAMs is taken
-  at 3 mW. The PHY's figure is counted once, as its macro power in sign-off, since its
-  Liberty views carry no leakage. The rest of the block's power comes from the
-  workload's activity and is in the sign-off report.
+- VDD and VSS are the core supply, on the block's M9 straps, 1.6 um wide at
+  x = 5.4 + 10.8 k um, alternately VDD (5.4, 27.0, ...) and VSS (16.2, 37.8, ...).
+- The block was analysed fed from bumps on two lattices of 43.2 um, 60 sites a rail:
+  VDD at (27.0 + 43.2 i, 10.8 + 43.2 j) um and VSS at (16.2 + 43.2 i, 32.4 + 43.2 j) um,
+  i = 0 to 9 and j = 0 to 5. Each bump is a 16 um pad over an M9 strap of its rail. A
+  chip grid that feeds the block more sparsely must make up the difference above M9.
+- The PHY draws 60 mW from VDD through its M8 bars, and each of the 13 SRAMs is taken at
+  3 mW. The rest of the block's power comes from the workload and is given in Flat
+  timing and IR drop.
 - AVDD and AVSS are the PHY's analog supply. They are the PHY's M9 bars, brought out
-  unchanged as pins of the block, 1.6 um wide and running the PHY's full height at
-  die x = 10.8 m um (AVDD for m = 2, 6, ... 38, AVSS for m = 4, 8, ... 36). They must be
-  fed from the chip's analog bumps above them and never joined to VDD or VSS, on the
-  block or anywhere on the chip.
+  unchanged as pins of the block, 1.6 um wide over the PHY's full height at die
+  x = 10.8 m um (AVDD for m = 2, 6, ... 38, AVSS for m = 4, 8, ... 36). They must be fed
+  from the chip's analog bumps above them and never joined to VDD or VSS, on the block or
+  anywhere on the chip.
 
 Resets
 ------
 
-- ``dsp_rst_n`` and ``hresetn`` are asynchronous and active low, and each resets only
-  its domain. They may be applied in any order and alone, and a pulse of any length
-  resets the whole domain. The interface specification states what each does alone.
-- ``dsp_rst_n`` acts only while ``dsp_clk`` runs, so ``phy_refclk`` must run during it.
-  The block takes ingress words again from the fourth ``dsp_clk`` edge after the
-  release, and words before it are dropped.
-- ``hresetn`` should be released synchronously to ``hclk``, as AHB-Lite expects. A master
-  may start a transfer in the first cycle after the release. The slave holds it with
-  wait states until its own reset has ended and then serves it. A transfer in flight
-  when ``hresetn`` falls may or may not take effect.
-- After ``dsp_rst_n``, firmware should poll ``SLAVE_STATUS`` until ``dsp_ready`` is 1.
-  Every other access gets ERROR until then.
-- In ``test_mode`` the reset synchronizers pass both ports straight through.
+``dsp_rst_n`` and ``hresetn`` are asynchronous and active low, and each resets only its
+own domain. They may be applied alone and in either order, and a low pulse of any length
+resets the whole domain. The interface specification (Resets) gives the cycle counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+     - After release
+   * - ``dsp_rst_n``
+     - Drive codes go to 0, every lane codes with the default map, registers take their
+       reset values, a calibration run stops. The map sets, capture entries,
+       accumulators and sample buffer keep their contents. AHB-Lite transfers get ERROR,
+       except reads of ``SLAVE_STATUS``.
+     - The ``dsp_clk`` logic acts again from the fourth ``dsp_clk`` edge after release,
+       in all lanes at once, and ingress words from that edge on are coded.
+       ``dsp_ready`` rises four ``hclk`` edges later.
+   * - ``hresetn``
+     - The slave is reset and the engine abandons its service. A transfer in flight may or
+       may not take effect. Nothing else in the ``dsp_clk`` domain is reset.
+     - A transfer in the first cycle after release is held with wait states and then
+       served.
+
+``dsp_rst_n`` acts only while ``dsp_clk`` runs, so ``phy_refclk`` must run during it.
+After ``dsp_rst_n`` firmware should poll ``SLAVE_STATUS`` until ``dsp_ready`` is 1.
+``hresetn`` should be released synchronously to ``hclk``, as AHB-Lite expects. In
+``test_mode`` the reset synchronizers pass both ports straight through.
 
 Scan
 ----
 
-- Shift mode holds ``test_mode`` and ``scan_en`` at 1 and shifts all 20 chains at
-  100 MHz on ``scan_clk``, between ``scan_in[c]`` and ``scan_out[c]``. Chains 0 to 15 run
-  through the lanes, 16 to 18 through the top's ``dsp_clk`` registers and 19 through its
-  ``hclk`` registers.
-- Functional and shift are the only modes that the block is timed in.
+Shift mode holds ``test_mode`` and ``scan_en`` at 1 and shifts all 20 chains at 100 MHz
+on ``scan_clk``, chain c from ``scan_in[c]`` to ``scan_out[c]``. In functional mode
+both are held at 0. Functional and shift are the only modes that the block is timed in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Tree
+     - Flops a chain
+   * - 4l to 4l + 3
+     - ``u_lane<l>``
+     - ``dsp_clk``
+     - 1,124, 1,125, 1,124, 1,125
+   * - 16, 17, 18
+     - top
+     - ``dsp_clk``
+     - 541, 541, 542
+   * - 19
+     - top
+     - ``hclk``
+     - 104
+
 - The synchronizer flops are not scanned.
 - The kit's scan flop has only an inverted output, so a chain may invert. Each chain's
-  length and polarity come from the stitched netlist.
+  polarity comes from the stitched netlist of the hand-off.
+- In shift mode the tester drives and strobes every port on ``scan_clk``. The scan ports
+  and the functional ports have 3.0 ns of input and output delay at most and 0 ns at
+  least, counted from the mean arrival of ``scan_clk`` at the port registers, with
+  ``BUFx4_ASAP7_75t_R`` drivers and 4 fF loads. ``dsp_rst_n`` and ``hresetn`` are bounded
+  to one ``scan_clk`` period.
+- In test mode both clock muxes pass ``scan_clk``. The ``dsp_clk`` tree is some 260 ps
+  longer than the ``hclk`` tree, so 12 to 13 delay buffers ahead of the ``hclk`` mux's
+  ``scan_clk`` input bring the two trees within 10 ps of each other at SS. Paths
+  between the trees and the tester's port timing then need no more hold delay than paths
+  inside one tree.
 - ``phy_refclk`` may keep running during shift. The PHY then takes whatever the drive
   registers hold, which does it no harm.
 
 Hand-off views
 --------------
 
-The block is handed off with the views below. The make target that gathers them into
-one folder is not written yet. Today ``make lane-views`` builds the lane's LEF and its
-Liberty at SS, TT and FF, and ``make top-gds`` the merged GDS.
+``make handoff`` makes every view below from the last databases of both levels into
+``build/handoff``, with ``MANIFEST.txt``, which records the commit, the hashes of the
+databases and of their logs, and the hash and origin of every file. ``make
+handoff-check`` holds the manifest against the folder and the databases, makes the
+lane's abstract, both levels' SS timing models and the top's SS parasitics again to
+compare, and checks the pin sides and obstructions of the top's abstract and the ports
+of its timing models.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
 
-   * - View
+   * - Folder
+     - Files
      - Contents
-   * - GDS
-     - the block with both levels merged, ``dpd_top.gds``
-   * - LEF
-     - the block's abstract with its pins, supply pins and obstructions, ``dpd_top.lef``
-   * - Liberty
-     - boundary timing at SS, TT and FF, ``dpd_top_ss.lib``, ``dpd_top_tt.lib`` and
-       ``dpd_top_ff.lib``
-   * - netlist
-     - the routed netlists of the top and of the lane, ``dpd_top.v`` and ``dpd_lane.v``
-   * - SPEF
-     - extracted parasitics of the top and of the lane, ``dpd_top.spef`` and
-       ``dpd_lane.spef``, the lane's read once for each of ``u_lane0`` to ``u_lane3``
-   * - SDC
-     - the block's constraints, one file a mode, ``dpd_top_func.sdc`` and
-       ``dpd_top_shift.sdc``
+   * - ``dpd_top``
+     - ``dpd_top.gds``
+     - the block, with the lane's layout merged into each of ``u_lane0`` to ``u_lane3``
+   * - ``dpd_top``
+     - ``dpd_top.lef``
+     - the block's abstract with its pins, supply pins and obstructions
+   * - ``dpd_top``
+     - ``dpd_top.v``
+     - the top's routed netlist, with the lanes as instances of ``dpd_lane``
+   * - ``dpd_top``
+     - ``dpd_top_ss.lib``, ``dpd_top_tt.lib``, ``dpd_top_ff.lib``
+     - boundary timing models of functional mode
+   * - ``dpd_top``
+     - ``dpd_top_ss.spef``, ``dpd_top_tt.spef``, ``dpd_top_ff.spef``
+     - the top's extracted parasitics
+   * - ``dpd_top``
+     - ``dpd_top_func.sdc``, ``dpd_top_shift.sdc``
+     - the constraints of each mode as the timer read them
+   * - ``dpd_lane``
+     - the same set, ``dpd_lane.*``
+     - the lane's GDS, abstract, netlist, models, parasitics and constraints, the
+       parasitics read once for each lane instance
+   * - ``dpd_txphy``
+     - ``dpd_txphy.lef``, ``dpd_txphy_ss.lib``, ``dpd_txphy_tt.lib``,
+       ``dpd_txphy_ff.lib``
+     - the PHY views that both levels were built and timed against
 
-The PHY's LEF and Liberty, which the views above were built against, are in
-``views/``, and PHY views and assumptions lists what the analog team must confirm.
+Notes on the views:
+
+- The SRAMs and the PHY have no layout in the GDS. They stand as their cells, to be
+  filled in from the macros' own GDS at chip level.
+- The kit's extraction rules hold one model, so each corner's SPEF carries the same
+  resistance and capacitance.
+- The top's timing models give the timing at its ports as built, budget and slack
+  together. The port budgets themselves travel in the SDC of each mode, with the
+  reference register of each.
+- The PHY views are ours, and Transmit PHY views (Assumptions for the analog team) lists
+  what the analog team must confirm. Figures that rest on them are estimates until it
+  does.
+- The block is not signed off. Its open item and the sign-off figures are in Flat timing
+  and IR drop.

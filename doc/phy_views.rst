@@ -116,31 +116,123 @@ Supply
 Assumptions for the analog team
 -------------------------------
 
-- The outline is 420 x 60 um, and the macro is placed R0 with its origin at die
-  (9.936, 0) um.
-- The signal pins lie exactly where the tables above put them, each with a shape on M5
-  and on M6, all on the die's track grid, with the lane groups offset by 0, -24, -48
-  and -72 nm from a strict 105 um pitch.
-- ``dsp_clk`` leaves on M5 at the middle of the north face, and ``ref_clk`` enters on
-  M6 on the west face at y = 30.032 um.
-- Nothing inside the macro needs signal routing over it, and it needs no M8 or M9 of
-  ours other than the supply straps.
-- The delay from ``ref_clk`` to ``dsp_clk`` is 100 ps, fixed, at every corner.
-- Every ``drv`` and ``trim`` bit is captured on the rising ``dsp_clk`` edge, 180 ps
-  after it reaches the pin, with 45 ps setup and 20 ps hold, at every corner.
-- ``pd`` and ``pd_valid`` change 150 ps after the rising ``dsp_clk`` edge at the pin,
-  at every corner. A new sample comes every 8 cycles for all four lanes in the same
-  cycle, and ``pd_valid`` is high for that cycle only.
-- Output drivers weaken towards SS as the timing table gives, and the pin timing above
-  holds at no load.
-- Inputs load 1 fF each (2 fF on ``ref_clk``), accept transitions up to 100 ps, and
-  outputs drive up to 20 fF.
-- ``dsp_clk`` keeps running while ``dsp_rst_n`` is low and during scan shift, for as
-  long as ``ref_clk`` runs.
-- Codes that change during scan shift do the macro no harm. What it takes then has no
-  meaning.
-- The macro draws 60 mW from VDD, spread evenly along its M8 bars, and no other
-  current from the core grid.
-- AVDD and AVSS are fed from bumps above their M9 bars and stay apart from VDD and VSS.
-- The pins carry no antenna figures. Any protection the inputs need is inside the
-  macro.
+Every figure that the views rest on is listed below, with its source. A figure given by
+the specification must be confirmed. A figure assumed by us is our choice for the views,
+and the analog team may correct it, after which the views and the layouts that use them
+are made again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Item
+     - Figure
+     - Source
+   * - Outline
+     - 420 x 60 um on the south edge of the block
+     - given by the specification
+   * - Placement
+     - R0, origin at die (9.936, 0) um
+     - assumed by us
+   * - Lane groups
+     - four groups on the north face at a nominal pitch of 105 um, pins on M5 and M6
+     - given by the specification
+   * - Group positions
+     - 104.976 um apart, so 0, -24, -48 and -72 nm from a strict 105 um pitch (24 nm a
+       lane)
+     - assumed by us
+   * - Pin places and shapes
+     - one pin on every second M5 track (96 nm), bits placed as the tables above give,
+       each with a 24 nm M5 shape and a 32 nm M6 shape, 400 nm deep
+     - assumed by us
+   * - ``dsp_clk`` pin
+     - at the middle of the north face
+     - given by the specification
+   * - ``dsp_clk`` pin place
+     - x = 210.012 um (PHY coordinates), on M5
+     - assumed by us
+   * - ``ref_clk`` pin
+     - on the west face
+     - given by the specification
+   * - ``ref_clk`` pin place
+     - y = 30.032 um, on M6
+     - assumed by us
+   * - Clock arc
+     - ``ref_clk`` to ``dsp_clk`` 100 ps at no load, the same at SS, TT and FF
+     - assumed by us
+   * - Clock drive
+     - 1.0, 0.8 and 0.6 ps a fF at SS, TT and FF, transition 20 ps at no load plus 2.0,
+       1.6 and 1.2 ps a fF
+     - assumed by us
+   * - Corners
+     - SS at 0.63 V and 100 C
+     - given by the specification
+   * - Corners
+     - TT at 0.70 V and 25 C, FF at 0.77 V and 0 C
+     - assumed by us
+   * - Capture
+     - ``drv`` and ``trim`` taken on the rising edge, 180 ps after the ``dsp_clk`` pin
+     - given by the specification
+   * - Setup and hold
+     - 45 ps and 20 ps around the capture
+     - given by the specification
+   * - Capture at every corner
+     - the capture time, setup and hold are the same at SS, TT and FF
+     - assumed by us
+   * - Photodiode switching
+     - ``pd`` and ``pd_valid`` switch 150 ps after the ``dsp_clk`` pin
+     - given by the specification
+   * - Switching at every corner
+     - 150 ps holds at no load at SS, TT and FF, with the output drive of the clock arc
+     - assumed by us
+   * - Samples
+     - a 12-bit sample every 8 cycles, all four lanes in the same cycle, ``pd_valid``
+       high for that cycle only
+     - given by the specification
+   * - Input loads
+     - 1 fF on each ``drv`` and ``trim`` pin, 2 fF on ``ref_clk``
+     - assumed by us
+   * - Input transitions
+     - at most 100 ps
+     - assumed by us
+   * - Output loads
+     - at most 20 fF on ``dsp_clk``, ``pd`` and ``pd_valid``
+     - assumed by us
+   * - Clock in reset
+     - ``dsp_clk`` runs while ``dsp_rst_n`` is low, as long as ``ref_clk`` runs
+     - given by the specification
+   * - Clock in scan shift
+     - ``dsp_clk`` runs during scan shift, and codes that change then do the macro no
+       harm
+     - assumed by us
+   * - Core supply
+     - 60 mW drawn evenly from the M8 core supply pins
+     - given by the specification
+   * - M8 bars
+     - VDD at y = 2.7 + 10.8 k um (six bars), VSS at y = 8.1 + 10.8 k um (five bars),
+       1.6 um tall, x = 0.5 to 419.5 um, no other current from the core grid and no
+       leakage in the Liberty views
+     - assumed by us
+   * - Analog supply
+     - AVDD and AVSS on M9, fed from bumps above, never joined to the core grid on the
+       block or on the chip
+     - given by the specification
+   * - Analog bars
+     - 1.6 um wide, y = 0.5 to 59.5 um, at die x = 10.8 m um, AVDD for m = 2, 6, ... 38
+       and AVSS for m = 4, 8, ... 36
+     - assumed by us
+   * - Halo
+     - 8 um with no cells. The floorplan cuts the rows 8 um around the macro and blocks
+       placement over it and 8 um past its west, east and north faces.
+     - given by the specification
+   * - No routing over the macro
+     - no signal wire crosses the macro (driver noise)
+     - given by the specification
+   * - Obstructions
+     - M1 to M7 over the whole outline in the LEF, with M8 and M9 above it carrying
+       supply straps only, and no signal routing needed inside the macro
+     - assumed by us
+   * - Antenna
+     - the pins carry no antenna figures, and any protection that the inputs need is
+       inside the macro
+     - assumed by us

@@ -244,13 +244,13 @@ launched on edge N must therefore:
 
 The lane's constraints take the pre-tree to reach each lane's ``clk`` pin 60 ps (FF) to
 150 ps (SS) after the PHY's ``dsp_clk`` pin. The lane's own tree reaches its drive
-registers 225 to 231 ps after the ``clk`` pin at SS and 121 to 125 ps after it at FF
+registers 227.5 to 237.3 ps after the ``clk`` pin at SS and 121.7 to 130.0 ps after it at FF
 (Lane at 16 map entries, placement to GDS). The drive registers therefore see the edge
-at most 150 + 231 = 381 ps after the PHY's pin at SS and at least 60 + 121 = 181 ps
+at most 150 + 237.3 = 387.3 ps after the PHY's pin at SS and at least 60 + 121.7 = 181.7 ps
 after it at FF. The pre-tree's upper bound binds setup at SS and its lower bound binds
 hold at FF. The lane's constraints turn this into output delays against its ``clk`` pin
-(Partition port budgets), and the routed lane meets them with +248.8 ps of setup slack
-at SS and +16.4 ps of hold slack at FF at its PHY pins.
+(Partition port budgets), and the routed lane of commit ef934e4 meets them with +202.5 ps
+of setup slack at SS and +24.2 ps of hold slack at FF at its PHY pins (lane whole sign-off).
 
 The photodiode samples switch 150 ps after the PHY's pin, that is 0 to 90 ps after the
 lane's ``clk`` pin, before the lane's sample registers see the same edge at either
@@ -271,13 +271,13 @@ Insertion budget
      - at most 150 ps
      - at least 60 ps
    * - from a lane's ``clk`` pin to its drive registers (measured)
-     - 225 to 231 ps
-     - 121 to 125 ps
+     - 227.5 to 237.3 ps
+     - 121.7 to 130.0 ps
    * - to any ``dsp_clk`` register
      - at most 600 ps (limit)
      -
 
-The drive registers' arrival of at most 381 ps at SS is well under the limit of 600 ps.
+The drive registers' arrival of at most 387.3 ps at SS is well under the limit of 600 ps.
 The pre-tree must keep to both of its bounds, because the lane's drive outputs were
 closed against them and are not repaired at the top. Its upper bound leaves about 110 ps
 for some 160 um of wire behind the mux, so the pre-tree buffers and the ``dsp_clk`` mux
@@ -511,7 +511,7 @@ early, 150 ps late):
 Uncertainty (30 ps setup, 10 ps hold) comes on top of these in the constraints. The
 lane's sign-off configuration holds the constraints to the same budgets, the PHY ports
 against the ``clk`` pin and the others against the mean arrival. Flat timing across both
-levels has not been run yet.
+levels checks them again (Flat timing and IR drop).
 
 .. list-table::
    :header-rows: 1
@@ -672,27 +672,27 @@ their ports through.
    * - Chains
      - Where
      - Tree
-     - Flops a chain (estimate)
+     - Flops a chain (routed)
    * - 0 to 15
      - ``u_lane<l>`` has chains 4l to 4l + 3
      - ``dsp_clk``
-     - about 1,125
+     - 1,124 or 1,125
    * - 16 to 18
      - top
      - ``dsp_clk``
-     - about 450
+     - 541, 541, 542
    * - 19
      - top
      - ``hclk``
-     - about 100
+     - 104
 
 - Chains are stitched by location after a first global placement, and none mixes the
   two trees, so no lockup latch is needed.
 - A lane's chains enter and leave on its west edge, and the top carries them to the
   die's west edge.
 - The kit's scan flop has only an inverted output, so a chain may invert. The scan shift
-  simulation must take each chain's polarity from the stitched netlist and check every
-  chain end to end. It is not written yet.
+  simulation (``make lane-scan-sim``, ``make top-scan-sim``) takes each chain's polarity
+  from the stitched netlist and checks every chain end to end.
 - The CI floorplan check (``make lane-check``) holds the placed and the routed lane to
   four chains that differ in length by at most two flops.
 
@@ -703,10 +703,8 @@ Sign-off times both levels in both modes at SS and FF with extracted parasitics 
 OCV. The top is timed against the lanes' views, which leave out paths inside the lanes,
 so a flat timing script must read both levels' netlists and parasitics together and
 check every path across the boundary, the drive outputs against the PHY window above
-included. That script is not written yet, and the routed top has not been timed.
+included. That is ``make flat-timing`` (Flat timing and IR drop).
 
-As sign-off extracts and times the routed lane, its setup slack is +53.9 ps at SS
-and +214 ps at FF, and its hold slack is +33.8 ps at SS and +8.8 ps at FF (Lane at 16
-map entries, placement to GDS). That sign-off run passed every layout, decks and timing
-check and failed only on items of the lane's sign-off configuration, which were fixed
-afterwards.
+At commit ef934e4 the lane's whole sign-off gives setup slack of +41.5 ps and hold slack of
++9.1 ps over both modes and all corners, and the top's +103.8 ps and +7.6 ps. Flat timing keeps
++107.0 ps of setup and +10.1 ps of hold (runs/top-signoff-ef934e4.rst).

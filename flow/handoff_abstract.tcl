@@ -58,6 +58,13 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
     puts "$layer blocked from ($left $bottom) to ($right $top)"
 }
 
+# No wire of the chip may cross the PHY, so M9 is blocked over it too. Its analog bars and the supply
+# straps there stay pins.
+set phy_box [[$block findInst u_phy] getBBox]
+odb::dbObstruction_create $block [$tech findLayer M9] [$phy_box xMin] [$phy_box yMin] [$phy_box xMax] \
+    [$phy_box yMax]
+puts "M9 blocked over the PHY"
+
 set abstract $::env(HANDOFF_OUT)
 write_abstract_lef -bloat_factor 0 $abstract
 

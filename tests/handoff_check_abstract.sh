@@ -47,6 +47,7 @@ $1 == "END" && $2 == pin { pin = "" }
 $1 == "OBS" { obstructions = 1 }
 obstructions && $1 == "LAYER" { layer = $2 }
 obstructions && $1 == "RECT" && ($4 - $2) * ($5 - $3) >= 0.99 * width * height { covered[layer] = 1 }
+obstructions && $1 == "RECT" && layer == "M9" && $2 <= 10 && $3 <= 0 && $4 >= 429.9 && $5 >= 60 { over_phy = 1 }
 END {
     if (!width) { print "FAIL abstract: no SIZE"; print "0 passed, 1 failed"; exit 1 }
     for (base in sides) {
@@ -99,6 +100,7 @@ END {
     text = ""
     for (metal = 1; metal <= 8; metal++) if (!(("M" metal) in covered)) text = text " M" metal
     verdict("obstructions", text == "", text == "" ? "M1 to M8 over the die" : "not covered:" text)
+    verdict("over the PHY", over_phy, over_phy ? "M9 blocked" : "M9 open")
 
     printf "%d passed, %d failed\n", passed, failed
     exit failed > 0

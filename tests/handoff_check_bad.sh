@@ -78,7 +78,7 @@ expect_failure older_databases "^FAIL database dpd_lane: .* has changed since th
     tests/handoff_check.sh "$copy" "$remade" "$model"
 
 # ABSTRACT
-# Lanes 0 and 1 swapped on the north edge, and the M8 obstruction left out.
+# Lanes 0 and 1 swapped on the north edge, and the M8 and M9 obstructions left out.
 sed -e 's/in_l0_/in_lane_one_/g' -e 's/in_l1_/in_l0_/g' -e 's/in_lane_one_/in_l1_/g' "$abstract" > "$work/lanes_swapped.lef"
 expect_failure lanes_swapped "^FAIL ingress lane 0: north" \
     tests/handoff_check_abstract.sh "$work/lanes_swapped.lef"
@@ -86,6 +86,10 @@ awk '$1 == "OBS" {inside = 1} inside && $1 == "LAYER" {skip = ($2 == "M8")} !(in
     "$abstract" > "$work/no_m8_obstruction.lef"
 expect_failure no_m8_obstruction "^FAIL obstructions: not covered: M8$" \
     tests/handoff_check_abstract.sh "$work/no_m8_obstruction.lef"
+awk '$1 == "OBS" {inside = 1} inside && $1 == "LAYER" {skip = ($2 == "M9")} !(inside && skip && $1 == "RECT") {print}' \
+    "$abstract" > "$work/no_m9_obstruction.lef"
+expect_failure no_m9_obstruction "^FAIL over the PHY: M9 open$" \
+    tests/handoff_check_abstract.sh "$work/no_m9_obstruction.lef"
 
 # TIMING MODEL
 # The ingress checks of the top's SS model made against hclk in place of phy_refclk.
@@ -94,4 +98,4 @@ expect_failure ingress_unclocked "^FAIL ingress: 389 ports, 389 without setup an
     tests/handoff_check_model.sh "$work/ingress_unclocked.lib"
 
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -eq 6 ]
+[ $failed -eq 0 ] && [ $passed -eq 7 ]
