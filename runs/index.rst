@@ -128,8 +128,14 @@ Runs that decided something:
      - pass; fail on the bit-13 mutant and a saturating count
      - runs/bench-long.rst
    * - Hand-off views, 7c70d41
-     - built and checked; six bad copies fail
+     - built and checked; seven bad copies fail
      - runs/handoff.rst
+   * - make signoff on a clean clone, f1d432c
+     - lane PASS, top OPEN (IR tool row), own checks and long bench runs passed
+     - below
+   * - Release runs (--release), f1d432c
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on IR only (tool row)
+     - runs/release-1.0.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
@@ -139,6 +145,15 @@ the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signo
 8 threads. It rebuilt both levels, gave SIGNOFF PASS for the lane and SIGNOFF OPEN for the top (28
 checks passed, IR open on its tool row, the same figures as the recorded run), and every own check and
 bad case that it runs passed.
+
+``make signoff`` on a clean clone of commit f1d432c, with an empty build folder, took 58.3 minutes. It
+rebuilt both levels, gave SIGNOFF PASS for the lane (28 checks) and SIGNOFF OPEN for the top (28
+checks passed, IR open on its tool row), with both records within 2% of runs/signoff.csv and the same
+figures as the recorded runs of commit ef934e4. Every own check and bad case passed: the lane
+floorplan check (17 bad copies), the scan shift simulations of the lane and the top with their bad
+copies, the four-state reset simulation, flat timing (hold +10.1 ps at FF in both modes, 7 bad cases),
+the summed IR drop (0.65% and 0.69%), the hand-off and its check, and the long bench runs
+(window_limit 232 s, window_wrap 1,434 s, beside the sign-off runs).
 
 RTL freeze
 ----------
