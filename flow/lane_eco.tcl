@@ -4,7 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set lane_corners {slow fast}
 source flow/lane_libraries.tcl
 source flow/lane_reports.tcl
-source flow/eco_changes.tcl
+source flow/route_checks.tcl
 read_db $results/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -28,10 +28,7 @@ source tools/eco_repair.tcl
 set changes [eco_changes $before]
 
 # MARKERS
-detailed_route -check_only -output_drc $results/6_eco_drc.rpt
-set file [open $results/6_eco_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $file]]
-close $file
+set markers [router_markers $results/6_eco_drc.rpt]
 set antennas [check_antennas -report_file $results/6_eco_antenna.rpt]
 puts "router markers: $markers, antenna violations: $antennas"
 if {$markers} {

@@ -4,6 +4,7 @@ set platform $::env(PLATFORM_DIR)
 set lane_corners {slow fast}
 source flow/lane_libraries.tcl
 source flow/lane_reports.tcl
+source flow/route_checks.tcl
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -55,10 +56,7 @@ set_thread_count 4
 detailed_route -output_drc $results/5_route_drc.rpt -droute_time_limit 2400 -verbose 1
 
 # MARKERS
-detailed_route -check_only -output_drc $results/5_route_drc.rpt
-set file [open $results/5_route_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $file]]
-close $file
+set markers [router_markers $results/5_route_drc.rpt]
 set antennas [check_antennas -report_file $results/5_antenna.rpt]
 puts "router markers: $markers, antenna violations: $antennas"
 if {$markers} {

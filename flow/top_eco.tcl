@@ -1,7 +1,7 @@
 set top_corners {slow fast}
 source flow/top_libraries.tcl
 source flow/top_reports.tcl
-source flow/eco_changes.tcl
+source flow/route_checks.tcl
 
 set build $::env(TOP_BUILD)
 read_db $build/route.odb
@@ -19,20 +19,7 @@ set report $build/eco.rpt
 file delete $report
 
 # Sinks of the pre-tree, for the insertion report.
-set lane_pins {}
-set encoder_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "dpd_lane"} {
-        lappend lane_pins [$inst findITerm clk]
-    }
-}
-foreach iterm [[[$block findBTerm enc_clk] getNet] getITerms] {
-    foreach input [[$iterm getInst] getITerms] {
-        if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getSigType] eq "SIGNAL"} {
-            lappend encoder_pins $input
-        }
-    }
-}
+find_insertion_sinks
 set lane_views [dict create slow $::env(LANE_LIB) fast $::env(LANE_LIB_FAST)]
 
 # REPAIR ON EXTRACTED WIRES
@@ -46,10 +33,7 @@ source tools/eco_repair.tcl
 set changes [eco_changes $before]
 
 # MARKERS
-detailed_route -check_only -output_drc $build/eco_drc.rpt
-set file [open $build/eco_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $file]]
-close $file
+set markers [router_markers $build/eco_drc.rpt]
 puts "router markers after the ECO: $markers"
 
 # FILL

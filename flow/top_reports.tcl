@@ -109,6 +109,27 @@ proc pin_arrival_side {pin corner side} {
     expr {$side eq "early" ? $early : $late}
 }
 
+# The routed pre-tree's sinks, for report_insertion: each lane's clk pin and the inputs of the enc_clk
+# port's driver.
+proc find_insertion_sinks {} {
+    global lane_pins encoder_pins
+    set block [ord::get_db_block]
+    set lane_pins {}
+    set encoder_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "dpd_lane"} {
+            lappend lane_pins [$inst findITerm clk]
+        }
+    }
+    foreach iterm [[[$block findBTerm enc_clk] getNet] getITerms] {
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getSigType] eq "SIGNAL"} {
+                lappend encoder_pins $input
+            }
+        }
+    }
+}
+
 # Insertion from the PHY's dsp_clk pin: to each lane's clk pin (early at FF, late at SS, as the lanes'
 # constraints take them), the lanes' registers by their views, the mean and the latest of the top's own
 # registers, the ingress registers' mean and enc_clk (at its port buffer), and the latest register at SS.

@@ -1,6 +1,7 @@
 set top_corners {slow fast}
 source flow/top_libraries.tcl
 source flow/top_reports.tcl
+source flow/route_checks.tcl
 
 set build $::env(TOP_BUILD)
 read_db $build/cts.odb
@@ -17,20 +18,7 @@ set report $build/route.rpt
 file delete $report
 
 # Sinks of the pre-tree, for the insertion report.
-set lane_pins {}
-set encoder_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "dpd_lane"} {
-        lappend lane_pins [$inst findITerm clk]
-    }
-}
-foreach iterm [[[$block findBTerm enc_clk] getNet] getITerms] {
-    foreach input [[$iterm getInst] getITerms] {
-        if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getSigType] eq "SIGNAL"} {
-            lappend encoder_pins $input
-        }
-    }
-}
+find_insertion_sinks
 set lane_views [dict create slow $::env(LANE_LIB) fast $::env(LANE_LIB_FAST)]
 
 # GLOBAL ROUTE
@@ -65,10 +53,7 @@ set_thread_count 4
 detailed_route -output_drc $build/route_drc.rpt -droute_time_limit 2400 -verbose 1
 
 # MARKERS
-detailed_route -check_only -output_drc $build/route_drc.rpt
-set file [open $build/route_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $file]]
-close $file
+set markers [router_markers $build/route_drc.rpt]
 puts "router markers: $markers"
 if {$markers} {
     error "$markers markers of the router are left"

@@ -36,3 +36,12 @@ proc eco_changes {before} {
     }
     return $lines
 }
+
+# Markers that the router's own check finds on the routed wires, written to a report.
+proc router_markers {drc_report} {
+    detailed_route -check_only -output_drc $drc_report
+    set file [open $drc_report]
+    set markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $markers
+}
