@@ -10,7 +10,7 @@ The lane:
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 27 s
    PASS  structure    7 of 7 items passed, 30 s
@@ -50,7 +50,7 @@ The top:
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
    PASS  size         2 of 2 items passed, 32 s
    PASS  structure    7 of 7 items passed, 32 s
    PASS  design       14 of 14 items passed, 38 s
@@ -92,8 +92,10 @@ analysis puts the PHY's 60 mW on one node at its centre (runs/ir-phy-point-load.
 own check of the drop with the PHY's power spread over its bars, as the specification states, passes
 with 0.65% and 0.69% summed over both levels. That row is the reason the top is not signed off.
 
-The clone has no lock folder beside it, so the lock check had nothing to compare there (N/A). In the
-working tree, the same check passed in the whole runs of commit ef934e4.
+The clone has no lock folder beside it, so the lock check had nothing to compare there (N/A; its
+message, which names that folder, is paraphrased above). In the working tree, the same check passed
+in the whole runs of commit ef934e4.
 
-The release is tagged v1.0. Its design files equal those of commit f1d432c; the commits after it
-change the README and runs/ only.
+The release is tagged v1.0. Its design files equal those of commit f1d432c; the commits up to the tag
+change the README and runs/ only. Commit 0834a74, after the tag, puts two repeated pieces of the route
+and ECO scripts into procs, and rebuilds both levels the same by checksum.
