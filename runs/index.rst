@@ -112,9 +112,18 @@ Runs that decided something:
    * - make signoff on a clean clone, 9ee96b1
      - lane PASS, top OPEN, own checks passed
      - below
+   * - Lane at the 52% outline, cde5f25
+     - failed twice (9 M5 markers at the north pins, an SRAM outside the core), then routed clean
+     - runs/lane-outline-52.rst
+   * - Top timing with dsp_clk at the PHY's ref_clk pin (partial sign-off)
+     - refused: no clock on phy_refclk, port without buffer
+     - runs/top-hold-classes.rst
    * - Hold by path class, 7089d80 and 25166f4
      - 8,295 hold buffers down to 1,381
      - runs/top-hold-classes.rst
+   * - Flat timing of the input ports, 25166f4 to f341aae
+     - failed hold three times (to -7.0 ps), then +10.1 ps
+     - runs/flat-timing-ports.rst
    * - Whole sign-off of the lane, ef934e4
      - SIGNOFF PASS, 28 checks, at 98 x 133.65 um
      - runs/top-signoff-ef934e4.rst
