@@ -101,13 +101,44 @@ than 1,008.3 ps after it at SS (903.3 + 180 - 45 - 30 ps).
 Supply
 ------
 
-- VDD and VSS are horizontal M8 bars, 1.6 um tall, from x = 0.5 to 419.5 um: VDD at
-  y = 2.7 + 10.8 k um (six bars), VSS at y = 8.1 + 10.8 k um (five bars). The die's M8
-  straps run at the same heights and are carried across the macro over these bars, so
-  the core grid joins the PHY on M8. M9 straps over the macro add vias to the bars.
-- The macro draws 60 mW from VDD, spread evenly along its VDD bars. The sign-off
-  configuration adds this figure as the macro's power, so the Liberty views give no
-  leakage of their own.
+The core supply feeds the PHY's sixteen segment drivers, four in each lane group, one for
+each electrode segment of that lane's modulator. A driver takes the 48 codes of its segment
+every cycle, 192 drive pins, and sends them to its segment at the symbol rate, so the core
+current is drawn where the drivers are. The clock, trim and photodiode circuits are small
+beside them and are counted into the drivers' shares.
+
+- Each driver has a VDD pin and a VSS pin of its own, 16 of each, named
+  ``VDD_L<l>_S<s>`` and ``VSS_L<l>_S<s>`` for lane group l and segment s. Each pin draws an
+  equal share of the 60 mW, 3.75 mW (5.36 mA at 0.70 V), which is how we read the
+  specification's core supply pins that draw 60 mW evenly.
+- A driver lies under its own drive pins, so that the 192 inputs of a segment reach it
+  without passing another driver. Segment s takes ``drv_l<l>`` bits 192 s to 192 s + 191,
+  which stand in one field of the north face 18.432 um wide (table below). Its supply pins
+  are the pieces of the M8 bars over that field, 0.1 um in from each end of it.
+- The bars are broken between drivers inside the macro. Each driver's supply, with its
+  decoupling, meets the others only through the die's grid, so that one segment's switching
+  current does not run under its neighbour. Pins of one net that touched inside the macro
+  would also be one pin in the abstract. Between lane groups, across the clock gap in the
+  middle of each group and over the trim and photodiode pins, the abstract has no core
+  supply metal.
+- The bars keep their heights: VDD at y = 2.7 + 10.8 k um (six pieces a pin), VSS at
+  y = 8.1 + 10.8 k um (five pieces a pin), 1.6 um tall. The die's M8 straps run at the same
+  heights across the whole macro over these pieces, so every pin joins the core grid on M8,
+  and M9 straps over the macro add vias to the straps.
+- The sign-off configuration adds the 60 mW as the macro's power, so the Liberty views give
+  no leakage of their own. Each view lists the 32 pins as supply pins of VDD and VSS.
+
+=========  =====================================  ==========================
+Segment s  Drive bits of the segment              Pin pieces, x - x_l (um)
+=========  =====================================  ==========================
+0          ``drv_l<l>[191:0]``                    11.344 to 29.576
+1          ``drv_l<l>[383:192]``                  29.776 to 48.008
+2          ``drv_l<l>[575:384]``                  50.032 to 68.264
+3          ``drv_l<l>[767:576]``                  68.464 to 86.696
+=========  =====================================  ==========================
+
+The analog supply is separate:
+
 - AVDD and AVSS are vertical M9 bars, 1.6 um wide, from y = 0.5 to 59.5 um, midway
   between the die's M9 straps, at die x = 10.8 m um: AVDD for m = 2, 6, ... 38 (ten
   bars) and AVSS for m = 4, 8, ... 36 (nine bars). They are brought out unchanged as
@@ -208,10 +239,21 @@ are made again.
    * - Core supply
      - 60 mW drawn evenly from the M8 core supply pins
      - given by the specification
+   * - Core supply pins
+     - one VDD and one VSS pin for each of the 16 segment drivers, named
+       ``VDD_L<l>_S<s>`` and ``VSS_L<l>_S<s>``, each drawing 3.75 mW (5.36 mA at
+       0.70 V), and the clock, trim and photodiode circuits counted into those shares.
+       To confirm: the names, the number of pins and the current of each
+     - assumed by us
+   * - Core supply pin places
+     - each driver under its own segment's drive pins, its pins the M8 pieces over that
+       field (table above), the bars broken between drivers inside the macro. To confirm:
+       the x range of each pin and whether the pins are joined inside the macro
+     - assumed by us
    * - M8 bars
-     - VDD at y = 2.7 + 10.8 k um (six bars), VSS at y = 8.1 + 10.8 k um (five bars),
-       1.6 um tall, x = 0.5 to 419.5 um, no other current from the core grid and no
-       leakage in the Liberty views
+     - VDD pieces at y = 2.7 + 10.8 k um (six a pin), VSS pieces at y = 8.1 + 10.8 k um
+       (five a pin), 1.6 um tall, no other current from the core grid and no leakage in
+       the Liberty views
      - assumed by us
    * - Analog supply
      - AVDD and AVSS on M9, fed from bumps above, never joined to the core grid on the
