@@ -263,7 +263,9 @@ databases and of their logs, and the hash and origin of every file. ``make
 handoff-check`` holds the manifest against the folder and the databases, makes the
 lane's abstract, both levels' SS timing models and the top's SS parasitics again to
 compare, and checks the pin sides and obstructions of the top's abstract and the ports
-of its timing models.
+of its timing models. The manifest gives the paths of the databases, logs and outputs
+relative to its own folder, so the check also holds where the folder and the workspace
+are copied together, and a line with an absolute path fails it.
 
 .. list-table::
    :header-rows: 1

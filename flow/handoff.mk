@@ -121,7 +121,8 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff_manifest.tcl FORCE
 # both levels again from those databases to compare, and checks the pin sides and obstructions of the
 # top's abstract and the port checks of its models. The bad run spoils copies: a lane model from the
 # older hand-off named by HANDOFF_OLDER, an edited view, the older manifest against the current
-# databases, two abstracts and a model. Each must fail.
+# databases, a manifest that names a database by its absolute path, two abstracts and a model. Each must
+# fail.
 HANDOFF_RECHECK := $(HANDOFF_WORK)/recheck
 HANDOFF_REMADE := dpd_lane/dpd_lane.lef dpd_lane/dpd_lane_ss.lib dpd_top/dpd_top_ss.lib dpd_top/dpd_top_ss.spef
 .PHONY: handoff handoff-check handoff-check-bad

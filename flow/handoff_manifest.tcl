@@ -2,6 +2,16 @@ proc sha256 {path} {
     lindex [exec sha256sum $path] 0
 }
 
+proc relative {path folder} {
+    set target [file split [file normalize $path]]
+    set base [file split [file normalize $folder]]
+    set common 0
+    while {$common < [llength $base] && [lindex $base $common] eq [lindex $target $common]} {
+        incr common
+    }
+    file join {*}[lrepeat [expr {[llength $base] - $common}] ..] {*}[lrange $target $common end]
+}
+
 set folder [lindex $argv 0]
 set runs [lrange $argv 1 end]
 
@@ -18,11 +28,12 @@ set lines [list "commit $commit $checkout"]
 
 # RUNS
 # Each level's routed database and the log of the stage that wrote it. The DEF and netlist written beside
-# the database must be the ones that the log records, where it records them.
+# the database must be the ones that the log records, where it records them. Paths are written relative to
+# the hand-off folder, so that the check still holds where the folder and the workspace are copied together.
 foreach run $runs {
     lassign [split $run =] level database log
-    lappend lines "database $level [sha256 $database] $database"
-    lappend lines "log $level [sha256 $log] $log"
+    lappend lines "database $level [sha256 $database] [relative $database $folder]"
+    lappend lines "log $level [sha256 $log] [relative $log $folder]"
     set file [open $log]
     set text [read $file]
     close $file
@@ -37,7 +48,7 @@ foreach run $runs {
         } else {
             error "$path is not the one that $log records"
         }
-        lappend lines "output $level $hash $path $agreement"
+        lappend lines "output $level $hash [relative $path $folder] $agreement"
     }
 }
 

@@ -37,5 +37,5 @@ the layout of commit 7089d80 as the older one:
    7 passed, 0 failed
 
 The bad run needs an older hand-off, so it is not part of ``make signoff``; ``make handoff`` and
-``make handoff-check`` are. The manifest names absolute paths, so the check holds only in the
-workspace that made the hand-off.
+``make handoff-check`` are. The manifest gives the paths of the databases, logs and outputs relative to
+its own folder, so the check also holds where the folder and the workspace are copied together.

@@ -28,7 +28,8 @@ if [ ! -s "$manifest" ]; then
 fi
 
 # DATABASES
-# Each routed database, stage log and stage output must still be the one the views were made from.
+# Each routed database, stage log and stage output must still be the one the views were made from. Its
+# path is taken from the manifest's folder, and an absolute path fails because it would not move with it.
 databases=0
 while read -r kind level hash path rest; do
     case $kind in
@@ -36,10 +37,12 @@ while read -r kind level hash path rest; do
         *) continue ;;
     esac
     [ "$kind" = database ] && databases=$((databases + 1))
-    if [ ! -f "$path" ]; then
-        report FAIL "$kind $level: $path is missing"
-    elif [ "$(hash_of "$path")" != "$hash" ]; then
-        report FAIL "$kind $level: $path has changed since the hand-off (manifest ${hash:0:12}, now $(hash_of "$path" | cut -c1-12))"
+    if [ "${path:0:1}" = / ]; then
+        report FAIL "$kind $level: $path is absolute, not relative to $folder"
+    elif [ ! -f "$folder/$path" ]; then
+        report FAIL "$kind $level: $folder/$path is missing"
+    elif [ "$(hash_of "$folder/$path")" != "$hash" ]; then
+        report FAIL "$kind $level: $path has changed since the hand-off (manifest ${hash:0:12}, now $(hash_of "$folder/$path" | cut -c1-12))"
     else
         report PASS "$kind $level: $path as recorded"
     fi

@@ -45,6 +45,22 @@ expect_failure() {
     fi
 }
 
+# Writes a manifest of FROM, read from standard input, for a copy in TO. The paths of databases, logs
+# and outputs are relative to the manifest's folder, so they are taken again from the copy.
+rebase() {
+    local from=$1
+    local to=$2
+    local line kind level hash path rest
+    while IFS= read -r line; do
+        read -r kind level hash path rest <<< "$line"
+        case $kind in
+            database|log|output)
+                line="$kind $level $hash $(realpath -m --relative-to="$to" "$from/$path")${rest:+ $rest}" ;;
+        esac
+        echo "$line"
+    done
+}
+
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -55,7 +71,8 @@ copy=$work/older_model
 cp -r "$folder" "$copy"
 cp "$older/$model" "$copy/$model"
 awk -v name="$model" -v hash="$(hash_of "$older/$model")" \
-    '$1 == "file" && $3 == name {$2 = hash} {print}' "$folder/MANIFEST.txt" > "$copy/MANIFEST.txt"
+    '$1 == "file" && $3 == name {$2 = hash} {print}' "$folder/MANIFEST.txt" |
+    rebase "$folder" "$copy" > "$copy/MANIFEST.txt"
 expect_failure older_model "^FAIL remade $model: differs" \
     tests/handoff_check.sh "$copy" "$remade" "$model"
 
@@ -63,6 +80,7 @@ expect_failure older_model "^FAIL remade $model: differs" \
 # A line added to the functional constraints after the manifest was written.
 copy=$work/edited_view
 cp -r "$folder" "$copy"
+rebase "$folder" "$copy" < "$folder/MANIFEST.txt" > "$copy/MANIFEST.txt"
 echo "set_false_path -from [get_ports hsel]" >> "$copy/dpd_top/dpd_top_func.sdc"
 expect_failure edited_view "^FAIL file dpd_top/dpd_top_func.sdc: hash differs" \
     tests/handoff_check.sh "$copy" "$remade" "$model"
@@ -73,8 +91,19 @@ copy=$work/older_databases
 cp -r "$older" "$copy"
 awk 'NR == FNR {if ($1 ~ /^(database|log|output)$/) path[$1 " " $2 " " ++seen[$1 " " $2]] = $4; next}
     $1 ~ /^(database|log|output)$/ {$4 = path[$1 " " $2 " " ++count[$1 " " $2]]} {print}' \
-    "$folder/MANIFEST.txt" "$older/MANIFEST.txt" > "$copy/MANIFEST.txt"
+    "$folder/MANIFEST.txt" "$older/MANIFEST.txt" | rebase "$folder" "$copy" > "$copy/MANIFEST.txt"
 expect_failure older_databases "^FAIL database dpd_lane: .* has changed since the hand-off" \
+    tests/handoff_check.sh "$copy" "$remade" "$model"
+
+# ABSOLUTE PATH
+# The top's database named by its absolute path, which is the right file but would not move with the folder.
+copy=$work/absolute_path
+cp -r "$folder" "$copy"
+database=$(awk '$1 == "database" && $2 == "dpd_top" {print $4}' "$folder/MANIFEST.txt")
+rebase "$folder" "$copy" < "$folder/MANIFEST.txt" |
+    awk -v path="$(realpath "$folder/$database")" '$1 == "database" && $2 == "dpd_top" {$4 = path} {print}' \
+    > "$copy/MANIFEST.txt"
+expect_failure absolute_path "^FAIL database dpd_top: /.* is absolute" \
     tests/handoff_check.sh "$copy" "$remade" "$model"
 
 # ABSTRACT
@@ -98,4 +127,4 @@ expect_failure ingress_unclocked "^FAIL ingress: 389 ports, 389 without setup an
     tests/handoff_check_model.sh "$work/ingress_unclocked.lib"
 
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -eq 7 ]
+[ $failed -eq 0 ] && [ $passed -eq 8 ]
