@@ -8,6 +8,8 @@ set block [ord::get_db_block]
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {^u_phy$} -pin_pattern {^VDD_L[0-3]_S[0-3]$} -power
+add_global_connection -net VSS -inst_pattern {^u_phy$} -pin_pattern {^VSS_L[0-3]_S[0-3]$} -ground
 add_global_connection -net AVDD -pin_pattern {^AVDD$} -power
 add_global_connection -net AVSS -pin_pattern {^AVSS$} -ground
 global_connect
@@ -52,8 +54,8 @@ add_pdn_connect -grid phy -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
 # PHY SUPPLY ON M8
-# The grid stops its M8 straps short of the PHY. Each strap is carried on across the PHY over the
-# bar of its own net, which joins the PHY's supply to the grid on M8.
+# The grid stops its M8 straps short of the PHY. Each strap is carried on across the PHY at the height of
+# its own net's bar pieces, which joins every segment driver's supply pin to the grid on M8.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "dpd_txphy"} {
         set phy $inst
@@ -63,14 +65,24 @@ lassign [$phy getLocation] phy_x phy_y
 set core [$block getCoreArea]
 
 foreach name {VDD VSS} {
-    set wire [odb::dbSWire_create [$block findNet $name] ROUTED]
-    foreach mpin [[[$phy getMaster] findMTerm $name] getMPins] {
-        foreach shape [$mpin getGeometry] {
-            set y0 [expr {[$shape yMin] + $phy_y}]
-            set y1 [expr {[$shape yMax] + $phy_y}]
-            odb::dbSBox_create $wire [$shape getTechLayer] [$core xMin] $y0 [$core xMax] $y1 STRIPE
+    set net [$block findNet $name]
+    set heights {}
+    foreach iterm [$phy getITerms] {
+        if {[$iterm getNet] ne $net} {
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                dict set heights [list [$shape yMin] [$shape yMax]] [$shape getTechLayer]
+            }
         }
     }
+    set wire [odb::dbSWire_create $net ROUTED]
+    dict for {span layer} $heights {
+        lassign $span y0 y1
+        odb::dbSBox_create $wire $layer [$core xMin] [expr {$y0 + $phy_y}] [$core xMax] [expr {$y1 + $phy_y}] STRIPE
+    }
+    puts "$name: [llength [dict keys $heights]] M8 straps across the PHY"
 }
 
 # ANALOG SUPPLY

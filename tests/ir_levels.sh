@@ -112,7 +112,7 @@ echo "session took $(($(date +%s) - start)) s, exit $status"
 # RESULTS
 # A session that stops early, or reports no summed drop for a rail, fails even without a FAIL line.
 grep -E '^(PASS|FAIL) ' "$log"
-grep -E '^power: |^(VDD|VSS) (u_lane[0-3] pins|PHY bars) ' "$log"
+grep -E '^power: |^(VDD|VSS) (u_lane[0-3] pins|PHY pins) ' "$log"
 grep -E '^(Error|\[ERROR)' "$log"
 failed=0
 if [ $status -ne 0 ] || [ $inputs_status -ne 0 ]; then

@@ -55,20 +55,36 @@ if {![info exists lane_mw] || [dict size $lane_drop] != 2 || [dict size $macro_m
 source flow/top_lefs.tcl
 
 # LOAD MODELS
-# The analysis gives a macro's power to a single node, which would put the PHY's 60 mW at its centre
-# and each lane's power at one point. Their power is drawn instead by small load cells whose only pin
-# lies on the supply shapes: 80 equal segments along each of the PHY's M8 bars, and for each lane one
-# cell at every V6 via of the top grid on its M6 supply pins, all of one macro sharing its power evenly.
+# The analysis gives a macro's power to a single node for each supply pin. The PHY's and the lanes' power
+# is drawn instead by small load cells whose only pin lies on the supply shapes: each of the PHY's supply
+# pins takes an equal share of its power, spread over equal segments of that pin's M8 pieces, and each lane
+# one cell at every V6 via of the top grid on its M6 supply pins, all of one lane sharing its power evenly.
 # Masters made in the database alone crashed the analysis, so the cells come from a LEF of their own.
-set segments 80
+set segments 4
 set phy_master [[ord::get_db] findMaster dpd_txphy]
 set lane_master [[ord::get_db] findMaster dpd_lane]
 set lef [open $output/ir_loads.lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
 foreach net_name {VDD VSS} {
     set use [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
-    set bar [lindex [[lindex [[$phy_master findMTerm $net_name] getMPins] 0] getGeometry] 0]
-    set segment($net_name) [expr {([$bar xMax] - [$bar xMin]) / $segments}]
+    set pieces {}
+    foreach mterm [$phy_master getMTerms] {
+        if {[$mterm getSigType] eq $use} {
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[[$shape getTechLayer] getName] eq "M8"} {
+                        lappend pieces [list [expr {[$shape xMax] - [$shape xMin]}] [expr {[$shape yMax] - [$shape yMin]}]]
+                    }
+                }
+            }
+        }
+    }
+    if {[llength [lsort -unique $pieces]] != 1} {
+        verdict 0 "missing input: the PHY's $use pins have M8 pieces of [llength [lsort -unique $pieces]] sizes, not one"
+        exit 1
+    }
+    lassign [lindex $pieces 0] piece_width piece_height
+    set segment($net_name) [expr {$piece_width / $segments}]
     set strap_height($net_name) 0
     foreach mpin [[$lane_master findMTerm $net_name] getMPins] {
         foreach shape [$mpin getGeometry] {
@@ -78,7 +94,7 @@ foreach net_name {VDD VSS} {
         }
     }
     foreach {name layer width height} [list \
-            ir_phy_load_$net_name M8 $segment($net_name) [expr {[$bar yMax] - [$bar yMin]}] \
+            ir_phy_load_$net_name M8 $segment($net_name) $piece_height \
             ir_lane_load_$net_name M6 $strap_height($net_name) $strap_height($net_name)] {
         set size [format "%.3f BY %.3f" [expr {$width / 1000.0}] [expr {$height / 1000.0}]]
         set rect [format "0 0 %.3f %.3f" [expr {$width / 1000.0}] [expr {$height / 1000.0}]]
@@ -131,7 +147,8 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 
 # CELL POWER
 # Every instance gets its power here, zero where the table has none. Fill and tap cells draw nothing, so
-# only logic cells without a row, and rows with power for no instance, show a stale table.
+# only logic cells without a row, and rows with power for no instance, show a stale table. An SRAM takes
+# its row, from its Liberty view, plus the macro power of the limits, which is how sign-off loads it.
 set file [open $power_table]
 gets $file header
 set columns [split $header "\t"]
@@ -152,6 +169,7 @@ set scene [sta::cmd_scene]
 set lanes {}
 set cell_watts 0.0
 set macro_watts 0.0
+set sram_liberty_watts 0.0
 set matched 0
 set missing {}
 foreach inst [$block getInsts] {
@@ -163,7 +181,14 @@ foreach inst [$block getInsts] {
     } elseif {$master eq "dpd_txphy"} {
         set phy $inst
     } elseif {[dict exists $macro_mw $master]} {
-        set watts [expr {[dict get $macro_mw $master] * 1e-3}]
+        set liberty_watts 0.0
+        if {![dict exists $table $name]} {
+            lappend missing $name
+        } else {
+            set liberty_watts [dict get $table $name]
+        }
+        set sram_liberty_watts [expr {$sram_liberty_watts + $liberty_watts}]
+        set watts [expr {[dict get $macro_mw $master] * 1e-3 + $liberty_watts}]
         set macro_watts [expr {$macro_watts + $watts}]
     } elseif {[dict exists $table $name]} {
         set watts [dict get $table $name]
@@ -211,10 +236,10 @@ proc add_load {name master_name net_name x0 y0} {
 }
 
 # Die boxes of one supply pin of an instance on one layer. Lanes and the PHY are placed R0.
-proc pin_boxes {inst net_name layer} {
+proc pin_boxes {inst pin_name layer} {
     lassign [$inst getLocation] x y
     set boxes {}
-    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+    foreach mpin [[[$inst getMaster] findMTerm $pin_name] getMPins] {
         foreach shape [$mpin getGeometry] {
             if {[[$shape getTechLayer] getName] eq $layer} {
                 lappend boxes [list [expr {[$shape xMin] + $x}] [expr {[$shape yMin] + $y}] \
@@ -235,19 +260,34 @@ set loads [dict create]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
 
-    # PHY bars
+    # PHY pins
     set bar_loads {}
-    foreach bar [pin_boxes $phy $net_name M8] {
-        lassign $bar x0 y0 x1 y1
-        for {set i 0} {$i < $segments} {incr i} {
-            lappend bar_loads [add_load ir_phy_${net_name}_[llength $bar_loads] ir_phy_load_$net_name \
-                $net_name [expr {$x0 + $i * $segment($net_name)}] $y0]
+    set phy_pins {}
+    foreach iterm [$phy getITerms] {
+        if {[$iterm getNet] eq $net} {
+            lappend phy_pins [[$iterm getMTerm] getName]
         }
     }
-    foreach inst $bar_loads {
-        psm::set_inst_power $inst $scene [expr {$phy_mw * 1e-3 / [llength $bar_loads]}]
+    if {[llength $phy_pins] == 0} {
+        verdict 0 "$net_name: no supply pin of the PHY is on the net"
+        exit 1
+    }
+    foreach pin_name $phy_pins {
+        set pin_loads {}
+        foreach piece [pin_boxes $phy $pin_name M8] {
+            lassign $piece x0 y0 x1 y1
+            for {set i 0} {$i < $segments} {incr i} {
+                lappend pin_loads [add_load ir_phy_${pin_name}_[llength $pin_loads] ir_phy_load_$net_name \
+                    $net_name [expr {$x0 + $i * $segment($net_name)}] $y0]
+            }
+        }
+        foreach inst $pin_loads {
+            psm::set_inst_power $inst $scene [expr {$phy_mw * 1e-3 / [llength $phy_pins] / [llength $pin_loads]}]
+        }
+        set bar_loads [concat $bar_loads $pin_loads]
     }
     dict set loads $net_name phy $bar_loads
+    puts "$net_name PHY pins [llength $phy_pins], each [format %.4f [expr {$phy_mw / [llength $phy_pins]}]] mW over [expr {[llength $bar_loads] / [llength $phy_pins]}] loads"
 
     # lane pins
     set vias {}
@@ -292,11 +332,10 @@ foreach net_name {VDD VSS} {
         dict set loads $net_name [$lane getName] $lane_loads
         puts "$net_name [$lane getName] loads [llength $lane_loads] of [llength $straps] pin shapes"
     }
-    puts "$net_name PHY loads [llength $bar_loads]"
 }
 set total_mw [expr {1e3 * ($cell_watts + $macro_watts) + $phy_mw + 4 * $lane_mw}]
-puts [format "power: cells %.3f mW, SRAMs %.3f mW, PHY %.3f mW, lanes 4 x %.3f mW, total %.3f mW" \
-    [expr {$cell_watts * 1e3}] [expr {$macro_watts * 1e3}] $phy_mw $lane_mw $total_mw]
+puts [format "power: cells %.3f mW, SRAMs %.3f mW (%.3f mW from their Liberty views), PHY %.3f mW, lanes 4 x %.3f mW, total %.3f mW" \
+    [expr {$cell_watts * 1e3}] [expr {$macro_watts * 1e3}] [expr {$sram_liberty_watts * 1e3}] $phy_mw $lane_mw $total_mw]
 
 # BUMPS
 # Each source point is a square of the M9 strap width on the strap of its own rail. The nets' own pins
@@ -420,7 +459,7 @@ foreach net_name {VDD VSS} {
     set pins_at ""
     dict for {group drop} $lane_worst {
         if {$group eq "phy"} {
-            puts [format "%s PHY bars %.3f %%" $net_name [expr {$drop * $percent}]]
+            puts [format "%s PHY pins %.3f %%" $net_name [expr {$drop * $percent}]]
             continue
         }
         puts [format "%s %s pins %.3f %%" $net_name $group [expr {$drop * $percent}]]

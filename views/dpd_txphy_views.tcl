@@ -90,17 +90,30 @@ for {set lane 0} {$lane < 4} {incr lane} {
     append lef [pin "pd_valid_l${lane}" OUTPUT SIGNAL [lane_pin [expr {$offset + [sample_x 12]}]]]
 }
 
-# Core supply bars on M8 lie under the die's M8 straps (10.8 um pairs), so the grid joins them on M8.
-set shapes ""
-for {set y 2.7} {$y < $height} {set y [expr {$y + 10.8}]} {
-    append shapes [rect M8 0.5 [expr {$y - 0.8}] [expr {$width - 0.5}] [expr {$y + 0.8}]]
+# CORE SUPPLY PINS
+# One VDD and one VSS pin for each segment driver, made of the M8 bar pieces over its segment's drive
+# pins, 0.1 um in from each end of the field, so that the pins of neighbouring drivers never touch. The
+# bars lie under the die's M8 straps (10.8 um pairs), so the grid joins every piece on M8.
+proc segment_field {segment} {
+    global pin_pitch
+    set first [drive_x [expr {192 * $segment}]]
+    set last [drive_x [expr {192 * $segment + 191}]]
+    list [expr {$first - $pin_pitch / 2 + 0.1}] [expr {$last + $pin_pitch / 2 - 0.1}]
 }
-append lef [pin VDD INOUT POWER $shapes]
-set shapes ""
-for {set y 8.1} {$y < $height} {set y [expr {$y + 10.8}]} {
-    append shapes [rect M8 0.5 [expr {$y - 0.8}] [expr {$width - 0.5}] [expr {$y + 0.8}]]
+
+for {set lane 0} {$lane < 4} {incr lane} {
+    set offset [expr {$lane0_x + $lane * $lane_pitch - $phy_x}]
+    for {set segment 0} {$segment < 4} {incr segment} {
+        lassign [segment_field $segment] x0 x1
+        foreach {net use first_y} {VDD POWER 2.7 VSS GROUND 8.1} {
+            set shapes ""
+            for {set y $first_y} {$y < $height} {set y [expr {$y + 10.8}]} {
+                append shapes [rect M8 [expr {$offset + $x0}] [expr {$y - 0.8}] [expr {$offset + $x1}] [expr {$y + 0.8}]]
+            }
+            append lef [pin ${net}_L${lane}_S${segment} INOUT $use $shapes]
+        }
+    }
 }
-append lef [pin VSS INOUT GROUND $shapes]
 
 # Analog supply bars on M9 sit midway between the die's M9 straps (die x = 10.8 m).
 set analog {AVDD "" AVSS ""}
@@ -167,6 +180,12 @@ proc launch_arc {drive} {
     return $text
 }
 
+# Signal pins name the supply pins of the nearest segment driver: ref_clk and a lane's pins its first
+# driver, dsp_clk the last driver of lane 1 beside it.
+proc supply_pins {lane segment} {
+    return "      related_power_pin : VDD_L${lane}_S${segment};\n      related_ground_pin : VSS_L${lane}_S${segment};\n"
+}
+
 proc liberty {corner voltage temperature drive} {
     global clock_delay power_mw width height
     set name "dpd_txphy_[string tolower $corner]"
@@ -194,15 +213,20 @@ proc liberty {corner voltage temperature drive} {
     }
     append text "\n  cell (dpd_txphy) {\n    area : [expr {$width * $height}];\n    dont_touch : true;\n"
     append text "    interface_timing : true;\n    cell_leakage_power : $power_mw;\n"
-    append text "    leakage_power () {\n      related_pg_pin : VDD;\n      value : $power_mw;\n    }\n"
-    append text "    pg_pin (VDD) {\n      voltage_name : VDD;\n      pg_type : primary_power;\n    }\n"
-    append text "    pg_pin (VSS) {\n      voltage_name : VSS;\n      pg_type : primary_ground;\n    }\n"
+    for {set lane 0} {$lane < 4} {incr lane} {
+        for {set segment 0} {$segment < 4} {incr segment} {
+            foreach {net type} {VDD primary_power VSS primary_ground} {
+                append text "    pg_pin (${net}_L${lane}_S${segment}) {\n      voltage_name : $net;\n      pg_type : $type;\n    }\n"
+            }
+        }
+    }
 
     append text "    pin (ref_clk) {\n      direction : input;\n      clock : true;\n      capacitance : 2.0;\n"
-    append text "      related_power_pin : VDD;\n      related_ground_pin : VSS;\n    }\n"
+    append text [supply_pins 0 0]
+    append text "    }\n"
 
     append text "    pin (dsp_clk) {\n      direction : output;\n      max_capacitance : 20;\n"
-    append text "      related_power_pin : VDD;\n      related_ground_pin : VSS;\n"
+    append text [supply_pins 1 3]
     append text "      timing () {\n        related_pin : \"ref_clk\";\n        timing_sense : positive_unate;\n        timing_type : combinational;\n"
     append text [output_groups $clock_delay $drive]
     append text "      }\n    }\n"
@@ -210,16 +234,17 @@ proc liberty {corner voltage temperature drive} {
     for {set lane 0} {$lane < 4} {incr lane} {
         foreach {bus type} [list drv_l$lane bus768 trim_l$lane bus24] {
             append text "    bus ($bus) {\n      bus_type : $type;\n      direction : input;\n      capacitance : 1.0;\n"
-            append text "      max_transition : 100;\n      related_power_pin : VDD;\n      related_ground_pin : VSS;\n"
+            append text "      max_transition : 100;\n"
+            append text [supply_pins $lane 0]
             append text [capture_arcs]
             append text "    }\n"
         }
         append text "    bus (pd_l$lane) {\n      bus_type : bus12;\n      direction : output;\n      max_capacitance : 20;\n"
-        append text "      related_power_pin : VDD;\n      related_ground_pin : VSS;\n"
+        append text [supply_pins $lane 0]
         append text [launch_arc $drive]
         append text "    }\n"
         append text "    pin (pd_valid_l$lane) {\n      direction : output;\n      max_capacitance : 20;\n"
-        append text "      related_power_pin : VDD;\n      related_ground_pin : VSS;\n"
+        append text [supply_pins $lane 0]
         append text [launch_arc $drive]
         append text "    }\n"
     }
