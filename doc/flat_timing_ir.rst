@@ -197,8 +197,10 @@ IR drop
 -------
 
 The limit is 3% of the supply per rail at 0.7 V, shared as 1% inside a partition and 2%
-at the top, since the two levels' drops add (plan, IR drop). Each SRAM is taken at 3 mW
-and the PHY at 60 mW spread over its M8 bars.
+at the top, since the two levels' drops add (plan, IR drop). The PHY draws 60 mW, a
+sixteenth of it through each segment driver's VDD and VSS pins (PHY views, Supply). Each
+SRAM counts its Liberty power, 3.09 mW, plus the 3 mW that the specification gives it,
+as sign-off counts it.
 
 .. list-table::
    :header-rows: 1
@@ -210,34 +212,34 @@ and the PHY at 60 mW spread over its M8 bars.
      - Summed at a lane (3%)
    * - VDD
      - 0.275% (1.93 mV)
-     - 1.252% (8.76 mV)
-     - 0.378% (``u_lane1``)
-     - 0.653%
+     - 1.697% (11.88 mV)
+     - 0.421% (``u_lane1``)
+     - 0.697%
    * - VSS
      - 0.256% (1.79 mV)
-     - 1.329% (9.30 mV)
-     - 0.429% (``u_lane1``)
-     - 0.685%
+     - 1.504% (10.53 mV)
+     - 0.439% (``u_lane1``)
+     - 0.695%
 
 The lane's own drop is from the lane whole sign-off. The top's figures and the sums are
-from ``make ir-levels``, which feeds the top at the bumps of the plan, spreads the PHY's
-power over 80 loads a bar and lets each lane draw its own sign-off power, 27.3 mW, over
-its supply pins. The sum adds the top's worst drop at any lane's pins to the lane's own
-worst drop.
+from ``make ir-levels``, which feeds the top at the bumps of the plan, spreads each PHY
+pin's share over its M8 pieces and lets each lane draw its own sign-off power, 27.3 mW,
+over its supply pins. The sum adds the top's worst drop at any lane's pins to the lane's
+own worst drop.
 
 The top's worst VDD drop is at the clock buffer of the sample buffer SRAM, at
-(213.408, 261.09) um, and its worst VSS drop on the PHY's VSS bars, at
-(374.407, 8.1) um. The analysis drew 187.9 mW in all: 3.7 mW in the top's cells, 15 mW
-in its five SRAMs, 60 mW in the PHY and 27.3 mW in each lane.
+(213.408, 261.09) um, and its worst VSS drop beside it in the SRAM strip, at
+(227.178, 231.66) um. At the PHY's pins the top reads 1.24% and 1.31%. The analysis drew
+203.3 mW in all: 3.7 mW in the top's cells, 30.5 mW in its five SRAMs, 60 mW in the PHY
+and 27.3 mW in each lane.
 
-The top's whole sign-off reads 5.2% (36.5 mV) on VDD and 6.6% (46.0 mV) on VSS against
-its 2%, both at the PHY's centre, (219.936, 29.7) um. Its analysis puts the PHY's 60 mW on
-one node there, joined to the middle of each M8 bar, where the plan spreads the power
-over the bars. The item stays open as a fault of the sign-off command, and ``make
-ir-levels`` stands in for it (IR drop of the top with the PHY at one node, commit
-ef934e4). AVDD and AVSS carry no
-load in that analysis. The same run gives 203.3 mW on the workload at TT, 199.7 mW of it
-in macros, which is an estimate, since the SRAMs and the PHY count with fixed figures.
+The top's whole sign-off reads 1.70% (11.9 mV) on VDD and 1.50% (10.5 mV) on VSS, at the
+same two places, and passes. Its analysis puts each PHY pin's current on one node at the
+pin's centre and each lane's on one node, so it reads about 1% at the lanes where ``make
+ir-levels`` reads 0.43% (IR drop of the top with a supply pin pair for each PHY segment
+driver, commit cd92ded). AVDD and AVSS carry no load in that analysis. The same run gives
+203.3 mW on the workload at TT, 199.7 mW of it in macros, which is an estimate, since the
+SRAMs and the PHY count with fixed figures.
 
 Not run
 -------

@@ -170,8 +170,9 @@ Supplies
   VDD at (27.0 + 43.2 i, 10.8 + 43.2 j) um and VSS at (16.2 + 43.2 i, 32.4 + 43.2 j) um,
   i = 0 to 9 and j = 0 to 5. Each bump is a 16 um pad over an M9 strap of its rail. A
   chip grid that feeds the block more sparsely must make up the difference above M9.
-- The PHY draws 60 mW from VDD through its M8 bars, and each of the 13 SRAMs is taken at
-  3 mW. The rest of the block's power comes from the workload and is given in Flat
+- The PHY draws 60 mW from VDD, 3.75 mW through each of its 16 segment drivers' supply
+  pins (PHY views, Supply), and each of the 13 SRAMs is taken at 3 mW on top of its own
+  Liberty power. The rest of the block's power comes from the workload and is given in Flat
   timing and IR drop.
 - AVDD and AVSS are the PHY's analog supply. They are the PHY's M9 bars, brought out
   unchanged as pins of the block, 1.6 um wide over the PHY's full height at die

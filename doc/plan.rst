@@ -602,7 +602,8 @@ Power grid
   over and around them, because M5 reaches M7 only through M6 (both are vertical).
 - M7 straps run over the whole die and join the partitions' M6 pins and the top's M6.
 - M8 straps, 1.6 um wide, run at y = 2.7 + 10.8 k um (VDD) and y = 8.1 + 10.8 k um
-  (VSS). They are carried across the PHY over its M8 bars of the same net.
+  (VSS). They are carried across the PHY over the M8 pieces of its segment drivers'
+  supply pins of the same net, which joins all 32 pins to the grid.
 - M9 straps, 1.6 um wide, run at x = 5.4 + 10.8 k um, alternately VDD (5.4, 27.0, ...)
   and VSS (16.2, 37.8, ...), so each rail has a strap every 21.6 um. Over the PHY, each
   of its AVDD and AVSS bars (x = 10.8 m um, m even) stands midway between two of them
@@ -631,7 +632,8 @@ The limit is 3% of the supply per rail, analysed at the typical corner (0.7 V), 
      - 2% (14 mV)
      - 3% (21 mV)
 
-Each SRAM is taken at 3 mW and the PHY at 60 mW, spread evenly over its M8 bars. The
+Each SRAM is taken at 3 mW, which sign-off adds to the SRAM's own Liberty power (3.09 mW),
+and the PHY at 60 mW, drawn evenly by its 16 pairs of supply pins, 3.75 mW a pin. The
 PHY's 60 mW is counted once, as its macro power in the top's sign-off configuration, and
 its Liberty views carry no leakage. The rest comes from the workload's activity. A
 partition is fed at its M6 supply pins. The top is fed at bump sites on M9, one lattice

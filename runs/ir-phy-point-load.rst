@@ -49,6 +49,7 @@ with its own run's power, and feeds the grid at the plan's bumps. On the same la
      - 0.26%
      - 0.69%
 
-The row in signoff/pending stays, with its reason starting 'tool:'. It was tried again with sign-off
-1.6d on this layout and gave the same point load. No grid within the kit's M8 rules brought the point
-load under 2% (runs/top-signoff-8cca0d0.rst).
+The row in signoff/pending stayed while the PHY's views gave one supply pin a rail. It was tried
+again with sign-off 1.6d on this layout and gave the same point load, and no grid within the kit's M8
+rules brought the point load under 2% (runs/top-signoff-8cca0d0.rst). With one supply pin pair for
+each segment driver the top passes IR, and the row is gone (runs/ir-phy-pins.rst).
