@@ -2,7 +2,8 @@ Runs
 ====
 
 Stage results of the committed flow, read from the stage reports of each level (slack at SS for setup
-and at FF for hold, in ps). Overflow is from global routing.
+and at FF for hold, in ps). Overflow is from global routing. The lane's layout has not changed since
+f0fea9a.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +47,7 @@ and at FF for hold, in ps). Overflow is from global routing.
      - -151.9
      - 
      - 6,899
-     - f0fea9a
+     - cd92ded
    * - dpd_top
      - clock tree, repaired
      - +17.5
@@ -54,7 +55,7 @@ and at FF for hold, in ps). Overflow is from global routing.
      - +10.1
      - 
      - 8,603 (1,381 hold delay cells)
-     - f0fea9a
+     - cd92ded
    * - dpd_top
      - global route, repaired
      - +45.2
@@ -62,23 +63,23 @@ and at FF for hold, in ps). Overflow is from global routing.
      - +10.1
      - 3 tracks on 3 edges, routed clean
      - 
-     - f0fea9a
+     - cd92ded
    * - dpd_top
      - route (extracted)
-     - +45.8
+     - +45.6
      - 0
-     - +6.1
+     - +6.2
      - 
      - 
-     - f0fea9a
+     - cd92ded
    * - dpd_top
      - ECO
-     - +45.8
+     - +45.6
      - 0
-     - +10.1
+     - +10.0
      - 
-     - 10,858 (5.2% SLVT)
-     - f0fea9a
+     - 10,859 (5.2% SLVT)
+     - cd92ded
 
 The stage figures of commit 8cca0d0, before the outline at 52% and the hold fixes, are in
 runs/top-signoff-8cca0d0.rst and runs/top-hold-classes.rst.
@@ -145,6 +146,12 @@ Runs that decided something:
    * - Release runs (--release), f1d432c
      - lane SIGNOFF PASS; top SIGNOFF FAIL on IR only (tool row)
      - runs/release-1.0.rst
+   * - Whole sign-off of the top with 16 PHY supply pins a rail, cd92ded
+     - SIGNOFF PASS, 30 checks; IR 1.70% / 1.50% in the SRAM strip
+     - runs/ir-phy-pins.rst
+   * - IR of the top, cd92ded
+     - make ir-levels 1.697% / 1.504% top worst, 0.697% / 0.695% summed, 203.3 mW loaded
+     - runs/ir-phy-pins.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
