@@ -5,7 +5,8 @@ The block is closed at two levels, the lane partition and the top, and the two l
 figures add at the boundary. We time and analyse each level in its own sign-off run, and
 then across both. Flat timing reads the routed netlists and parasitics of the top and of
 all four lanes together, and the IR check adds the top's drop at each lane's supply pins
-to the lane's own drop. Every figure here is of the layout of commit ef934e4.
+to the lane's own drop. Every figure here is from ``make signoff`` on a clean clone of
+commit ce76f2b.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -18,7 +19,7 @@ to the lane's own drop. Every figure here is of the layout of commit ef934e4.
      - SIGNOFF PASS
    * - top whole sign-off
      - the routed top, with each lane timed by its Liberty view
-     - SIGNOFF OPEN, 28 checks passed, IR open
+     - SIGNOFF PASS, 30 checks
    * - ``make flat-timing``
      - both levels' routed netlists and parasitics, the lanes flat, at SS and FF in both
        modes
@@ -59,11 +60,11 @@ sign-off requires 0 ps.
      - Top hold
    * - func
      - SS
-     - 107.0
+     - 106.7
      - 33.8
      - 41.5
      - 37.5
-     - 103.8
+     - 104.4
      - 33.2
    * - func
      - TT
@@ -71,16 +72,16 @@ sign-off requires 0 ps.
      - not run
      - 153.7
      - 20.1
-     - 255.5
+     - 255.4
      - 17.5
    * - func
      - FF
-     - 341.1
+     - 340.6
      - 10.1
      - 211.4
      - 9.1 (estimate)
-     - 323.6
-     - 7.6 (estimate)
+     - 323.5
+     - 7.5 (estimate)
    * - shift
      - SS
      - 174.3 (estimate)
@@ -88,7 +89,7 @@ sign-off requires 0 ps.
      - 4,589.9
      - 37.5
      - 369.3 (estimate)
-     - 31.2
+     - 31.4
    * - shift
      - TT
      - not run
@@ -104,10 +105,10 @@ sign-off requires 0 ps.
      - 4,759.7
      - 9.1 (estimate)
      - 515.4 (estimate)
-     - 7.6 (estimate)
+     - 7.5 (estimate)
 
 Flat figures are from ``make flat-timing``, lane figures from the lane whole sign-off
-and top figures from the top whole sign-off, all of commit ef934e4.
+and top figures from the top whole sign-off, all of commit ce76f2b.
 
 .. list-table:: Worst flat paths
    :header-rows: 1
@@ -150,11 +151,11 @@ Clock and cells
      - Run
    * - Insertion from the PHY's ``dsp_clk`` pin, SS, latest register
      - 600 ps
-     - 416.9 ps over 19,625 registers (``u_sequencer.cap_window[17]``)
+     - 416.3 ps over 19,625 registers (``u_sequencer.cap_window[17]``)
      - make flat-timing
    * - Mean register arrival after the PHY's pin, SS
      -
-     - lanes 321.9 ps (313.6 to 332.4), top 341.1 ps (279.7 to 384.8)
+     - lanes 321.9 ps (313.6 to 332.4), top 340.8 ps (279.4 to 384.3)
      - make flat-timing
    * - Lane port registers from the lanes' mean, SS
      - 45 ps
@@ -166,24 +167,24 @@ Clock and cells
      - lane whole sign-off
    * - Top port registers from their mean, SS, TT, FF (``dsp_clk``)
      - 45.2 ps
-     - 22.9, 16.3 and 13.5 ps
+     - 23.0, 16.4 and 13.6 ps
      - top whole sign-off
    * - Mean ``dsp_clk`` arrival at the top's registers after the ``phy_refclk`` port,
        SS, TT, FF
      -
-     - 449.8, 364.9 and 318.7 ps
+     - 449.9, 365.0 and 318.7 ps
      - top whole sign-off
    * - Clock transition at the top's registers, TT
      - 60 ps
-     - 36.4 ps
+     - 36.5 ps
      - top whole sign-off
    * - SLVT share, both levels
      - 25%
-     - 0.55% (570 of 103,342 standard cells)
+     - 0.55% (570 of 103,343 standard cells)
      - make flat-timing
    * - SLVT share, top's own cells
      - 25%
-     - 5.2% (570 of 10,858)
+     - 5.2% (570 of 10,859)
      - top flow report
    * - SLVT share, lane
      - 25%

@@ -313,5 +313,6 @@ Notes on the views:
 - The PHY views are ours, and Transmit PHY views (Assumptions for the analog team) lists
   what the analog team must confirm. Figures that rest on them are estimates until it
   does.
-- The block is not signed off. Its open item and the sign-off figures are in Flat timing
-  and IR drop.
+- Both levels are signed off: the whole sign-off of the lane and of the top each give
+  SIGNOFF PASS on the layout of commit ce76f2b, with no pending row. The figures are in
+  Flat timing and IR drop.

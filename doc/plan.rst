@@ -709,4 +709,6 @@ included. That is ``make flat-timing`` (Flat timing and IR drop).
 
 At commit ef934e4 the lane's whole sign-off gives setup slack of +41.5 ps and hold slack of
 +9.1 ps over both modes and all corners, and the top's +103.8 ps and +7.6 ps. Flat timing keeps
-+107.0 ps of setup and +10.1 ps of hold (runs/top-signoff-ef934e4.rst).
++107.0 ps of setup and +10.1 ps of hold (runs/top-signoff-ef934e4.rst). At commit ce76f2b,
+whose top differs only in its power grid over the PHY, the top gives +104.4 ps and +7.5 ps
+and flat timing +106.7 ps and +10.1 ps (Flat timing and IR drop).

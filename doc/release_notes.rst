@@ -22,3 +22,37 @@ Open: the top failed IR drop alone under the release bars. Sign-off's analysis p
 on one node at its centre (5.2% on VDD, 6.6% on VSS against 2%), because the PHY's views gave its
 core supply as one VDD and one VSS pin. The project's own summed check passed (0.65% and 0.69%). The
 release run had no lock folder beside its clone, so the lock was not compared there.
+
+Release 1.1, commit ce76f2b
+---------------------------
+
+A view and layout release: the RTL is unchanged (frozen at commit 4fc2a52), and so is the lane, whose
+rebuilt layout gives the sign-off figures of release 1.0. Rebuilt from a clean clone by
+``make signoff`` and judged by ``signoff run --release`` on each level, with the lock compared
+(runs/release-1.1.rst).
+
+- The PHY's views give its core supply as one VDD and one VSS pin for each of its 16 segment drivers,
+  each pin the M8 bar pieces over that driver's drive pins, the bars broken between drivers, each pin
+  drawing a sixteenth of the 60 mW (doc/phy_views.rst, Supply). The division was written down before
+  any analysis ran on it, and is listed among the assumptions that the PHY's designers must confirm.
+- The top's grid joins all 32 pins, with the same strap plan. Sign-off's IR drop of the top is now
+  1.70% on VDD and 1.50% on VSS (2% allowed), both in the SRAM strip; at the PHY's pins 1.24% and
+  1.38% (runs/ir-phy-pins.rst). With one pin a rail it had been 5.2% and 6.6% at the PHY's centre.
+- The project's summed IR check loads the PHY at the same pins and the SRAMs as sign-off does (each
+  at its Liberty power and the limits' 3 mW), 203.3 mW in all: 0.697% and 0.695% summed over both
+  levels (3% allowed).
+- The hand-off manifest names its paths relative to the hand-off folder, and the hand-off check fails
+  an absolute path.
+
+Signed off: both levels, dpd_lane and dpd_top, SIGNOFF PASS under the release bars.
+
+Open, none of which keeps a level from sign-off:
+
+- The pins of the PHY's core supply (names, places, a sixteenth of the power each) are ours until the
+  PHY's designers confirm them (doc/phy_views.rst, Assumptions for the analog team).
+- Sign-off counts each SRAM at 6.09 mW, its Liberty power and the limits' 3 mW together, where the
+  specification takes 3 mW; the top's worst drop, 0.3 points under its limit, lies beside the SRAMs
+  on that stricter load.
+- Sign-off's analysis puts each lane's 27.3 mW on one node near the lane's west edge, and reads about
+  1% there, where the project's check spreads it over the lane's straps (0.43%).
+- The mutants that survive sign-off's short runs, listed in the README.

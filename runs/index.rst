@@ -152,6 +152,12 @@ Runs that decided something:
    * - IR of the top, cd92ded
      - make ir-levels 1.697% / 1.504% top worst, 0.697% / 0.695% summed, 203.3 mW loaded
      - runs/ir-phy-pins.rst
+   * - make signoff on a clean clone, ce76f2b
+     - lane PASS, top PASS, own checks and long bench runs passed
+     - below
+   * - Release runs (--release), ce76f2b, lock compared
+     - lane SIGNOFF PASS; top SIGNOFF PASS
+     - runs/release-1.1.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
@@ -170,6 +176,15 @@ floorplan check (17 bad copies), the scan shift simulations of the lane and the 
 copies, the four-state reset simulation, flat timing (hold +10.1 ps at FF in both modes, 7 bad cases),
 the summed IR drop (0.65% and 0.69%), the hand-off and its check, and the long bench runs
 (window_limit 232 s, window_wrap 1,434 s, beside the sign-off runs).
+
+``make signoff`` on a clean clone of commit ce76f2b, with an empty build folder, took 41.8 minutes. It
+rebuilt both levels and gave SIGNOFF PASS for the lane (29 checks, lock compared) and SIGNOFF PASS for
+the top (30 checks, lock compared, IR 1.70% and 1.50%), with the figures of the working tree's runs
+of commit cd92ded (runs/ir-phy-pins.rst). Every own check and bad case passed: the lane floorplan
+check (17 bad copies), the scan shift simulations of the lane and the top with their bad copies, the
+four-state reset simulation, flat timing (setup +106.7 ps, hold +10.1 ps at FF in both modes, 7 bad
+cases), the summed IR drop (0.697% and 0.695%, 4 bad cases), the hand-off and its check, and the long
+bench runs (window_limit 139 s, window_wrap 1,061 s, beside the sign-off runs).
 
 RTL freeze
 ----------

@@ -96,6 +96,7 @@ The clone has no lock folder beside it, so the lock check had nothing to compare
 message, which names that folder, is paraphrased above). In the working tree, the same check passed
 in the whole runs of commit ef934e4.
 
-The release is tagged v1.0. Its design files equal those of commit f1d432c; the commits up to the tag
-change the README and runs/ only. Commit 0834a74, after the tag, puts two repeated pieces of the route
-and ECO scripts into procs, and rebuilds both levels the same by checksum.
+The release was first marked by a tag, v1.0, which is not part of what is delivered: it is named by
+the commit of its design, f1d432c (doc/release_notes.rst). The commits after it up to 0834a74 change
+the README and runs/ only; 0834a74 puts two repeated pieces of the route and ECO scripts into procs,
+and rebuilds both levels the same by checksum.
