@@ -2,14 +2,9 @@ proc sha256 {path} {
     lindex [exec sha256sum $path] 0
 }
 
+# A path as seen from the hand-off folder, resolved as the check and its bad cases resolve it.
 proc relative {path folder} {
-    set target [file split [file normalize $path]]
-    set base [file split [file normalize $folder]]
-    set common 0
-    while {$common < [llength $base] && [lindex $base $common] eq [lindex $target $common]} {
-        incr common
-    }
-    file join {*}[lrepeat [expr {[llength $base] - $common}] ..] {*}[lrange $target $common end]
+    exec realpath -m --relative-to=$folder $path
 }
 
 set folder [lindex $argv 0]

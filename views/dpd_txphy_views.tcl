@@ -32,6 +32,14 @@ proc drive_x {bit} {
 }
 proc sample_x {bit} { east_x [expr {384 + $bit}] }
 
+# SEGMENT DRIVERS
+# A lane's 768 drive bits go to four segment drivers of 192 bits each, and each driver has a VDD and a
+# VSS pin of its own, named here once for the LEF and the Liberty views.
+set drive_bits 768
+set drivers 4
+set driver_bits [expr {$drive_bits / $drivers}]
+proc supply_pin {net lane driver} { return ${net}_L${lane}_S${driver} }
+
 proc fmt {value} { format %.3f $value }
 
 # TIMING (ps, fF)
@@ -78,7 +86,7 @@ append lef [pin dsp_clk OUTPUT CLOCK [m5_pin 210.012]]
 
 for {set lane 0} {$lane < 4} {incr lane} {
     set offset [expr {$lane0_x + $lane * $lane_pitch - $phy_x}]
-    for {set bit 0} {$bit < 768} {incr bit} {
+    for {set bit 0} {$bit < $drive_bits} {incr bit} {
         append lef [pin "drv_l${lane}\[$bit\]" INPUT SIGNAL [lane_pin [expr {$offset + [drive_x $bit]}]]]
     }
     for {set bit 0} {$bit < 24} {incr bit} {
@@ -95,22 +103,22 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # pins, 0.1 um in from each end of the field, so that the pins of neighbouring drivers never touch. The
 # bars lie under the die's M8 straps (10.8 um pairs), so the grid joins every piece on M8.
 proc segment_field {segment} {
-    global pin_pitch
-    set first [drive_x [expr {192 * $segment}]]
-    set last [drive_x [expr {192 * $segment + 191}]]
+    global pin_pitch driver_bits
+    set first [drive_x [expr {$driver_bits * $segment}]]
+    set last [drive_x [expr {$driver_bits * ($segment + 1) - 1}]]
     list [expr {$first - $pin_pitch / 2 + 0.1}] [expr {$last + $pin_pitch / 2 - 0.1}]
 }
 
 for {set lane 0} {$lane < 4} {incr lane} {
     set offset [expr {$lane0_x + $lane * $lane_pitch - $phy_x}]
-    for {set segment 0} {$segment < 4} {incr segment} {
+    for {set segment 0} {$segment < $drivers} {incr segment} {
         lassign [segment_field $segment] x0 x1
         foreach {net use first_y} {VDD POWER 2.7 VSS GROUND 8.1} {
             set shapes ""
             for {set y $first_y} {$y < $height} {set y [expr {$y + 10.8}]} {
                 append shapes [rect M8 [expr {$offset + $x0}] [expr {$y - 0.8}] [expr {$offset + $x1}] [expr {$y + 0.8}]]
             }
-            append lef [pin ${net}_L${lane}_S${segment} INOUT $use $shapes]
+            append lef [pin [supply_pin $net $lane $segment] INOUT $use $shapes]
         }
     }
 }
@@ -183,11 +191,11 @@ proc launch_arc {drive} {
 # Signal pins name the supply pins of the nearest segment driver: ref_clk and a lane's pins its first
 # driver, dsp_clk the last driver of lane 1 beside it.
 proc supply_pins {lane segment} {
-    return "      related_power_pin : VDD_L${lane}_S${segment};\n      related_ground_pin : VSS_L${lane}_S${segment};\n"
+    return "      related_power_pin : [supply_pin VDD $lane $segment];\n      related_ground_pin : [supply_pin VSS $lane $segment];\n"
 }
 
 proc liberty {corner voltage temperature drive} {
-    global clock_delay power_mw width height
+    global clock_delay power_mw width height drivers
     set name "dpd_txphy_[string tolower $corner]"
     set condition "PVT_[string map {. P} [format %.2f $voltage]]V_[format %g $temperature]C"
     set text "library ($name) {\n"
@@ -214,9 +222,9 @@ proc liberty {corner voltage temperature drive} {
     append text "\n  cell (dpd_txphy) {\n    area : [expr {$width * $height}];\n    dont_touch : true;\n"
     append text "    interface_timing : true;\n    cell_leakage_power : $power_mw;\n"
     for {set lane 0} {$lane < 4} {incr lane} {
-        for {set segment 0} {$segment < 4} {incr segment} {
+        for {set segment 0} {$segment < $drivers} {incr segment} {
             foreach {net type} {VDD primary_power VSS primary_ground} {
-                append text "    pg_pin (${net}_L${lane}_S${segment}) {\n      voltage_name : $net;\n      pg_type : $type;\n    }\n"
+                append text "    pg_pin ([supply_pin $net $lane $segment]) {\n      voltage_name : $net;\n      pg_type : $type;\n    }\n"
             }
         }
     }
