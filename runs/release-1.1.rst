@@ -107,5 +107,7 @@ the ``make signoff`` run on the same clone (setup +41.5 ps and +104.4 ps, hold +
 top's worst drop, 0.3 points under its limit, lies in the SRAM strip, where sign-off counts each SRAM
 at its Liberty power and the limits' 3 mW together (6.09 mW).
 
-The release is named by its commit, ce76f2b; the commits after it change the README, doc/ and runs/
-only.
+The release is named by its commit, ce76f2b. The commits after it change the README, doc/ and runs/,
+except 01c8d3a, which states the PHY's supply pin names and driver counts once in the views' generator
+(the views it writes are byte-identical) and lets realpath make the hand-off manifest's relative paths
+(the manifest of this clone's hand-off came out the same, and the hand-off check passed on it).
