@@ -119,10 +119,10 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) flow/handoff_manifest.tcl FORCE
 # CHECKS
 # The check holds the manifest against the folder and against the databases as they stand, makes views of
 # both levels again from those databases to compare, and checks the pin sides and obstructions of the
-# top's abstract and the port checks of its models. The bad run spoils copies: a lane model from the
-# older hand-off named by HANDOFF_OLDER, an edited view, the older manifest against the current
-# databases, a manifest that names a database by its absolute path, two abstracts and a model. Each must
-# fail.
+# top's abstract and the port checks of its models. The bad run spoils copies of the hand-off in its work
+# folder: a lane model that the database no longer gives, an edited view, a database changed after the
+# manifest, a manifest that names a database by its absolute path, two abstracts and a model. Each must
+# fail, and a copy left unspoiled must pass.
 HANDOFF_RECHECK := $(HANDOFF_WORK)/recheck
 HANDOFF_REMADE := dpd_lane/dpd_lane.lef dpd_lane/dpd_lane_ss.lib dpd_top/dpd_top_ss.lib dpd_top/dpd_top_ss.spef
 .PHONY: handoff handoff-check handoff-check-bad
@@ -142,6 +142,5 @@ handoff-check:
 	exit $$status
 
 handoff-check-bad:
-	$(if $(HANDOFF_OLDER),,$(error HANDOFF_OLDER must name a hand-off folder made from older databases))
 	$(HANDOFF_REMAKE)
-	tests/handoff_check_bad.sh $(HANDOFF_DIR) $(HANDOFF_OLDER) $(HANDOFF_RECHECK) $(HANDOFF_WORK)/bad
+	tests/handoff_check_bad.sh $(HANDOFF_DIR) $(HANDOFF_RECHECK) $(HANDOFF_WORK)/bad

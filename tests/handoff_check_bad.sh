@@ -1,9 +1,8 @@
 #!/bin/bash
 set -u
 folder=$1
-older=$2
-remade=$3
-work=$4
+remade=$2
+work=$3
 
 model=dpd_lane/dpd_lane_ss.lib
 abstract=$folder/dpd_top/dpd_top.lef
@@ -11,16 +10,12 @@ hash_of() {
     sha256sum < "$1" | cut -d ' ' -f 1
 }
 
-for path in "$folder/MANIFEST.txt" "$older/MANIFEST.txt" "$remade/$model" "$abstract" "$folder/dpd_top/dpd_top_ss.lib"; do
+for path in "$folder/MANIFEST.txt" "$remade/$model" "$abstract" "$folder/dpd_top/dpd_top_ss.lib"; do
     if [ ! -f "$path" ]; then
         echo "FAIL: $path is missing"
         exit 1
     fi
 done
-if [ "$(hash_of "$folder/$model")" = "$(hash_of "$older/$model")" ]; then
-    echo "FAIL: $older holds the same $model as $folder, so it is no older hand-off"
-    exit 1
-fi
 
 # Runs a check on a bad copy; it must fail, and for the reason given.
 passed=0
@@ -64,16 +59,34 @@ rebase() {
 rm -rf "$work"
 mkdir -p "$work"
 
-# OLDER MODEL
-# The lane's SS model of the older hand-off, put in the current folder with its hash written into the
-# manifest, so that only the model made again can show it.
-copy=$work/older_model
+# UNSPOILED COPY
+# A copy with its manifest rebased and nothing spoiled must pass, so that each case below fails only by
+# what it changes.
+copy=$work/unspoiled
 cp -r "$folder" "$copy"
-cp "$older/$model" "$copy/$model"
-awk -v name="$model" -v hash="$(hash_of "$older/$model")" \
+rebase "$folder" "$copy" < "$folder/MANIFEST.txt" > "$copy/MANIFEST.txt"
+if tests/handoff_check.sh "$copy" "$remade" "$model" > "$work/unspoiled.log" 2>&1; then
+    echo "PASS unspoiled: $(tail -n 1 "$work/unspoiled.log")"
+    passed=$((passed + 1))
+else
+    echo "FAIL unspoiled: the check failed (see $work/unspoiled.log)"
+    failed=$((failed + 1))
+fi
+
+# STALE MODEL
+# The lane's SS model with its first delay 10 ps longer, as a model of another database would be, and its
+# hash written into the manifest, so that only the model made again can show it.
+copy=$work/stale_model
+cp -r "$folder" "$copy"
+awk '!done && /values\("/ {
+        match($0, /[0-9.]+/)
+        $0 = substr($0, 1, RSTART - 1) (substr($0, RSTART, RLENGTH) + 10) substr($0, RSTART + RLENGTH)
+        done = 1
+    } {print}' "$folder/$model" > "$copy/$model"
+awk -v name="$model" -v hash="$(hash_of "$copy/$model")" \
     '$1 == "file" && $3 == name {$2 = hash} {print}' "$folder/MANIFEST.txt" |
     rebase "$folder" "$copy" > "$copy/MANIFEST.txt"
-expect_failure older_model "^FAIL remade $model: differs" \
+expect_failure stale_model "^FAIL remade $model: differs" \
     tests/handoff_check.sh "$copy" "$remade" "$model"
 
 # EDITED VIEW
@@ -85,14 +98,20 @@ echo "set_false_path -from [get_ports hsel]" >> "$copy/dpd_top/dpd_top_func.sdc"
 expect_failure edited_view "^FAIL file dpd_top/dpd_top_func.sdc: hash differs" \
     tests/handoff_check.sh "$copy" "$remade" "$model"
 
-# OLDER DATABASES
-# The older hand-off, with its manifest naming the current databases but keeping the older hashes.
-copy=$work/older_databases
-cp -r "$older" "$copy"
-awk 'NR == FNR {if ($1 ~ /^(database|log|output)$/) path[$1 " " $2 " " ++seen[$1 " " $2]] = $4; next}
-    $1 ~ /^(database|log|output)$/ {$4 = path[$1 " " $2 " " ++count[$1 " " $2]]} {print}' \
-    "$folder/MANIFEST.txt" "$older/MANIFEST.txt" | rebase "$folder" "$copy" > "$copy/MANIFEST.txt"
-expect_failure older_databases "^FAIL database dpd_lane: .* has changed since the hand-off" \
+# CHANGED DATABASE
+# The manifest names a copy of the lane's database, which is changed after the manifest is written, as
+# a run of the lane after the hand-off would change it.
+copy=$work/changed_database
+cp -r "$folder" "$copy"
+database=$(awk '$1 == "database" && $2 == "dpd_lane" {print $4}' "$folder/MANIFEST.txt")
+changed=$work/changed_lane/$(basename "$database")
+mkdir -p "$(dirname "$changed")"
+cp "$folder/$database" "$changed"
+rebase "$folder" "$copy" < "$folder/MANIFEST.txt" |
+    awk -v path="$(realpath -m --relative-to="$copy" "$changed")" \
+    '$1 == "database" && $2 == "dpd_lane" {$4 = path} {print}' > "$copy/MANIFEST.txt"
+echo >> "$changed"
+expect_failure changed_database "^FAIL database dpd_lane: .* has changed since the hand-off" \
     tests/handoff_check.sh "$copy" "$remade" "$model"
 
 # ABSOLUTE PATH
@@ -127,4 +146,4 @@ expect_failure ingress_unclocked "^FAIL ingress: 389 ports, 389 without setup an
     tests/handoff_check_model.sh "$work/ingress_unclocked.lib"
 
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -eq 8 ]
+[ $failed -eq 0 ] && [ $passed -eq 9 ]
