@@ -25,6 +25,10 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
+# SPARE FLOPS OFF THE TREE
+source flow/spare_clocks.tcl
+set spare_flops [spare_flops_detach]
+
 # CLOCK TREE
 # Clock wires are estimated as M5, the layer of the trunks, not by the platform's mean over all layers.
 # Skew is bounded, or the builder spends it on data paths and moves the port registers off the mean arrival.
@@ -32,6 +36,15 @@ set_wire_rc -clock -layer M5
 set_cts_config -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R
 clock_tree_synthesis -max_skew 20 -apply_ndr none
 report_cts -out_file $results/4_cts_tree.rpt
+
+# SPARE FLOPS ON THE LEAVES
+# Repair leaves them alone from here on, as it does the other spares.
+spare_flops_attach $spare_flops
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # SRAM BRANCHES
 # Each SRAM is clocked from the root buffer's net through two buffers of its own: one beside the root

@@ -48,6 +48,11 @@ detailed_placement
 improve_placement
 check_placement
 
+# SPARE CELLS
+set spare_level dpd_lane
+source flow/spares.tcl
+check_placement
+
 # CHECKS
 # The stage stops on an unconstrained endpoint, an unclocked register or a port without a delay.
 estimate_parasitics -placement

@@ -42,6 +42,10 @@ proc row_y {y} {
     expr {68.04 + round(($y - 68.04) / 0.27) * 0.27}
 }
 
+# SPARE FLOPS OFF THE TREE
+source flow/spare_clocks.tcl
+set spare_flops [spare_flops_detach]
+
 # DSP CLOCK SINKS
 # The mux behind the PHY's dsp_clk pin drives every dsp_clk sink. The lanes, the SRAMs and the enc_clk port
 # come off its net, so that the tree builder sees the top's own registers and clock gates alone.
@@ -158,6 +162,15 @@ set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
     -root_buf BUFx16f_ASAP7_75t_SL
 clock_tree_synthesis -clk_nets $tree_nets -max_skew 20 -apply_ndr none
 report_cts -out_file $build/cts_tree.rpt
+
+# SPARE FLOPS ON THE LEAVES
+# Repair leaves them alone from here on, as it does the other spares.
+spare_flops_attach $spare_flops
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # SRAMS
 # Each SRAM is hung on the register tree through a buffer at its clock pin, fed from the net ahead of the

@@ -74,6 +74,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SPARE CELLS
+set spare_level dpd_top
+source flow/spares.tcl
+check_placement
+
 # CHECKS
 # The stage stops on an unconstrained endpoint, an unclocked register or a port without a delay. Registers
 # see both a functional clock and scan_clk here, since the flow times both modes at once.
