@@ -22,6 +22,7 @@ FORCE:
 -include tb/bench.mk
 -include flow/top.mk
 -include flow/handoff.mk
+-include flow/spares.mk
 
 # LANE PARTITION
 LANE_DIR := build/dpd_lane
@@ -72,7 +73,7 @@ $(eval $(call content_stamp,$(LANE_DIR)/pdn.stamp,$(LANE_DIR)/1_floorplan.odb fl
 $(LANE_DIR)/2_pdn.odb: $(LANE_DIR)/pdn.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_pdn.tcl,$(LANE_DIR)/2_pdn.log)
 
-$(eval $(call content_stamp,$(LANE_DIR)/place.stamp,$(LANE_DIR)/2_pdn.odb flow/lane_place.tcl flow/scan_stitch.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(eval $(call content_stamp,$(LANE_DIR)/place.stamp,$(LANE_DIR)/2_pdn.odb flow/lane_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spares.txt $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
 $(LANE_DIR)/3_place.odb $(LANE_DIR)/placed.def $(LANE_DIR)/placed.v &: $(LANE_DIR)/place.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_place.tcl,$(LANE_DIR)/3_place.log)
 
@@ -80,17 +81,17 @@ $(eval $(call content_stamp,$(LANE_DIR)/groute.stamp,$(LANE_DIR)/3_place.odb flo
 $(LANE_DIR)/groute.rpt: $(LANE_DIR)/groute.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_groute.tcl,$(LANE_DIR)/groute.log)
 
-$(eval $(call content_stamp,$(LANE_DIR)/cts.stamp,$(LANE_DIR)/3_place.odb flow/lane_cts.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(eval $(call content_stamp,$(LANE_DIR)/cts.stamp,$(LANE_DIR)/3_place.odb flow/lane_cts.tcl flow/spare_clocks.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
 $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/cts.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_cts.tcl,$(LANE_DIR)/4_cts.log)
 
-$(eval $(call content_stamp,$(LANE_DIR)/route.stamp,$(LANE_DIR)/4_cts.odb flow/lane_route.tcl flow/route_checks.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(eval $(call content_stamp,$(LANE_DIR)/route.stamp,$(LANE_DIR)/4_cts.odb flow/lane_route.tcl flow/route_checks.tcl flow/decap.tcl flow/decap_cells.csv flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_route.tcl,$(LANE_DIR)/5_route.log)
 
 # The last timing fixes on extracted wires, fill and the routed outputs.
 LANE_ROUTED := $(LANE_DIR)/6_eco.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.sdc $(LANE_DIR)/final.spef
-$(eval $(call content_stamp,$(LANE_DIR)/eco.stamp,$(LANE_DIR)/5_route.odb flow/lane_eco.tcl flow/route_checks.tcl tools/eco_repair.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(eval $(call content_stamp,$(LANE_DIR)/eco.stamp,$(LANE_DIR)/5_route.odb flow/lane_eco.tcl flow/route_checks.tcl flow/decap_report.tcl flow/decap_cells.csv tools/eco_repair.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
 $(LANE_ROUTED) &: $(LANE_DIR)/eco.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_eco.tcl,$(LANE_DIR)/6_eco.log)
 
@@ -147,6 +148,13 @@ pictures: build/dpd_top/final.gds build/dpd_top/final.def $(LANE_DIR)/final.gds 
 		doc/images/dpd_top_routed.png $(SRAM_LEFS) views/dpd_txphy.lef $(LANE_DIR)/dpd_lane.lef
 	$(LANE_PYTHON) flow/layout_picture.py $(LANE_DIR)/final.gds $(LANE_DIR)/final.def \
 		doc/images/dpd_lane_routed.png $(SRAM_LEFS)
+
+# DECAP CELLS
+# The kit's decap cells measured in ngspice. The committed table must equal a fresh run.
+.PHONY: decap-cells
+decap-cells:
+	flow/decap_cells.sh build/decap_cells build/decap_cells/decap_cells.csv
+	cmp build/decap_cells/decap_cells.csv flow/decap_cells.csv
 
 # FLOORPLAN CHECK
 # The placed and the routed lane against the floorplan and scan targets, then bad copies of the placed lane,
@@ -223,7 +231,8 @@ ir-levels-bad:
 # target fails at the end if any did.
 # The bench's long runs take some 22 minutes on 4 threads, so they run beside the rest.
 OWN_CHECKS := lane-check lane-check-bad lane-scan-sim lane-scan-sim-bad top-scan-sim reset-x-check \
-	reset-x-check-bad flat-timing flat-timing-bad ir-levels ir-levels-bad handoff handoff-check
+	reset-x-check-bad flat-timing flat-timing-bad ir-levels ir-levels-bad handoff handoff-check \
+	handoff-check-bad spare-list-check spare-spread spare-spread-bad spare-nearest spare-nearest-bad decap-cells
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views

@@ -712,3 +712,184 @@ At commit ef934e4 the lane's whole sign-off gives setup slack of +41.5 ps and ho
 +107.0 ps of setup and +10.1 ps of hold (runs/top-signoff-ef934e4.rst). At commit ce76f2b,
 whose top differs only in its power grid over the PHY, the top gives +104.4 ps and +7.5 ps
 and flat timing +106.7 ps and +10.1 ps (Flat timing and IR drop).
+
+Spare cells
+-----------
+
+The next release of the block is to be a functional change made in metal only, on the base
+layers of this one. Both levels therefore carry spare cells, placed now without knowing that
+change. flow/spares.txt holds the mix, the spacing and the distances below, and
+flow/spares.tcl places them in each level's placement stage, after global placement and before
+legalization.
+
+Mix
+~~~
+
+A spare group holds what a small registered fix would use in that level's own logic: a flop of
+each kind that the level uses, the common two-input and complex gates, an inverter, a buffer,
+an XOR, a 2:1 mux and the tie cells that drive their inputs. Sizes are the x1 cells that
+synthesis picks for most of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Lane group
+     - Top group
+   * - flop (no reset, scan cell as used throughout)
+     - SDFHx1
+     - 2 on clk
+     - 1 on dsp_clk
+   * - flop with asynchronous reset and set
+     - DFFASRHQNx1
+     - none used in the lane
+     - 1 on dsp_clk
+   * - flop of the AHB slave
+     - SDFHx1
+     - none
+     - 2 on hclk, in groups inside the AHB slave
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - 2 each
+   * - AOI22, OAI22
+     - AOI22x1, OAI22x1
+     - 1 each
+     - 1 each
+   * - INV, BUF
+     - INVx1, BUFx2
+     - 2, 1
+     - 2, 1
+   * - XOR2
+     - XOR2x1
+     - 1
+     - 1
+   * - MUX2
+     - AO22x1
+     - 1
+     - 1
+   * - tie low, tie high
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - 1 each
+
+The kit has no 2:1 mux cell. Synthesis builds muxes from AO22 with an inverted select, so the
+mux2 kind is an AO22x1 and a spare inverter of the same group gives the select's complement.
+The lane's flops are all scan cells without reset (its resets are synchronous), so its groups
+hold no reset flop. Spare flops are not stitched into scan chains, and a fix that uses one
+leaves that flop outside the chains.
+
+Form
+~~~~
+
+- The tie-low cell of a group drives every data input of the group, the tie-high cell every
+  active-low set and reset. Outputs are left open.
+- Every instance is named ``spare_<group>_<kind>_<n>`` and the tie nets ``spare_<group>_lo``
+  and ``spare_<group>_hi``. The gates, ties and nets carry dont_touch from the start, and the
+  flops from the clock tree stage on. After legalization every spare is FIRM, so that no later
+  placement moves it.
+- A spare is free while no net joins it to a cell outside its group, apart from a flop's clock
+  pin. ``make spare-list`` writes each level's list (name, kind, cell, place, clock, free) from
+  its routed database, and doc/spares/ holds the lists of the release. ``make spare-nearest``
+  gives the free spares of a kind nearest to a point, which is where a metal-only fix starts.
+
+Spread
+~~~~~~
+
+Group centres are put on a regular grid over the core, kept where a sample point of the rows
+lies within half a pitch, and then added at the farthest sample point until every point of the
+rows is within one pitch of a centre. The same is done at a finer pitch over each module where a
+change is likeliest, over the box that holds the middle 90% of that module's cells on each axis.
+A group's cells stand side by side at its centre, over about 7 um, legalization moves them by up
+to 3 um, and the centres are judged on every eighth row. Each stated distance is therefore the
+pitch plus 8 um, measured (Manhattan) from any point of the rows to the centre of the nearest
+free spare of each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch, distance over the rows
+     - Denser modules
+     - Pitch, distance there
+   * - dpd_lane
+     - 20 um, 28 um
+     - register slice (u_regs), map store (u_map_store), map index (u_index)
+     - 14 um, 22 um
+   * - dpd_top
+     - 50 um, 58 um
+     - AHB slave, register engine, sequencer, correlator
+     - 20 um, 28 um
+
+At the placement of release 1.1 this gives 55 groups in the lane (33 over the rows and 22 more in
+the modules, 825 cells, 3.4% of its standard cells) and 45 in the top (37 and 8, 677 cells, 5.9%
+of its standard cells, most of which stand in the channels between the lanes and the band above
+the PHY). The area is about 1% of the free rows at either level. ``make spare-spread`` checks every
+kind against its distance on each level's routed layout.
+
+Clocking of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are sinks of the clock tree, balanced with the level's registers. A flop that a
+metal-only fix joins to the clock later would hang on whatever clock net passes nearby, unbuffered
+and off the tree's balance by tens of picoseconds, against hold slack of under 10 ps at both
+levels, and a metal-only change cannot add a clock buffer. Their cost is their clock pins,
+about 0.48 fF each: 110 flops in a lane and about 100 at the top add some 50 fF of clock load
+per level and a few tenths of a milliwatt of clock power with the flops' own internal power,
+under 1% of a lane's 27.3 mW. The tree builder takes them as ordinary sinks, which it would
+refuse with dont_touch set, so the flops get dont_touch once the tree is built.
+
+Decoupling capacitance
+----------------------
+
+Without decap cells the only capacitance on either level's grid is the cells' own, while a lane
+switches 768 drive bits and its map lookups every cycle at 1.107 GHz. Both levels therefore
+place the kit's decap cells in their free rows, in the routing stage before detailed routing
+(flow/decap.tcl), and the fillers go in after routing as before.
+
+Amount
+~~~~~~
+
+The amount follows from the charge that a level's cells draw in a cycle and the droop that we
+allow, taken for the first cycles after a step from idle to the workload (the data stream or a
+calibration starting), before the supply outside the block responds.
+
+- Charge per cycle. Sign-off's power at the workload (release 1.1, TT) is 27.3 mW for a lane, of
+  which 12.19 mW is its two SRAMs, so its cells take 15.1 mW, 21.6 mA at 0.7 V, or 19.5 pC per
+  cycle. The top's own cells take 3.6 mW of its 203.3 mW (the rest is the lanes, the PHY and the
+  SRAMs), 4.65 pC per cycle. The SRAMs and the PHY are taken to carry their own capacitance.
+- Droop allowed. Setup is timed at 0.63 V, 10% under nominal. Static drop may take 3% on each
+  rail, 6% between them, which leaves 4%, or 28 mV, for the droop of a cycle.
+- Capacitance needed, charge over droop: 697 pF for a lane and 166 pF for the top.
+- The kit's decap cells. The Liberty files have no view of them, so flow/decap_cells.sh measures
+  each cell in ngspice, from the kit's post-layout netlist and transistor models, at TT
+  (flow/decap_cells.csv). DECAPx10 gives 5.36 fF in 0.32 um2 (16.7 fF/um2), DECAPx6 3.25 fF,
+  DECAPx4 2.19 fF, DECAPx2 1.13 fF and DECAPx1 0.56 fF, with a series resistance of 345 ohm for
+  DECAPx10 (1.8 ps, so the full value holds at 1.107 GHz). The same method gives INVx1's input
+  0.475 fF against 0.620 fF in the Liberty, so the figures may be up to a fifth low.
+- Leakage. Each cell is a cross-coupled pair with no drain-source voltage in its stable state, so
+  it leaks only through its gates: 16 pW for a DECAPx10 at TT and 20 pW at SS, 100 C. The models
+  give ordinary cells about 25% less leakage than the Liberty does, and we scale by that when we
+  report it. It is not in sign-off's power, which has no view of the cells.
+
+A lane's free rows hold about 5,500 um2, some 90 pF at DECAPx10's density, an eighth of what it
+needs. We therefore fill every free span of the lane. The top needs less than its free rows hold,
+and the rest of its rows stand beside the lanes, whose supply pins its grid joins, so the top fills
+its free spans as well and its capacitance serves the lanes' step too. What neither level holds
+has to come from the chip's supply network, and doc/integration.rst says so.
+
+Placement
+~~~~~~~~~
+
+- The core is cut into bins (5 um in the lane, 10 um at the top), and each bin's power is
+  estimated from the placed cells at an input activity of 0.5. Free spans are filled in order of
+  their bin's power, so the capacitance goes first to the clock buffers, the map lookups and the
+  drive registers by the PHY face, and at the top to the clock trunk and the register logic.
+- Each span takes the widest cells that fit, from DECAPx10 down to DECAPx1.
+- A halo of 1 um on each side of every spare, in its own row and the rows above and below, stays
+  free, so that a later fix can reach the spares' pins.
+- Each span keeps its last 0.54 um (two BUFx2) free for the cells that the ECO stage adds or
+  resizes.
+- The cells are FIRM and join the grid with global_connect. They have no signal pins, so the
+  global routes do not change, and detailed routing takes them as obstructions on M1.

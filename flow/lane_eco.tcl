@@ -5,6 +5,7 @@ set lane_corners {slow fast}
 source flow/lane_libraries.tcl
 source flow/lane_reports.tcl
 source flow/route_checks.tcl
+source flow/decap_report.tcl
 read_db $results/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -63,7 +64,7 @@ if {$on_free_tracks} {
 }
 
 # FILL
-# Fillers alone go in after routing, since decap cells placed now could break spacing to the wires.
+# The routing stage placed decap and fill. Fillers close the spans that the repair left open.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
@@ -89,6 +90,7 @@ close $file
 report_clock_arrivals eco $lane_corners $report
 report_phy_window eco $report
 report_cell_count eco $report
+report_decap eco $report
 report_design_area >> $report
 report_clock_skew >> $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} >> $report

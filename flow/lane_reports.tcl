@@ -109,26 +109,48 @@ proc report_phy_window {stage report} {
     close $file
 }
 
-# Cells by kind, as counted for the run table: fillers and taps apart from the rest.
+# Cells by kind, as counted for the run table: spares, decap, fillers and taps apart from the rest, and the
+# share of the rows that the cells and taps take without and with the decap.
 proc report_cell_count {stage report} {
+    set block [ord::get_db_block]
     set cells 0
+    set spares 0
     set taps 0
+    set decaps 0
     set fillers 0
     set macros 0
-    foreach inst [[ord::get_db_block] getInsts] {
+    set used_area 0.0
+    set decap_area 0.0
+    foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / 1e6}]
         if {[$master isBlock]} {
             incr macros
-        } elseif {[string match TAPCELL* $name]} {
-            incr taps
-        } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+        } elseif {[string match DECAP* $name]} {
+            incr decaps
+            set decap_area [expr {$decap_area + $area}]
+        } elseif {[string match FILLER* $name]} {
             incr fillers
         } else {
-            incr cells
+            if {[string match TAPCELL* $name]} {
+                incr taps
+            } elseif {[string match spare_* [$inst getName]]} {
+                incr spares
+            } else {
+                incr cells
+            }
+            set used_area [expr {$used_area + $area}]
         }
     }
-    set line "$stage cells: $cells standard cells, $macros macros, $taps taps, $fillers fillers"
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + [$box dx] * double([$box dy]) / 1e6}]
+    }
+    set line [format "%s cells: %d standard cells and %d spares, %d macros, %d taps, %d decap (%.1f um2), %d fillers;\
+        rows %.1f%% used without decap, %.1f%% with" $stage $cells $spares $macros $taps $decaps $decap_area $fillers \
+        [expr {100 * $used_area / $row_area}] [expr {100 * ($used_area + $decap_area) / $row_area}]]
     puts $line
     set file [open $report a]
     puts $file $line

@@ -50,6 +50,18 @@ if {$worst_setup < -0.03 * $period} {
 set antennas [check_antennas -report_file $results/5_antenna.rpt]
 puts "antenna violations on global routes: $antennas"
 
+# DECOUPLING CAPACITANCE
+# A cycle's charge over the droop allowed asks for more than the free rows hold, so every free span is
+# filled but for a halo round the spares. Fillers close the spans, as the ECO stage's repair expects to
+# find them, and it takes out fill and decap where it places a cell.
+set decap_target_pf 697
+set decap_bin_um 5
+set decap_spare_halo_um 1.0
+source flow/decap.tcl
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
 # DETAILED ROUTE
 # Four threads, and a time limit so that a route that does not converge ends with its markers reported.
 set_thread_count 4

@@ -2,7 +2,10 @@
 proc instance_masters {} {
     set masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        set master [[$inst getMaster] getName]
+        if {![string match FILLER* $master] && ![string match DECAP* $master]} {
+            dict set masters [$inst getName] $master
+        }
     }
     return $masters
 }

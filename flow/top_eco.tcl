@@ -2,6 +2,7 @@ set top_corners {slow fast}
 source flow/top_libraries.tcl
 source flow/top_reports.tcl
 source flow/route_checks.tcl
+source flow/decap_report.tcl
 
 set build $::env(TOP_BUILD)
 read_db $build/route.odb
@@ -37,7 +38,7 @@ set markers [router_markers $build/eco_drc.rpt]
 puts "router markers after the ECO: $markers"
 
 # FILL
-# Fillers alone go in after routing, since decap cells placed now could break spacing to the wires.
+# The routing stage placed decap and fill. Fillers close the spans that the repair left open.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
@@ -58,6 +59,7 @@ report_corners eco {slow fast} $report
 report_lines $report $changes
 report_insertion eco $report
 report_cells eco $report
+report_decap eco $report
 report_lines $report [list "eco markers: $markers"]
 report_clock_skew >> $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} >> $report

@@ -47,13 +47,18 @@ proc report_corners {stage corners report} {
     return $worst_setup
 }
 
-# Standard cells (without taps and fill), flops, SLVT cells, and the utilization of the rows and the core.
+# Standard cells (without spares, taps and fill), flops, SLVT cells, spares, decap, and the utilization of the
+# rows without and with the decap and of the core.
 proc report_cells {stage report} {
     set block [ord::get_db_block]
     set cells 0
     set flops 0
     set slvt 0
+    set spares 0
+    set decaps 0
     set cell_area 0.0
+    set spare_area 0.0
+    set decap_area 0.0
     set tap_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
@@ -64,7 +69,13 @@ proc report_cells {stage report} {
             set macro_area [expr {$macro_area + $area}]
         } elseif {[string match TAPCELL* $name]} {
             set tap_area [expr {$tap_area + $area}]
-        } elseif {![string match FILLER* $name] && ![string match DECAP* $name]} {
+        } elseif {[string match DECAP* $name]} {
+            incr decaps
+            set decap_area [expr {$decap_area + $area}]
+        } elseif {[string match spare_* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $area}]
+        } elseif {![string match FILLER* $name]} {
             incr cells
             set cell_area [expr {$cell_area + $area}]
             if {[regexp {^(SDF|DFF|DHL|DLL)} $name]} {
@@ -82,11 +93,13 @@ proc report_cells {stage report} {
     }
     set core [$block getCoreArea]
     set core_area [expr {[$core dx] * double([$core dy]) / 1e6}]
+    set used [expr {$cell_area + $spare_area + $tap_area}]
     report_lines $report [list [format \
-        "%s cells: %d standard cells (%d flops, %d SLVT, %.1f%%), %.1f um2; rows %.1f%% used, core %.1f%% used with macros" \
-        $stage $cells $flops $slvt [expr {100.0 * $slvt / $cells}] $cell_area \
-        [expr {100 * ($cell_area + $tap_area) / $row_area}] \
-        [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]]
+        "%s cells: %d standard cells (%d flops, %d SLVT, %.1f%%), %.1f um2; %d spares, %.1f um2; %d decap, %.1f um2;\
+        rows %.1f%% used without decap, %.1f%% with; core %.1f%% used with macros" \
+        $stage $cells $flops $slvt [expr {100.0 * $slvt / $cells}] $cell_area $spares $spare_area $decaps $decap_area \
+        [expr {100 * $used / $row_area}] [expr {100 * ($used + $decap_area) / $row_area}] \
+        [expr {100 * ($used + $macro_area) / $core_area}]]]
 }
 
 # Clock arrival at a pin, midway between early and late, at one corner.

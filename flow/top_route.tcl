@@ -47,6 +47,20 @@ if {$worst_setup < -0.03 * 903.3} {
     error "setup misses by $worst_setup ps on global routes"
 }
 
+# DECOUPLING CAPACITANCE
+# The top's own need comes first, where its logic switches, and the rest of its free rows hold what they can
+# of the lanes' shortfall, which the grid shares. A halo round the spares stays free. Fillers close the
+# spans, as the ECO stage's repair expects to find them, and it takes out fill and decap where it places
+# a cell.
+set decap_target_pf 2600
+set decap_bin_um 10
+set decap_spare_halo_um 1.0
+source flow/decap.tcl
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
 # DETAILED ROUTE
 # Four threads, and a time limit, so that a route that does not converge ends with its markers reported.
 set_thread_count 4
