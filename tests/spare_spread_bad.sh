@@ -79,13 +79,24 @@ while [ $# -ge 2 ]; do
     remove_components "$def" "$work/removed.txt" > "$work/removed.def"
 
     # USED
-    # The xor2 spare nearest the lower left corner of the rows drives the first net between design cells.
+    # Every xor2 spare within the spread distance plus 3 um of the one nearest the lower left corner of the
+    # rows drives the first net between design cells, so none of them is free.
     read -r corner_x corner_y < <(awk '$1 == "ROW" && (best == "" || $4 + $5 < best) {best = $4 + $5; x = $4; y = $5}
         END {print x, y}' "$def")
-    used=$(nearest_spare "$work/spares.txt" xor2 "$corner_x" "$corner_y")
-    awk -v used="$used" '
+    spot=$(nearest_spare "$work/spares.txt" xor2 "$corner_x" "$corner_y")
+    awk -v spot="$spot" -v radius="$distance" -v units="$units" '
+        $1 == spot { x = $3; y = $4 }
+        { name[NR] = $1; xs[NR] = $3; ys[NR] = $4 }
+        END {
+            for (i = 1; i <= NR; i++) {
+                distance = (xs[i] > x ? xs[i] - x : x - xs[i]) + (ys[i] > y ? ys[i] - y : y - ys[i])
+                if (name[i] ~ /_xor2_[0-9]+$/ && distance <= (radius + 3) * units) print name[i]
+            }
+        }' "$work/spares.txt" > "$work/used.txt"
+    awk -v list="$work/used.txt" '
+        BEGIN { while ((getline name < list) > 0) pins = pins " ( " name " Y )" }
         /^NETS / { nets = 1 }
-        nets && !done && $1 == "-" && $3 == "(" && !/spare_/ && !/ PIN / { $2 = $2 " ( " used " Y )"; done = 1 }
+        nets && !done && $1 == "-" && $3 == "(" && !/spare_/ && !/ PIN / { $2 = $2 pins; done = 1 }
         { print }' "$def" > "$work/used.def"
 
     # PLAN
