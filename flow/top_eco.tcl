@@ -27,11 +27,21 @@ set lane_views [dict create slow $::env(LANE_LIB) fast $::env(LANE_LIB_FAST)]
 # The last fixes, on extracted wires, where hold reads a few ps off the route stage's estimate. Larger
 # fixes belong to the earlier stages.
 set before [instance_masters]
+
+# AHB INPUTS IN TEST MODE
+# Flat timing counts the tester's port budget from the mean clock of both levels' registers, and reads
+# the hold of the AHB inputs in shift up to 30 ps shorter than the repair reads it here. The repair sees
+# them 40 ps earlier, and the budget is set back before the outputs.
+set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready}]
+set scan_reference [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_reference -min -40 -add_delay $ahb_inputs
+
 set eco_setup_margin 5
 set eco_hold_margin 10
 set eco_route_limit 1200
 source tools/eco_repair.tcl
 set changes [eco_changes $before]
+set_input_delay {*}$scan_reference -min 0 -add_delay $ahb_inputs
 
 # MARKERS
 set markers [router_markers $build/eco_drc.rpt]
