@@ -719,8 +719,8 @@ Spare cells
 The next release of the block is to be a functional change made in metal only, on the base
 layers of this one. Both levels therefore carry spare cells, placed now without knowing that
 change. flow/spares.txt holds the mix, the spacing and the distances below, and
-flow/spares.tcl places them in each level's placement stage, after global placement and before
-legalization.
+flow/spares.tcl places them in each level's placement stage, once the logic is legalized, in
+free sites, so that no cell of the logic moves for them.
 
 Mix
 ~~~
@@ -740,11 +740,11 @@ synthesis picks for most of the design.
    * - flop (no reset, scan cell as used throughout)
      - SDFHx1
      - 2 on clk
-     - 1 on dsp_clk
+     - 1 on dsp_clk, in groups inside the register modules
    * - flop with asynchronous reset and set
      - DFFASRHQNx1
      - none used in the lane
-     - 1 on dsp_clk
+     - 1 on dsp_clk, in groups inside the register modules
    * - flop of the AHB slave
      - SDFHx1
      - none
@@ -777,7 +777,10 @@ synthesis picks for most of the design.
 The kit has no 2:1 mux cell. Synthesis builds muxes from AO22 with an inverted select, so the
 mux2 kind is an AO22x1 and a spare inverter of the same group gives the select's complement.
 The lane's flops are all scan cells without reset (its resets are synchronous), so its groups
-hold no reset flop. Spare flops are not stitched into scan chains, and a fix that uses one
+hold no reset flop. The top's registers all stand in its strip, in the AHB slave, the register
+engine, the sequencer, the correlator and the four ingress blocks, so its flops are kept to
+groups inside those modules. Its groups in the channels between the lanes and above the PHY,
+where only buffers stand, hold gates alone. Spare flops are not stitched into scan chains, and a fix that uses one
 leaves that flop outside the chains.
 
 Form
@@ -787,8 +790,7 @@ Form
   active-low set and reset. Outputs are left open.
 - Every instance is named ``spare_<group>_<kind>_<n>`` and the tie nets ``spare_<group>_lo``
   and ``spare_<group>_hi``. The gates, ties and nets carry dont_touch from the start, and the
-  flops from the clock tree stage on. After legalization every spare is FIRM, so that no later
-  placement moves it.
+  flops from the clock tree stage on. Every spare is FIRM, so that no later placement moves it.
 - A spare is free while no net joins it to a cell outside its group, apart from a flop's clock
   pin. ``make spare-list`` writes each level's list (name, kind, cell, place, clock, free) from
   its routed database, and doc/spares/ holds the lists of the release. ``make spare-nearest``
@@ -800,11 +802,12 @@ Spread
 Group centres are put on a regular grid over the core, kept where a sample point of the rows
 lies within half a pitch, and then added at the farthest sample point until every point of the
 rows is within one pitch of a centre. The same is done at a finer pitch over each module where a
-change is likeliest, over the box that holds the middle 90% of that module's cells on each axis.
-A group's cells stand side by side at its centre, over about 7 um, legalization moves them by up
-to 3 um, and the centres are judged on every eighth row. Each stated distance is therefore the
-pitch plus 8 um, measured (Manhattan) from any point of the rows to the centre of the nearest
-free spare of each kind.
+change is likeliest, over the box that holds the middle 90% of that module's cells on each axis,
+counting only the groups inside that box. Near each grid point the centre goes to the sample
+point, within a quarter pitch, whose 4 um bin holds the least logic, and each cell of the group
+then takes the free sites nearest the centre. A group spreads over a few um, and the centres are
+judged on every eighth row height, so each stated distance is the pitch plus 8 um, measured
+(Manhattan) from any point of the rows to the centre of the nearest free spare of each kind.
 
 .. list-table::
    :header-rows: 1
@@ -822,23 +825,26 @@ free spare of each kind.
      - AHB slave, register engine, sequencer, correlator
      - 20 um, 28 um
 
-At the placement of release 1.1 this gives 55 groups in the lane (33 over the rows and 22 more in
-the modules, 825 cells, 3.4% of its standard cells) and 45 in the top (37 and 8, 677 cells, 5.9%
-of its standard cells, most of which stand in the channels between the lanes and the band above
-the PHY). The area is about 1% of the free rows at either level. ``make spare-spread`` checks every
+This gives 63 groups in the lane (37 over the rows and 26 more in the modules, 945 cells, 3.9%
+of its standard cells with the spares) and 64 in the top (37 and 27, 896 cells, 7.6%, most of the
+regular ones in the channels between the lanes and the band above the PHY). They take about 2% of
+the lane's free rows and under 1% of the top's. ``make spare-spread`` checks every
 kind against its distance on each level's routed layout.
 
 Clocking of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare flops are sinks of the clock tree, balanced with the level's registers. A flop that a
-metal-only fix joins to the clock later would hang on whatever clock net passes nearby, unbuffered
-and off the tree's balance by tens of picoseconds, against hold slack of under 10 ps at both
-levels, and a metal-only change cannot add a clock buffer. Their cost is their clock pins,
-about 0.48 fF each: 110 flops in a lane and about 100 at the top add some 50 fF of clock load
-per level and a few tenths of a milliwatt of clock power with the flops' own internal power,
-under 1% of a lane's 27.3 mW. The tree builder takes them as ordinary sinks, which it would
-refuse with dont_touch set, so the flops get dont_touch once the tree is built.
+The spare flops are sinks of the clock tree. A flop that a metal-only fix joins to the clock
+later would hang on whatever clock net passes nearby, off the tree's balance by tens of
+picoseconds, against hold slack of under 10 ps at both levels, and a metal-only change cannot
+add a clock buffer. Left to the tree builder, the first trial gave the lane's scattered groups 159
+clock buffers of their own and raised its clock power from 3.2 to 4.1 mW. Instead the spare flops
+come off the clock before the tree is built (flow/spare_clocks.tcl), and afterwards each joins
+the nearest leaf net of its own clock that no clock gate drives, so it is clocked with that leaf's
+registers. The lane has ungated leaves all over its rows: its 126 spare flops stand a median of
+11 um (at most 44 um) from their leaf buffer, and the top's 64 a median of 6 um (at most 23 um).
+Their cost is their clock pins and wires, 0.48 fF a pin, some 60 fF in a lane. The flops get
+dont_touch once they are joined.
 
 Decoupling capacitance
 ----------------------
@@ -889,7 +895,7 @@ Placement
 - Each span takes the widest cells that fit, from DECAPx10 down to DECAPx1.
 - A halo of 1 um on each side of every spare, in its own row and the rows above and below, stays
   free, so that a later fix can reach the spares' pins.
-- Each span keeps its last 0.54 um (two BUFx2) free for the cells that the ECO stage adds or
-  resizes.
+- Fillers close the spans right after, as the ECO stage's repair expects to find them. Where it
+  places or grows a cell it takes out the fill and decap there and lays new fill round it.
 - The cells are FIRM and join the grid with global_connect. They have no signal pins, so the
   global routes do not change, and detailed routing takes them as obstructions on M1.
