@@ -104,13 +104,14 @@ set map_rams [macros_of fakeram7_64x256]
 set capture_rams [macros_of fakeram_256x128]
 
 # UTILIZATION
-# Fill and decap cells, which the kit makes spacers, are left out.
+# Fill and decap cells, which the kit makes spacers, are left out, and so are the spare cells, which
+# were added after RTL freeze into free sites.
 check utilization {
     set area 0
     set counted 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match spare_* [$inst getName]]} {
             continue
         }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
@@ -551,13 +552,22 @@ check scan-chains {
         }
     }
 
-    # Every flop on a chain, but the synchronizers, which alone have an asynchronous set or clear
+    # Every flop on a chain, but the synchronizers, which alone have an asynchronous set or clear, and
+    # the spare flops, which no chain may take
     set flops 0
     set synchronizers 0
+    set spares 0
     set off_chain {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![is_flop $master]} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            if {[dict exists $on_chain $inst]} {
+                lappend faults "spare flop [$inst getName] on a chain"
+            }
             continue
         }
         incr flops
@@ -577,9 +587,9 @@ check scan-chains {
     if {$spread > $chain_spread} {
         lappend faults "lengths differ by $spread flops"
     }
-    set figure [format "%d chains of %s flops (spread %d), %d of %d flops on them, %d synchronizer flops, clocks %s" \
-        [llength $lengths] [join $lengths {, }] $spread [dict size $on_chain] $flops $synchronizers \
-        [join [lsort -unique $clocks] {, }]]
+    set figure [format "%d chains of %s flops (spread %d), %d of %d flops on them, %d synchronizer flops,\
+        %d spare flops off them, clocks %s" [llength $lengths] [join $lengths {, }] $spread [dict size $on_chain] \
+        $flops $synchronizers $spares [join [lsort -unique $clocks] {, }]]
     if {[llength $faults]} {
         append figure "; [join [lrange $faults 0 2] {; }]"
         if {[llength $faults] > 3} {

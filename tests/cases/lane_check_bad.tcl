@@ -167,7 +167,7 @@ switch -- $bad_case {
         set area 0.0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master getType] eq "CORE_SPACER"} {
+            if {[$master getType] eq "CORE_SPACER" || [string match spare_* [$inst getName]]} {
                 continue
             }
             set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
