@@ -2,31 +2,31 @@ name,figure,value
 dpd_lane,bench_lane_symbols_per_cycle,48
 dpd_lane,bench_latency_cycles,6
 dpd_lane,bench_latency_spread_cycles,0
-dpd_lane,cell_area_um2,3728.43
+dpd_lane,cell_area_um2,3869.46
 dpd_lane,core_area_um2,12959.6
 dpd_lane,die_area_um2,13097.7
 dpd_lane,excepted_endpoints,0
 dpd_lane,exceptions,4
-dpd_lane,hold_slack_ns,0.009071
+dpd_lane,hold_slack_ns,0.009205
 dpd_lane,period_ns,0.9033
-dpd_lane,power_mw,27.3022
-dpd_lane,setup_slack_ns,0.041507
+dpd_lane,power_mw,27.1913
+dpd_lane,setup_slack_ns,0.027857
 dpd_lane,synth_cells,19566
 dpd_lane,timed_endpoints,21076
-dpd_lane,wire_length_um,227500
+dpd_lane,wire_length_um,228091
 dpd_top,bench_lane_symbols_per_cycle,48
 dpd_top,bench_latency_cycles,6
 dpd_top,bench_latency_spread_cycles,0
-dpd_top,cell_area_um2,1461.95
+dpd_top,cell_area_um2,1567.8
 dpd_top,core_area_um2,87619.2
 dpd_top,die_area_um2,117765
 dpd_top,excepted_endpoints,7058
 dpd_top,exceptions,20
-dpd_top,hold_slack_ns,0.00755
+dpd_top,hold_slack_ns,0.00877
 dpd_top,max_delays_ns,13.4033
 dpd_top,period_ns,0.9033
-dpd_top,power_mw,203.33
-dpd_top,setup_slack_ns,0.103767
-dpd_top,synth_cells,4593
+dpd_top,power_mw,202.994
+dpd_top,setup_slack_ns,0.071146
+dpd_top,synth_cells,4589
 dpd_top,timed_endpoints,15947
-dpd_top,wire_length_um,211139
+dpd_top,wire_length_um,213428
