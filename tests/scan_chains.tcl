@@ -259,16 +259,19 @@ proc trace_chain {chain} {
     return [list error "has no end after $step steps"]
 }
 
-# Scan flops under a module, instances of modules read included
-proc flop_count {module} {
+# Scan flops under a module, instances of modules read included, the spare flops apart, which no chain
+# takes
+proc flop_count {module {spares 0}} {
     global instances cell modules flop_pattern
     set count 0
     foreach name $instances($module) {
         set master $cell($module,$name)
         if {[string match $flop_pattern $master]} {
-            incr count
+            if {[string match spare_* $name] == $spares} {
+                incr count
+            }
         } elseif {[lsearch -exact $modules $master] >= 0} {
-            incr count [flop_count $master]
+            incr count [flop_count $master $spares]
         }
     }
     return $count
@@ -313,7 +316,7 @@ close $table
 
 # Chains that cover every scan port must hold every scan flop
 set total [flop_count $top]
-puts "$traced of $total scan flops under $top on the chains traced"
+puts "$traced of $total scan flops under $top on the chains traced, [flop_count $top 1] spare flops apart"
 set ports [llength [port_bits $top scan_out]]
 if {!$failed && [llength $chains] == $ports && $traced != $total} {
     puts "FAIL [expr {$total - $traced}] scan flops are on no chain"
