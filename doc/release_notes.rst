@@ -56,3 +56,34 @@ Open, none of which keeps a level from sign-off:
 - Sign-off's analysis puts each lane's 27.3 mW on one node near the lane's west edge, and reads about
   1% there, where the project's check spreads it over the lane's straps (0.43%).
 - The mutants that survive sign-off's short runs, listed in the README.
+
+Release 1.2, commit 8d13d18
+---------------------------
+
+A base-layer release for a later fix made in metal only: the RTL (frozen at 4fc2a52), the outlines,
+the PHY's views and the limits are unchanged (runs/release-1.2.rst).
+
+- Spare cells in both levels: 63 groups and 945 cells in each lane, 64 groups and 896 cells at the
+  top, each group with flops of the kinds the level uses, NAND2, NOR2, AOI22, OAI22, inverters, a
+  buffer, an XOR2, an AO22 as a 2:1 mux and tie cells, spread over the rows and denser over the
+  modules where a fix is likeliest (plan, Spare cells). They go into free sites after legalization,
+  and the spare flops join the nearest ungated leaf of their clock after the tree is built.
+- doc/spares lists every spare with its place and clock. ``make spare-nearest`` finds the free
+  spares of a kind nearest a point, and ``make spare-spread`` checks each kind against its stated
+  distance on both routed levels.
+- Decap cells in every other free site before detailed routing, placed first where the power
+  density is highest: 80.8 pF in each lane and 438.3 pF at the top (plan, Decoupling capacitance).
+  Their capacitance and leakage come from ngspice runs of the kit's netlists (flow/decap_cells.csv).
+- The top's ECO stage repairs the hold of the AHB inputs in shift with 40 ps in hand, which flat
+  timing needs. ``make handoff-check-bad`` makes its bad inputs from the current hand-off and runs in
+  ``make signoff``.
+
+Signed off: both levels gave SIGNOFF PASS in a clean ``make signoff`` of commit 8d13d18, with the lock
+compared. The release runs (``--release``) are still to be made, and the scan shift checks of that
+run failed on a script that commit 1eda103 mends.
+
+Open: a lane holds an eighth of the capacitance that a step from idle to its workload would need
+within 4% of droop, so the rest must come from the chip's supply network. The top's setup slack fell
+from +104.4 to +71.1 ps and the lane's from +41.5 to +27.9 ps (runs/release-1.2.rst gives the
+causes found). The spare flops are on no scan chain. The change of the top's IR drop from 1.70% to
+1.50% is not explained.

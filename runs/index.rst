@@ -158,6 +158,12 @@ Runs that decided something:
    * - Release runs (--release), ce76f2b, lock compared
      - lane SIGNOFF PASS; top SIGNOFF PASS
      - runs/release-1.1.rst
+   * - Whole sign-off of both levels with --record, spares and decap, 8d13d18
+     - lane SIGNOFF PASS (28), top SIGNOFF PASS (29); runs/signoff.csv recorded
+     - runs/release-1.2.rst
+   * - make signoff on a clean clone, 8d13d18
+     - lane SIGNOFF PASS (29), top SIGNOFF PASS (30); scan shift checks failed on their script (mended in 1eda103)
+     - runs/release-1.2.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
