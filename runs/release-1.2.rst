@@ -20,6 +20,21 @@ Runs
   runs had not ended when this record was written.
 - ``signoff run --release`` has not been run on release 1.2 yet.
 
+Excerpts of the clean run's sign-off reports (build/signoff/dpd_lane and dpd_top in the clone):
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   lane  setup/func/SS 0.027857 ns, rst_n to u_capture.context_address[1]$_SDFF_PP0_/D
+   lane  hold/func/FF 0.009205 ns, sym_data[55] to u_input.data[55]$_SDFF_PP0_/D
+   top   setup/func/SS 0.071146 ns, u_sequencer.window_count[0] to u_sequencer.window_count[15]
+   top   hold/func/FF 0.00877 ns, u_lane2/cfg_rdata[13] to u_reg_engine.lane_rdata_q[77]
+   top   drop/VDD 1.504 % (at most 2), 10.5 mV at u_correlator.u_sample_buffer.u_ram
+
+The sign-off lines are quoted from the record runs, whose figures the clean run's record check
+found within 2%.
+
 Figures
 -------
 

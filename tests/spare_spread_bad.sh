@@ -27,6 +27,19 @@ nearest_spare() {
         END { print name }' "$1"
 }
 
+# Spares of a kind within a Manhattan radius (DEF units) of a named spare, from a list of name, kind, x, y.
+spares_round() {
+    awk -v kind="$2" -v spot="$3" -v radius="$4" '
+        $1 == spot { x = $3; y = $4 }
+        { name[NR] = $1; xs[NR] = $3; ys[NR] = $4 }
+        END {
+            for (i = 1; i <= NR; i++) {
+                distance = (xs[i] > x ? xs[i] - x : x - xs[i]) + (ys[i] > y ? ys[i] - y : y - ys[i])
+                if (name[i] ~ ("_" kind "_[0-9]+$") && distance <= radius) print name[i]
+            }
+        }' "$1"
+}
+
 # Copy of a DEF without the components named in a file, and without their pins on the nets.
 remove_components() {
     awk -v list="$2" '
@@ -67,15 +80,7 @@ while [ $# -ge 2 ]; do
     # Every nand2 spare within the spread distance plus 3 um of the one nearest the die's centre is removed.
     read -r centre_x centre_y < <(awk '$1 == "DIEAREA" {print ($3 + $7) / 2, ($4 + $8) / 2}' "$def")
     spot=$(nearest_spare "$work/spares.txt" nand2 "$centre_x" "$centre_y")
-    awk -v spot="$spot" -v radius="$distance" -v units="$units" '
-        $1 == spot { x = $3; y = $4 }
-        { name[NR] = $1; xs[NR] = $3; ys[NR] = $4 }
-        END {
-            for (i = 1; i <= NR; i++) {
-                distance = (xs[i] > x ? xs[i] - x : x - xs[i]) + (ys[i] > y ? ys[i] - y : y - ys[i])
-                if (name[i] ~ /_nand2_[0-9]+$/ && distance <= (radius + 3) * units) print name[i]
-            }
-        }' "$work/spares.txt" > "$work/removed.txt"
+    spares_round "$work/spares.txt" nand2 "$spot" "$(awk -v d="$distance" -v u="$units" 'BEGIN {print (d + 3) * u}')" > "$work/removed.txt"
     remove_components "$def" "$work/removed.txt" > "$work/removed.def"
 
     # USED
@@ -84,15 +89,7 @@ while [ $# -ge 2 ]; do
     read -r corner_x corner_y < <(awk '$1 == "ROW" && (best == "" || $4 + $5 < best) {best = $4 + $5; x = $4; y = $5}
         END {print x, y}' "$def")
     spot=$(nearest_spare "$work/spares.txt" xor2 "$corner_x" "$corner_y")
-    awk -v spot="$spot" -v radius="$distance" -v units="$units" '
-        $1 == spot { x = $3; y = $4 }
-        { name[NR] = $1; xs[NR] = $3; ys[NR] = $4 }
-        END {
-            for (i = 1; i <= NR; i++) {
-                distance = (xs[i] > x ? xs[i] - x : x - xs[i]) + (ys[i] > y ? ys[i] - y : y - ys[i])
-                if (name[i] ~ /_xor2_[0-9]+$/ && distance <= (radius + 3) * units) print name[i]
-            }
-        }' "$work/spares.txt" > "$work/used.txt"
+    spares_round "$work/spares.txt" xor2 "$spot" "$(awk -v d="$distance" -v u="$units" 'BEGIN {print (d + 3) * u}')" > "$work/used.txt"
     awk -v list="$work/used.txt" '
         BEGIN { while ((getline name < list) > 0) pins = pins " ( " name " Y )" }
         /^NETS / { nets = 1 }
