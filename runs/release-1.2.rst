@@ -20,7 +20,7 @@ Runs
   runs had not ended when this record was written.
 - ``signoff run --release`` has not been run on release 1.2 yet.
 
-Excerpts of the clean run's sign-off reports (build/signoff/dpd_lane and dpd_top in the clone):
+Excerpts of the sign-off reports: the verdicts of the clean run, the slack and drop lines of the record runs.
 
 .. code-block:: text
 
@@ -32,8 +32,7 @@ Excerpts of the clean run's sign-off reports (build/signoff/dpd_lane and dpd_top
    top   hold/func/FF 0.00877 ns, u_lane2/cfg_rdata[13] to u_reg_engine.lane_rdata_q[77]
    top   drop/VDD 1.504 % (at most 2), 10.5 mV at u_correlator.u_sample_buffer.u_ram
 
-The sign-off lines are quoted from the record runs, whose figures the clean run's record check
-found within 2%.
+The clean run's record check found its figures within 2% of the record runs'.
 
 Figures
 -------
