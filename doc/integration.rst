@@ -264,13 +264,15 @@ mux and the tie cells that drive the group's inputs. The instances are named
 ``spare_<group>_<kind>_<n>``, their outputs are open, and the spare flops are clocked from a leaf
 of the level's tree. doc/spares/dpd_lane.csv and doc/spares/dpd_top.csv list every spare of the
 release with its kind, cell, centre, orientation, clock net and whether it is free, as
-``make spare-list`` writes them from the routed databases, and ``make spare-list-check`` fails
+``make spare-list`` writes them from the routed databases (release 1.2, commit 22c756a, whose
+``make signoff`` found the lists equal to its databases), and ``make spare-list-check`` fails
 where a database no longer matches its list. In a lane the names are those of each instance of
 ``dpd_lane``. ``make spare-nearest SPARE_X=x SPARE_Y=y SPARE_KIND=kind`` prints the free spares
 of a kind nearest a point at each level, which is where a fix starts.
 
 Every free site of both levels, but for a 1 um halo round each spare, holds the kit's decap
-cells, about 81 pF in each lane and 440 pF at the top (runs/release-1.2.rst). That is an
+cells, about 81 pF in each lane and 440 pF at the top (release 1.2, commit 22c756a;
+runs/release-1.2.rst). That is an
 eighth of what a lane would need to carry a step from idle to its workload by itself within
 4% of droop (plan, Decoupling capacitance). The rest of a step's first charge must come from the
 chip's supply network and package.

@@ -57,11 +57,13 @@ Open, none of which keeps a level from sign-off:
   1% there, where the project's check spreads it over the lane's straps (0.43%).
 - The mutants that survive sign-off's short runs, listed in the README.
 
-Release 1.2, commit 8d13d18
+Release 1.2, commit 22c756a
 ---------------------------
 
 A base-layer release for a later fix made in metal only: the RTL (frozen at 4fc2a52), the outlines,
-the PHY's views and the limits are unchanged (runs/release-1.2.rst).
+the PHY's views and the limits are unchanged. Rebuilt from a clean clone by ``make signoff`` and
+judged by ``signoff run --release`` on each level, with the lock compared (runs/release-1.2.rst).
+Its layouts are byte for byte those of commit 8d13d18, after which only tests and documents changed.
 
 - Spare cells in both levels: 63 groups and 945 cells in each lane, 64 groups and 896 cells at the
   top, each group with flops of the kinds the level uses, NAND2, NOR2, AOI22, OAI22, inverters, a
@@ -78,12 +80,13 @@ the PHY's views and the limits are unchanged (runs/release-1.2.rst).
   timing needs. ``make handoff-check-bad`` makes its bad inputs from the current hand-off and runs in
   ``make signoff``.
 
-Signed off: both levels gave SIGNOFF PASS in a clean ``make signoff`` of commit 8d13d18, with the lock
-compared. The release runs (``--release``) are still to be made, and the scan shift checks of that
-run failed on a script that commit 1eda103 mends.
+Signed off: both levels, dpd_lane and dpd_top, SIGNOFF PASS under the release bars at commit
+22c756a, after a clean ``make signoff`` of that commit in which every own check, its bad inputs and
+the long bench runs passed.
 
 Open: a lane holds an eighth of the capacitance that a step from idle to its workload would need
 within 4% of droop, so the rest must come from the chip's supply network. The top's setup slack fell
 from +104.4 to +71.1 ps and the lane's from +41.5 to +27.9 ps (runs/release-1.2.rst gives the
-causes found). The spare flops are on no scan chain. The change of the top's IR drop from 1.70% to
-1.50% is not explained.
+causes found). The spare flops are on no scan chain. The top's IR drop fell from 1.70% to
+1.50% because its worst node in release 1.1, the sample-buffer SRAM's clock buffer at a row's end,
+moved; the SRAM's own pin reads about the same (runs/release-1.2.rst).

@@ -164,6 +164,18 @@ Runs that decided something:
    * - make signoff on a clean clone, 8d13d18
      - lane SIGNOFF PASS (29), top SIGNOFF PASS (30); scan shift checks failed on their script (mended in 1eda103)
      - runs/release-1.2.rst
+   * - make signoff on a clean clone, 22c756a (layouts equal to 8d13d18's)
+     - lane SIGNOFF PASS (29), top SIGNOFF PASS (30); own checks, bad cases and long bench runs passed
+     - runs/release-1.2.rst
+   * - Release runs (--release), 22c756a, lock compared
+     - lane SIGNOFF PASS (29); top SIGNOFF PASS (30)
+     - runs/release-1.2.rst
+   * - Whole sign-off of both levels with --record, 22c756a
+     - lane SIGNOFF PASS (28), top SIGNOFF PASS (29); runs/signoff.csv written unchanged
+     - runs/release-1.2.rst
+   * - Sign-off power and IR only, release 1.1's top (f7a19a2), no lane power
+     - VDD 1.67% at the sample-buffer SRAM's clock buffer, its SRAM pin 10.2 mV
+     - runs/release-1.2.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where

@@ -11,33 +11,46 @@ Runs
 - Whole sign-off of each level with ``--record`` on the layouts of commit 8d13d18's flow, which
   wrote runs/signoff.csv: dpd_lane SIGNOFF PASS (28 passed), dpd_top SIGNOFF PASS (29 passed),
   the lock compared.
-- ``make signoff`` on a clean clone of commit 8d13d18 beside the lock rebuilt both levels and gave
-  dpd_lane SIGNOFF PASS (29 checks) and dpd_top SIGNOFF PASS (30 checks), each record within 2% of
-  runs/signoff.csv and the lock compared. Its scan shift checks (``lane-scan-sim``, its bad run and
-  ``top-scan-sim``) failed, since their script still asked for every scan flop on a chain and found
-  the 126 spare flops of a lane off them. Commit 1eda103 counts the spare flops apart, and the three
-  then passed on layouts built from the same flow. The run's other own checks and the long bench
-  runs had not ended when this record was written.
-- ``signoff run --release`` has not been run on release 1.2 yet.
+- ``make signoff`` on a clean clone of commit 8d13d18 beside the lock gave dpd_lane SIGNOFF PASS (29
+  checks) and dpd_top SIGNOFF PASS (30 checks). Its scan shift checks failed, since their script
+  still asked for every scan flop on a chain and found the 126 spare flops of a lane off them; commit
+  1eda103 counts the spare flops apart. That run was stopped before its other own checks ended.
+- ``make signoff`` on a clean clone of commit 22c756a beside the lock, with an empty build folder,
+  took 45.6 minutes and exited 0. Its layouts are byte for byte those of commit 8d13d18 (the same
+  final GDS and DEF of both levels), since no file of the RTL, constraints or flow changed between
+  the two commits. It gave dpd_lane SIGNOFF PASS (29 checks) and dpd_top SIGNOFF PASS (30 checks),
+  each record check passing against runs/signoff.csv, and every own check and bad case that it runs
+  passed: lane-check and its 17 bad cases, the scan shift simulations of the lane (4 chains) and
+  the top (20 chains) and the lane's 3 bad cases, the four-state reset simulation and its 2 bad
+  cases, flat timing and its 7 bad cases, ir-levels and its 4 bad cases, the hand-off, its check
+  (13, 16 and 3 x 4 items) and its 8 bad cases, spare-list-check, spare-spread (0 of 44 and 0 of
+  107 checks failed) and its 10 bad cases, spare-nearest and its 3 bad inputs, decap-cells, and the
+  long bench runs (window_limit 151.5 s, window_wrap 1269.2 s).
+- ``signoff run --release`` in the same clone, after that run: dpd_lane SIGNOFF PASS (29 passed,
+  13.1 minutes) and then dpd_top SIGNOFF PASS (30 passed, 17.9 minutes), each with the lock
+  compared and nothing open. Their record checks found every figure equal to runs/signoff.csv but
+  the top's die area, which the file rounds to 117,765 um2 (117,765.12 measured).
+- Whole sign-off of each level with ``--record`` in the same clone after the release runs: dpd_lane
+  SIGNOFF PASS (28 passed) and dpd_top SIGNOFF PASS (29 passed). The runs/signoff.csv that they wrote
+  is byte for byte the committed one, which therefore stands as the record of release 1.2.
 
-Excerpts of the sign-off reports: the verdicts of the clean run, the slack and drop lines of the record runs.
+Excerpts of the release runs' reports:
 
 .. code-block:: text
 
    SIGNOFF PASS dpd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   lane  setup/func/SS 0.027857 ns, rst_n to u_capture.context_address[1]$_SDFF_PP0_/D
-   lane  hold/func/FF 0.009205 ns, sym_data[55] to u_input.data[55]$_SDFF_PP0_/D
-   top   setup/func/SS 0.071146 ns, u_sequencer.window_count[0] to u_sequencer.window_count[15]
-   top   hold/func/FF 0.00877 ns, u_lane2/cfg_rdata[13] to u_reg_engine.lane_rdata_q[77]
-   top   drop/VDD 1.504 % (at most 2), 10.5 mV at u_correlator.u_sample_buffer.u_ram
-
-The clean run's record check found its figures within 2% of the record runs'.
+   lane  slack setup/func/SS 0.027857 ns (at least 0), rst_n to u_capture.context_address[1]$_SDFF_PP0_/D
+   lane  slack hold/func/FF 0.009205 ns (at least 0), sym_data[55] to u_input.data[55]$_SDFF_PP0_/D
+   top   slack setup/func/SS 0.071146 ns (at least 0), u_sequencer.window_count[0]$_SDFFE_PP0P_/QN to
+         u_sequencer.window_count[15]$_SDFFE_PP0P_/D
+   top   slack hold/func/FF 0.00877 ns (at least 0), u_lane2/cfg_rdata[13] to u_reg_engine.lane_rdata_q[77]$_DFFE_PP_/D
+   top   ir drop/VDD 1.504 % (at most 2), 10.5 mV at u_correlator.u_sample_buffer.u_ram (220.18, 240.816)
 
 Figures
 -------
 
-Sign-off figures are from the whole runs above, the flat and summed figures from ``make
+Sign-off figures are from the release runs above, the flat and summed figures from ``make
 flat-timing`` and ``make ir-levels`` on the same layouts, and the cell and decap counts from the
 ECO stage's report. Release 1.1 is commit ce76f2b (runs/release-1.1.rst).
 
@@ -115,9 +128,18 @@ Changes of more than 2%
 - Flat setup, 106.7 to 61.4 ps: the top's sequencer path above, read flat.
 - Insertion, 416.3 to 454.4 ps: the latest register is a gated sequencer register
   (``u_sequencer.cap_window[16]``), against 600 ps allowed.
-- Top IR, 1.70% to 1.50% at the same SRAM pin, with the same power to within 0.2%. ``make
-  ir-levels`` reads the same fall (1.697% to 1.503% on VDD), so it is not sign-off's alone. We did
-  not find the cause.
+- Top IR, 1.70% to 1.50% on VDD. The worst node moved: in release 1.1 it was not an SRAM pin but
+  ``clkbuf_sram_u_correlator_u_sample_buffer_u_ram``, the sample-buffer SRAM's clock buffer, at the
+  east end of a row beside its end cap (213.408, 261.09), 11.9 mV. A sign-off run of only power
+  and IR on release 1.1's layout (commit f7a19a2's flow, whose top is that of ce76f2b), made
+  without the lanes' power since no lane run stood beside it, read that buffer at 11.7 mV and the
+  SRAM's own pin at 10.2 mV. In release 1.2 the re-placed buffer stands 3.3 um west and two rows
+  up (210.114, 261.63) and reads 8.3 mV, so the worst node is now the SRAM's pin, 10.5 mV with the
+  lanes loaded. The SRAM and its drop are the same to within 0.3 mV; the 0.2 points came from a
+  clock buffer at a row's end. Removing all 89,067 decap cells from the top's DEF left ``make
+  ir-levels``' figures unchanged (1.503% / 1.491%), so the decap plays no part. VSS, 1.50% to
+  1.49%, was at a clock buffer in release 1.1 too (``clkbuf_0__05518_``, 10.5 mV) and is at the
+  SRAM's pin now.
 - Cells. The lane's logic grew by 360 cells (1.6%) and the top's shrank by 13. Spares add 945 and 896.
   The decap cells are counted apart. Sign-off's placed cells (24,426 and 11,742) count the spares
   and leave decap and fill out.
