@@ -31,8 +31,12 @@ set before [instance_masters]
 # AHB INPUTS IN TEST MODE
 # Flat timing counts the tester's port budget from the mean clock of both levels' registers, and reads
 # the hold of the AHB inputs in shift up to 30 ps shorter than the repair reads it here. The repair sees
-# them 40 ps earlier, and the budget is set back before the outputs.
-set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready}]
+# them 40 ps earlier, and the budget is set back before the outputs. The ports are the constraints' own
+# collection, which read_sdc leaves in the session; the stage stops if the constraints no longer give it.
+if {![info exists ::ahb_inputs] || [llength $::ahb_inputs] == 0} {
+    error "the constraints $::env(TOP_SDC) give no ahb_inputs collection"
+}
+set ahb_inputs $::ahb_inputs
 set scan_reference [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_reference -min -40 -add_delay $ahb_inputs
 
