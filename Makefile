@@ -85,13 +85,13 @@ $(eval $(call content_stamp,$(LANE_DIR)/cts.stamp,$(LANE_DIR)/3_place.odb flow/l
 $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/cts.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_cts.tcl,$(LANE_DIR)/4_cts.log)
 
-$(eval $(call content_stamp,$(LANE_DIR)/route.stamp,$(LANE_DIR)/4_cts.odb flow/lane_route.tcl flow/route_checks.tcl flow/decap.tcl flow/decap_cells.csv flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(eval $(call content_stamp,$(LANE_DIR)/route.stamp,$(LANE_DIR)/4_cts.odb flow/lane_route.tcl flow/route_checks.tcl flow/decap.tcl flow/decap_cells.tcl flow/decap_cells.csv flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_route.tcl,$(LANE_DIR)/5_route.log)
 
 # The last timing fixes on extracted wires, fill and the routed outputs.
 LANE_ROUTED := $(LANE_DIR)/6_eco.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.sdc $(LANE_DIR)/final.spef
-$(eval $(call content_stamp,$(LANE_DIR)/eco.stamp,$(LANE_DIR)/5_route.odb flow/lane_eco.tcl flow/route_checks.tcl flow/decap_report.tcl flow/decap_cells.csv tools/eco_repair.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
+$(eval $(call content_stamp,$(LANE_DIR)/eco.stamp,$(LANE_DIR)/5_route.odb flow/lane_eco.tcl flow/route_checks.tcl flow/decap_report.tcl flow/decap_cells.tcl flow/decap_cells.csv tools/eco_repair.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
 $(LANE_ROUTED) &: $(LANE_DIR)/eco.stamp
 	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_eco.tcl,$(LANE_DIR)/6_eco.log)
 

@@ -8,24 +8,14 @@ set dbu [$block getDbUnitsPerMicron]
 # flow/decap_cells.csv gives each kit decap cell's capacitance, taken from the kit's netlists and models,
 # since its Liberty has none. DECAPx2b, a variant of DECAPx2, is left out.
 set decap_names {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+source flow/decap_cells.tcl
+set figures [read_decap_cells cap_ff_1107mhz]
 set decap_cells {}
-set file [open flow/decap_cells.csv]
-foreach line [split [read $file] \n] {
-    if {[string match #* $line] || $line eq ""} {
-        continue
+foreach name $decap_names {
+    if {![dict exists $figures $name]} {
+        error "decap: flow/decap_cells.csv lacks $name"
     }
-    set fields [split $line ,]
-    if {[lindex $fields 0] eq "cell"} {
-        set cap_column [lsearch -exact $fields cap_ff_1107mhz]
-        continue
-    }
-    if {[lindex $fields 0] in $decap_names} {
-        lappend decap_cells [list [[ord::get_db] findMaster [lindex $fields 0]] [lindex $fields $cap_column]]
-    }
-}
-close $file
-if {[llength $decap_cells] != [llength $decap_names]} {
-    error "decap: flow/decap_cells.csv lacks some of $decap_names"
+    lappend decap_cells [list [[ord::get_db] findMaster $name] [lindex [dict get $figures $name] 0]]
 }
 set decap_cells [lsort -decreasing -command {apply {{a b} {expr {[[lindex $a 0] getWidth] - [[lindex $b 0] getWidth]}}}} $decap_cells]
 set narrowest [[lindex $decap_cells end 0] getWidth]

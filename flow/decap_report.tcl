@@ -1,19 +1,7 @@
 # Decap of the level by cell, with the capacitance and the TT leakage that flow/decap_cells.csv gives each.
+source flow/decap_cells.tcl
 proc report_decap {stage report} {
-    set file [open flow/decap_cells.csv]
-    set figures [dict create]
-    foreach line [split [read $file] \n] {
-        set fields [split $line ,]
-        if {[string match #* $line] || $line eq ""} {
-            continue
-        } elseif {[lindex $fields 0] eq "cell"} {
-            set cap_column [lsearch -exact $fields cap_ff_1107mhz]
-            set leak_column [lsearch -exact $fields leak_nw_tt]
-        } else {
-            dict set figures [lindex $fields 0] [list [lindex $fields $cap_column] [lindex $fields $leak_column]]
-        }
-    }
-    close $file
+    set figures [read_decap_cells {cap_ff_1107mhz leak_nw_tt}]
     set counts [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [[$inst getMaster] getName]

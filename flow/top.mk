@@ -62,13 +62,13 @@ $(eval $(call content_stamp,$(TOP_DIR)/cts.stamp,$(TOP_DIR)/place.odb flow/top_c
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top_cts.tcl,$(TOP_DIR)/cts.log)
 
-$(eval $(call content_stamp,$(TOP_DIR)/route.stamp,$(TOP_DIR)/cts.odb flow/top_route.tcl flow/route_checks.tcl flow/decap.tcl flow/decap_cells.csv $(TOP_COMMON),$(TOP_LAYOUT_ENV)))
+$(eval $(call content_stamp,$(TOP_DIR)/route.stamp,$(TOP_DIR)/cts.odb flow/top_route.tcl flow/route_checks.tcl flow/decap.tcl flow/decap_cells.tcl flow/decap_cells.csv $(TOP_COMMON),$(TOP_LAYOUT_ENV)))
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top_route.tcl,$(TOP_DIR)/route.log)
 
 # The last timing fixes on extracted wires, fill and the routed outputs.
 TOP_ROUTED := $(TOP_DIR)/eco.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sdc $(TOP_DIR)/final.spef
-$(eval $(call content_stamp,$(TOP_DIR)/eco.stamp,$(TOP_DIR)/route.odb flow/top_eco.tcl flow/route_checks.tcl flow/decap_report.tcl flow/decap_cells.csv tools/eco_repair.tcl $(TOP_COMMON),$(TOP_LAYOUT_ENV)))
+$(eval $(call content_stamp,$(TOP_DIR)/eco.stamp,$(TOP_DIR)/route.odb flow/top_eco.tcl flow/route_checks.tcl flow/decap_report.tcl flow/decap_cells.tcl flow/decap_cells.csv tools/eco_repair.tcl $(TOP_COMMON),$(TOP_LAYOUT_ENV)))
 $(TOP_ROUTED) &: $(TOP_DIR)/eco.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top_eco.tcl,$(TOP_DIR)/eco.log)
 
