@@ -33,6 +33,11 @@ Runs
 - Whole sign-off of each level with ``--record`` in the same clone after the release runs: dpd_lane
   SIGNOFF PASS (28 passed) and dpd_top SIGNOFF PASS (29 passed). The runs/signoff.csv that they wrote
   is byte for byte the committed one, which therefore stands as the record of release 1.2.
+- After the release, commits 40262e0 (the top's ECO takes the AHB input ports from the constraints'
+  own collection) and 075f14b (one procedure reads flow/decap_cells.csv for the decap placement and
+  its report) changed two flow scripts. Rebuilding the stages that they feed, the route and ECO
+  stages of both levels, gave the same databases byte for byte, so the later stages and the GDS
+  were not redone and the release's layouts stand.
 
 Excerpts of the release runs' reports:
 
