@@ -176,6 +176,9 @@ Runs that decided something:
    * - Sign-off power and IR only, release 1.1's top (f7a19a2), no lane power
      - VDD 1.67% at the sample-buffer SRAM's clock buffer, its SRAM pin 10.2 mV
      - runs/release-1.2.rst
+   * - Route and ECO stages of both levels rebuilt at 075f14b
+     - databases byte for byte those of release 1.2 (22c756a)
+     - runs/release-1.2.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
