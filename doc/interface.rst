@@ -228,8 +228,8 @@ reset values are those after ``dsp_rst_n``, except for ``SLAVE_STATUS``.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4450_0001
-     - block identification
+     - 0x4450_0002
+     - block identification, 0x4450_0001 in revision 1 (see Revisions)
    * - 0x04
      - ``CAL_CTRL``
      - RW
@@ -268,7 +268,8 @@ reset values are those after ``dsp_rst_n``, except for ``SLAVE_STATUS``.
      - ``CAL_SAT``
      - RW1C
      - 0
-     - [3:0] lane l's accumulator saturated (sticky)
+     - [3:0] lane l's accumulator saturated (sticky). [7:4] bit 4 + l, lane l's capture
+       wrote an entry without valid (sticky, revision 2 only, see Capture without valid)
    * - 0xFC
      - ``SLAVE_STATUS``
      - RO
@@ -402,6 +403,31 @@ the word that the ingress register took at edge S + 1 + c.
   {sym[p - 3], sym[p - 2], sym[p - 1], sym[p]}, sym[p] in bits [1:0]. Positions below 0
   are taken from bits [111:96], position -1 being position 47 of the previous cycle.
   The context selects one of the lane's 256 accumulators.
+
+Capture without valid
+~~~~~~~~~~~~~~~~~~~~~
+
+In revision 2, ``CAL_SAT[4 + l]`` tells firmware that lane l's last windows captured
+cycles without valid, whose zero symbols bias the correlation.
+
+- The bit is set when lane l's capture writes an entry whose valid bit (capture entry
+  [112]) is 0, that is, when the ingress register took ``in_l<l>_valid`` at 0 at edge
+  S + 1 + c for a window cycle c from 0 to 255. It is set at edge S + 2 + c.
+- A cycle without valid just outside the window, taken at edge S (c = -1) or at edge
+  S + 257 (c = 256), does not set it. Nor does a cycle outside any window.
+- The bit is sticky. A write of ``CAL_SAT`` with bit 4 + l at 1 clears it at the edge that
+  ends the engine's issue cycle for the write (the second ``dsp_clk`` edge after the
+  engine takes the request), and a 0 there leaves it. If the capture sets the bit at that
+  same edge, the set wins and the bit stays 1. Bits [3:0] keep their own meaning and
+  are cleared in the same way one edge later.
+- A read of ``CAL_SAT`` returns the register as it stands after the edge that begins
+  the engine's issue cycle for the read. The first read to show the bit is therefore one
+  whose issue cycle begins at edge S + 2 + c or later.
+- ``dsp_rst_n`` clears the bit with the rest of the ``dsp_clk`` domain. A reset in
+  mid-window also ends the window, so the window's later cycles set nothing, and no bit
+  is set again before a run starts a new window after the reset.
+- ``hresetn`` alone leaves the bit and the window alone. A clear in a write that the
+  reset cuts off may or may not take effect, as for any other transfer.
 
 Calibration
 -----------
@@ -640,3 +666,21 @@ slave holds during its reset is served only after the reset.
    * - PHY photodiode
      - ``dsp_clk`` domain
      - samples ignored
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Revision
+     - ``ID``
+     - Change
+   * - 1
+     - 0x4450_0001
+     - first release of the interface. ``CAL_SAT[7:4]`` read 0
+   * - 2
+     - 0x4450_0002
+     - ``CAL_SAT[7:4]`` report capture entries without valid (see Capture without
+       valid), made in metal only on the layout of revision 1
