@@ -63,7 +63,18 @@ for net in ("VDD", "VSS"):
 
 lane_limits = read_toml("signoff/dpd_lane.limits.toml")
 top_limits = read_toml("signoff/dpd_top.limits.toml")
-top_config = read_toml("signoff/dpd_top.toml")
+# The bumps may stand in a file that the configuration includes
+def config_sources(path):
+    config = read_toml(path)
+    found = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for net, points in config_sources(name).items():
+            found.setdefault(net, []).extend(points)
+    return found
+
+top_config_path = os.environ["TOP_CONFIG"]
+top_sources = config_sources(top_config_path)
 macro_mw = top_limits.get("power", {}).get("macro_mw", {})
 if "dpd_txphy" not in macro_mw:
     missing("no PHY power in signoff/dpd_top.limits.toml")
@@ -74,10 +85,10 @@ sources = {}
 for net, (x0, y0) in lattice.items():
     sources[net] = [("M9", round(x0 + 43.2 * i, 3), round(y0 + 43.2 * j + 2.0 * k, 3))
                     for i in range(10) for j in range(6) for k in range(-4, 5)]
-    listed = top_config.get("power", {}).get("sources", {}).get(net, [])
+    listed = top_sources.get(net, [])
     listed = [(layer, round(x, 3), round(y, 3)) for layer, x, y in listed]
     verdict(sorted(listed) == sorted(sources[net]),
-            f"{net} bumps of signoff/dpd_top.toml agree with the plan ({len(listed)} listed, {len(sources[net])} planned)")
+            f"{net} bumps of {top_config_path} agree with the plan ({len(listed)} listed, {len(sources[net])} planned)")
 
 with open(sys.argv[1], "w") as file:
     file.write(f"limit lane {lane_limits['limits']['ir_drop_pct']}\n")
