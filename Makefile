@@ -23,6 +23,7 @@ FORCE:
 -include flow/top.mk
 -include flow/handoff.mk
 -include flow/spares.mk
+-include flow/eco.mk
 
 # LANE PARTITION
 LANE_DIR := build/dpd_lane

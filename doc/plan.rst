@@ -697,6 +697,10 @@ their ports through.
   from the stitched netlist and checks every chain end to end.
 - The CI floorplan check (``make lane-check``) holds the placed and the routed lane to
   four chains that differ in length by at most two flops.
+- Spare flops are on no chain. The four that the functional ECO of release 1.3 uses
+  (spare_052_flop_0, spare_053_flop_0, spare_045_flop_0 and spare_039_flop_0, the flags
+  ``capture_invalid[3:0]``) stay unscanned, with SE and SI tied low, and the top scan check
+  counts them with the spares, apart from the chains.
 
 Timing closure
 --------------
@@ -899,3 +903,137 @@ Placement
   places or grows a cell it takes out the fill and decap there and lays new fill round it.
 - The cells are FIRM and join the grid with global_connect. They have no signal pins, so the
   global routes do not change, and detailed routing takes them as obstructions on M1.
+
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds the capture-without-valid flags, ``CAL_SAT[7:4]``, and reads ``ID`` as
+0x4450_0002 (interface revision 2). It is made at the top in metal only, on release 1.2's routed
+top as make builds it (``build/dpd_top/eco.odb``): every cell keeps its place and size, fill and
+decap included, and the change is wired from the top's free spares. The lane does not change.
+The RTL and test change is eco/dpd_top_eco.patch, which make applies to a copy of the sources
+(``make eco-src``), so rtl/, tb/ and models/ keep release 1.2's design. The copy is synthesized
+as the ECO's reference netlist (``make eco-synth``), and signoff/dpd_top_eco.toml signs the
+ECO off with the same limits.
+
+Netlist difference
+~~~~~~~~~~~~~~~~~~
+
+The patched RTL adds four registers, ``u_reg_engine.capture_invalid[3:0]``, and changes the
+next state of six bits of the engine's response register, ``rsp_data[0]``, ``[1]`` and ``[7:4]``.
+No other register changes. The cones are written by hand in flow/top_eco_patch.tcl as 47 gates and
+4 flops, reading the QN pins of existing registers, so that each gate's inputs are found by the
+registers' RTL names:
+
+- Window cycle: ``capture_cycle`` is 1 while ``u_sequencer.capture_remaining`` reads 4 to 259,
+  which is when the ingress register holds window cycle 0 to 255. It is the XOR of bit 8 with
+  ``capture_remaining[7:2] == 0``, three NAND2, two NOR2, an inverter and an XOR2.
+- Set: lane l's ``u_ingress<l>.sym_valid`` QN passes a spare buffer beside its register, so the
+  lane's own valid net gains only a short stub, and a NAND2 with ``capture_cycle`` gives the set.
+- Clear: ``sat_write`` is ``issue_global_write`` with ``op_addr[4:2]`` = 7, from a NOR2, an
+  inverter, a NAND2 and a NOR2 beside the address registers. A flag is kept while
+  ``sat_write`` and ``op_wdata[4 + l]`` are not both 1 (an OAI22 of the flag and both
+  complements), and the next state is an AOI22 of the set, the keep term and the reset
+  (``top_rst_n`` QN), so a set wins over a clear and the reset over both. The flop is a spare
+  SDFHx1, whose SE and SI stay on their tie.
+- Read multiplexer: ``global_read`` is the engine's issue state (state 2) with ``op_global`` and
+  no ``op_write``. For ``CAL_SAT`` (``op_addr[4:2]`` = 7 and no ``op_accum``, whose latched high
+  word takes precedence in the response register) an AO22 per bit adds the flag to the old D
+  net, which is 0 for that address. For ``ID`` (``op_addr[4:2]`` = 0) an XOR2 on bits 0 and 1
+  turns 0x4450_0001 into 0x4450_0002, since the old D net of bit 0 is 1 and of bit 1 is 0
+  there.
+
+The old cones keep every cell, and none is left without a load: each old D net now feeds its
+new gate. Sign-off's equiv compares the result with the patched synthesis and rtl with the
+patched RTL.
+
+Spares taken
+~~~~~~~~~~~~
+
+The stage gives each gate a target point, the middle of the registers that it joins (or of the
+gates that it joins), and takes the nearest free spare of its kind by the distance that
+``make spare-nearest`` gives. Each lane's set, keep, next state, read gate and flop come from
+one group, the nearest that holds all their kinds. The stage writes the choice with each
+distance to ``build/dpd_top_eco/patch.rpt``. ``make spare-nearest`` at the lane groups' middle
+(208.44, 235.57 um) lists exactly the four flops taken, 10.0 to 16.0 um away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Logic
+     - Spares (group, kinds)
+     - Distance from target
+   * - window cycle
+     - 038 (2 NAND2, 2 NOR2, inverter, XOR2), 039 (NAND2)
+     - 7.6 to 13.6 um
+   * - address, issue and ``ID`` decode
+     - 023, 039, 044, 045, 052, 053 (NAND2, NOR2, inverters)
+     - 5.4 to 23.7 um
+   * - ``ID`` bits 0 and 1
+     - 053 and 045 (XOR2)
+     - 2.5 and 4.5 um
+   * - lane 0 to 3 set, flag, keep, next state and read
+     - 052, 053, 045, 039 (NAND2, flop, inverter, OAI22, AOI22, AO22 each)
+     - 2.2 to 30.4 um, and the set NAND2s 12.4 to 52.5 um, since their target lies halfway to
+       the lane's ingress register
+   * - lane 0 to 3 valid buffers
+     - 020, 043, 024, 041 (BUFx2)
+     - 3.3 to 12.5 um
+
+Nets
+~~~~
+
+The patch changes 94 nets: 51 new nets of its own; 32 existing nets that gain a load (26 QN
+nets of the registers that it reads) or whose register D pin moves to a new gate (6 old D nets
+of ``rsp_data``); and 11 tie nets of the groups used, which lose the pins that leave them.
+These 94, and no other net, are routed again, and sign-off's nets_rerouted must be 94.
+
+Routing
+~~~~~~~
+
+The changed nets' wires are removed in the patch stage. The route stage reads the patched DEF
+into a scratch session, turns every other net's wiring into special wiring so that the router
+holds it, routes the 94 nets on M2 to M5, and splices their routes into the patched DEF, which
+is the layout. The old wiring of the 43 existing nets reached M5 at most (M4 for all but one),
+so the patch leaves V5 and every layer above it as they were: [frozen] layers lists V5, M6, V6,
+M7, V7, M8, V8 and M9. M1 to M5 and V1 to V4 change, which is the mask set that the fix costs.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The four flops are already sinks of ungated ``dsp_clk`` leaf nets, joined after the tree was
+built in release 1.2 (Clocking of the spare flops), so the patch touches no clock net and no
+clock buffer is needed. The flops stay off the scan chains: the used SDFHx1 keep SE and SI
+tied low, and the nearest chain may be the ``hclk`` chain. They are listed as unscanned in
+Scan, and the top scan shift simulation runs on the ECO's netlist.
+
+Expected slack
+~~~~~~~~~~~~~~
+
+Timed on the patched database with placement parasitics, before routing, at SS for setup and
+FF for hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - New paths, by end point
+     - Setup
+     - Hold
+   * - flags' D (``capture_invalid``)
+     - +276 ps
+     - +44 ps
+   * - ``rsp_data[7:4]`` D (through the AO22)
+     - +56 ps
+     - +14 ps
+   * - ``rsp_data[1:0]`` D (through the XOR2)
+     - +121 ps
+     - +37 ps
+
+The same estimate gives the base's response register +254 to +307 ps of setup and +35 to +55 ps
+of hold on these six bits. The longest new path runs from the engine's state register through
+six x1 gates of the read decode into the AO22 of bit 6, and at +56 ps it is expected to become
+the top's worst setup path (release 1.2: +71.1 ps elsewhere). The flag's own QN reaches the
+response register through an inverter, which holds the hold slack of that short path above
+10 ps. Timing is met with spares alone, and no cell may be moved or resized for it.

@@ -1,0 +1,62 @@
+# RELEASE 1.3: FUNCTIONAL ECO AT THE TOP
+# The change is a patch over a copy of the sources. Release 1.2's routed top is its base: the patch stage
+# rewires free spares of that database, and only the nets that it changes are routed.
+ECO_DIR := build/dpd_top_eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/dpd_top_eco.patch
+ECO_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard models/*.sv)
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/patched
+eco-synth: $(ECO_DIR)/synth.v
+
+# The copy is made afresh whenever the sources or the patch change
+$(eval $(call content_stamp,$(ECO_DIR)/src.stamp,$(ECO_SOURCES) $(ECO_PATCH),eco source copy))
+$(ECO_SRC)/patched: $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb models $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_DIR)/patch.log
+	touch $@
+
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+ECO_WORDS := blackbox=dpd_lane blackbox=dpd_txphy lib=views/dpd_txphy_ss.lib lib=$(LANE_LIB) $(ECO_RTL)
+
+$(eval $(call content_stamp,$(ECO_DIR)/synth.stamp,$(ECO_SRC)/patched $(TOP_RTL) $(ECO_PATCH) $(TOP_SDC) views/dpd_txphy_ss.lib $(LANE_LIB) tools/synth.tcl tools/tools.mk,$(ECO_WORDS)))
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
+	$(call synthesize,dpd_top,$(ECO_DIR),$(TOP_SDC),$(ECO_WORDS))
+
+# LAYOUT
+# The patch stage writes the patched database with the changed nets unrouted and lists those nets. The
+# route stage routes them alone, holding every other net, and the splice puts their wiring into the
+# patched DEF, which is the layout. The last stage writes the netlist, constraints and parasitics.
+ECO_LAYOUT_ENV := ECO_BUILD=$(ECO_DIR) ECO_BASE_DB=$(TOP_DIR)/eco.odb TOP_SDC=$(TOP_SDC) LANE_LEF=$(LANE_LEF) \
+	LANE_LIB=$(LANE_LIB) LANE_LIB_FAST=$(LANE_LIB_FAST)
+ECO_PYTHON := $(or $(PYTHON_EXE),python3)
+
+.PHONY: eco eco-patch eco-route eco-gds
+eco: eco-gds
+eco-patch: $(ECO_DIR)/patched.def
+eco-route: $(ECO_DIR)/final.def
+eco-gds: $(ECO_DIR)/final.gds
+
+$(eval $(call content_stamp,$(ECO_DIR)/patch.stamp,$(TOP_DIR)/eco.odb flow/top_eco_patch.tcl flow/spare_list.tcl flow/spares.txt,$(ECO_LAYOUT_ENV)))
+$(ECO_DIR)/patched.odb $(ECO_DIR)/patched.def $(ECO_DIR)/patch_nets.txt &: $(ECO_DIR)/patch.stamp
+	$(ECO_LAYOUT_ENV) $(call layout,flow/top_eco_patch.tcl,$(ECO_DIR)/patch.log)
+
+$(eval $(call content_stamp,$(ECO_DIR)/route.stamp,$(ECO_DIR)/patched.def $(ECO_DIR)/patch_nets.txt flow/top_eco_route.tcl flow/eco_splice.py $(TOP_COMMON),$(ECO_LAYOUT_ENV)))
+$(ECO_DIR)/final.def: $(ECO_DIR)/route.stamp
+	$(ECO_LAYOUT_ENV) ECO_DEF=$(ECO_DIR)/patched.def ECO_NETS=$(ECO_DIR)/patch_nets.txt ECO_OUT=$(ECO_DIR)/route \
+		$(call layout,flow/top_eco_route.tcl,$(ECO_DIR)/route.log)
+	$(ECO_PYTHON) flow/eco_splice.py $(ECO_DIR)/patched.def $(ECO_DIR)/route/routed.def $(ECO_DIR)/patch_nets.txt \
+		$@ > $(ECO_DIR)/splice.log 2>&1 || { cat $(ECO_DIR)/splice.log; rm -f $@; exit 1; }
+
+ECO_ROUTED := $(ECO_DIR)/eco.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.sdc $(ECO_DIR)/final.spef
+$(eval $(call content_stamp,$(ECO_DIR)/final.stamp,$(ECO_DIR)/final.def flow/top_eco_final.tcl $(TOP_COMMON),$(ECO_LAYOUT_ENV)))
+$(ECO_ROUTED) &: $(ECO_DIR)/final.stamp
+	$(ECO_LAYOUT_ENV) $(call layout,flow/top_eco_final.tcl,$(ECO_DIR)/final.log)
+
+ECO_GDS_WORDS := $(subst $(TOP_DIR)/,$(ECO_DIR)/,$(TOP_GDS_WORDS))
+$(eval $(call content_stamp,$(ECO_DIR)/gds.stamp,$(ECO_DIR)/final.def $(LANE_GDS) $(LANE_LEF) views/dpd_txphy.lef flow/gds_merge.py,$(ECO_GDS_WORDS)))
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.stamp $(ECO_ROUTED)
+	$(TOP_PYTHON) flow/gds_merge.py $(ECO_GDS_WORDS) > $(ECO_DIR)/gds.log 2>&1 || { tail -30 $(ECO_DIR)/gds.log; exit 1; }
