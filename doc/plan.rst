@@ -952,10 +952,11 @@ Spares taken
 
 The stage gives each gate a target point, the middle of the registers that it joins (or of the
 gates that it joins), and takes the nearest free spare of its kind by the distance that
-``make spare-nearest`` gives. Each lane's set, keep, next state, read gate and flop come from
-one group, the nearest that holds all their kinds. The stage writes the choice with each
-distance to ``build/dpd_top_eco/patch.rpt``. ``make spare-nearest`` at the lane groups' middle
-(208.44, 235.57 um) lists exactly the four flops taken, 10.0 to 16.0 um away.
+``make spare-nearest`` gives. Each lane's set, flag, keep and next-state cells come from one
+group, the nearest that holds all their kinds, and each response bit's AO22 is the nearest to
+its register. The stage writes the choice with each distance to ``build/dpd_top_eco/patch.rpt``.
+The four flops taken are among the five nearest free flops that ``make spare-nearest`` lists at
+the flags' target (208.44, 235.57 um), 10.0 to 17.7 um away.
 
 .. list-table::
    :header-rows: 1
@@ -966,17 +967,22 @@ distance to ``build/dpd_top_eco/patch.rpt``. ``make spare-nearest`` at the lane 
      - Distance from target
    * - window cycle
      - 038 (2 NAND2, 2 NOR2, inverter, XOR2), 039 (NAND2)
-     - 7.6 to 13.6 um
+     - 7.6 to 13.2 um
    * - address, issue and ``ID`` decode
-     - 023, 039, 044, 045, 052, 053 (NAND2, NOR2, inverters)
-     - 5.4 to 23.7 um
+     - 023, 039, 045, 052, 053 (NAND2, NOR2, inverters)
+     - 5.4 to 21.5 um
    * - ``ID`` bits 0 and 1
      - 053 and 045 (XOR2)
      - 2.5 and 4.5 um
-   * - lane 0 to 3 set, flag, keep, next state and read
-     - 052, 053, 045, 039 (NAND2, flop, inverter, OAI22, AOI22, AO22 each)
-     - 2.2 to 30.4 um, and the set NAND2s 12.4 to 52.5 um, since their target lies halfway to
-       the lane's ingress register
+   * - lane 0 to 3 flag, keep and next state
+     - 052, 053, 045, 044 (flop, inverter, OAI22, AOI22 each)
+     - 2.2 to 21.1 um
+   * - lane 0 to 3 set
+     - 052, 053, 045, 044 (NAND2)
+     - 21.5 to 52.5 um, since the target lies halfway to the lane's ingress register
+   * - ``CAL_SAT`` bits 4 to 7
+     - 039, 023, 040, 046 (AO22)
+     - 6.3 to 26.8 um
    * - lane 0 to 3 valid buffers
      - 020, 043, 024, 041 (BUFx2)
      - 3.3 to 12.5 um
@@ -984,17 +990,17 @@ distance to ``build/dpd_top_eco/patch.rpt``. ``make spare-nearest`` at the lane 
 Nets
 ~~~~
 
-The patch changes 94 nets: 51 new nets of its own; 32 existing nets that gain a load (26 QN
+The patch changes 96 nets: 51 new nets of its own; 32 existing nets that gain a load (26 QN
 nets of the registers that it reads) or whose register D pin moves to a new gate (6 old D nets
-of ``rsp_data``); and 11 tie nets of the groups used, which lose the pins that leave them.
-These 94, and no other net, are routed again, and sign-off's nets_rerouted must be 94.
+of ``rsp_data``); and 13 tie nets of the groups used, which lose the pins that leave them.
+These 96, and no other net, are routed again, and sign-off's nets_rerouted must be 96.
 
 Routing
 ~~~~~~~
 
 The changed nets' wires are removed in the patch stage. The route stage reads the patched DEF
 into a scratch session, turns every other net's wiring into special wiring so that the router
-holds it, routes the 94 nets on M2 to M5, and splices their routes into the patched DEF, which
+holds it, routes the 96 nets on M2 to M5, and splices their routes into the patched DEF, which
 is the layout. The old wiring of the 43 existing nets reached M5 at most (M4 for all but one),
 so the patch leaves V5 and every layer above it as they were: [frozen] layers lists V5, M6, V6,
 M7, V7, M8, V8 and M9. M1 to M5 and V1 to V4 change, which is the mask set that the fix costs.
@@ -1022,18 +1028,18 @@ FF for hold:
      - Setup
      - Hold
    * - flags' D (``capture_invalid``)
-     - +276 ps
-     - +44 ps
+     - +369 ps
+     - +45 ps
    * - ``rsp_data[7:4]`` D (through the AO22)
-     - +56 ps
-     - +14 ps
+     - +79 ps
+     - +16 ps
    * - ``rsp_data[1:0]`` D (through the XOR2)
-     - +121 ps
-     - +37 ps
+     - +123 ps
+     - +38 ps
 
 The same estimate gives the base's response register +254 to +307 ps of setup and +35 to +55 ps
-of hold on these six bits. The longest new path runs from the engine's state register through
-six x1 gates of the read decode into the AO22 of bit 6, and at +56 ps it is expected to become
-the top's worst setup path (release 1.2: +71.1 ps elsewhere). The flag's own QN reaches the
-response register through an inverter, which holds the hold slack of that short path above
-10 ps. Timing is met with spares alone, and no cell may be moved or resized for it.
+of hold on these six bits. The new read paths run from the engine's state and address registers
+through up to six x1 gates, or through the old cone and one AO22 whose wires reach a spare up to
+27 um away, and stay above the top's worst path of release 1.2 (+71.1 ps). The flag's own QN
+reaches the response register through an inverter, which holds the hold slack of that short
+path above 10 ps. Timing is met with spares alone, and no cell may be moved or resized for it.

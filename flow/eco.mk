@@ -60,3 +60,42 @@ ECO_GDS_WORDS := $(subst $(TOP_DIR)/,$(ECO_DIR)/,$(TOP_GDS_WORDS))
 $(eval $(call content_stamp,$(ECO_DIR)/gds.stamp,$(ECO_DIR)/final.def $(LANE_GDS) $(LANE_LEF) views/dpd_txphy.lef flow/gds_merge.py,$(ECO_GDS_WORDS)))
 $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.stamp $(ECO_ROUTED)
 	$(TOP_PYTHON) flow/gds_merge.py $(ECO_GDS_WORDS) > $(ECO_DIR)/gds.log 2>&1 || { tail -30 $(ECO_DIR)/gds.log; exit 1; }
+
+# OWN CHECKS ON THE ECO
+# Flat timing and the summed IR drop read the ECO's layout and its sign-off reports, the top scan shift runs
+# on its netlist and the four-state reset run on the patched RTL. Release 1.3 is handed off from the ECO's
+# database, into a folder of its own.
+ECO_SIGNOFF_DIR := build/signoff/dpd_top_eco
+ECO_IR_ENV := TOP_DIR=$(ECO_DIR) TOP_CONFIG=signoff/dpd_top_eco.toml POWER_TABLE=$(ECO_SIGNOFF_DIR)/power/instances.tsv
+ECO_RESET_X_SOURCES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(BENCH_RTL)) $(ECO_SRC)/tb/dpd_phy_pkg.sv $(BENCH_MODELS) \
+	$(BENCH_CELLS)
+ECO_HANDOFF := HANDOFF_DIR=build/handoff_eco HANDOFF_TOP=$(ECO_DIR) HANDOFF_TOP_LOG=$(ECO_DIR)/final.log
+
+.PHONY: eco-flat-timing eco-flat-timing-bad eco-ir-levels eco-ir-levels-bad eco-top-scan-sim eco-reset-x-check \
+	eco-handoff eco-handoff-check eco-handoff-check-bad
+eco-flat-timing: $(ECO_DIR)/final.spef $(LANE_DIR)/final.spef
+	TOP_DIR=$(ECO_DIR) tests/flat_timing.sh build/own_flat_eco
+
+eco-flat-timing-bad: $(ECO_DIR)/final.spef $(LANE_DIR)/final.spef
+	TOP_DIR=$(ECO_DIR) tests/flat_timing_bad.sh build/own_flat_eco/bad
+
+eco-ir-levels:
+	$(ECO_IR_ENV) tests/ir_levels.sh build/own_ir_eco
+
+eco-ir-levels-bad:
+	$(ECO_IR_ENV) tests/ir_levels_bad.sh build/own_ir_eco/bad
+
+eco-top-scan-sim: $(ECO_DIR)/final.v $(LANE_DIR)/final.v
+	SCAN_MODELS="$(TOP_SCAN_MODELS)" tests/scan_shift.sh $(SIM_DIR)/top_scan_eco dpd_top 0-19 $^ -- $(SIMULATE)
+
+eco-reset-x-check: $(ECO_SRC)/patched tests/reset_x_tb.sv
+	tests/reset_x_check.sh $(SIM_DIR)/reset_x_eco $(ECO_RESET_X_SOURCES) -- $(SIMULATE)
+
+eco-handoff: $(ECO_ROUTED) $(ECO_DIR)/final.gds
+	$(MAKE) $(ECO_HANDOFF) handoff
+
+eco-handoff-check:
+	$(MAKE) $(ECO_HANDOFF) handoff-check
+
+eco-handoff-check-bad:
+	$(MAKE) $(ECO_HANDOFF) handoff-check-bad

@@ -17,7 +17,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SPARES
-# A spare is free while its nets reach only spares of its own group, the clock pin of a flop aside.
+# A spare is free while its nets are its group's tie nets and reach only spares of that group, the clock pin
+# of a flop aside.
 set def_orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
 set spares {}
 foreach inst [$block getInsts] {
@@ -47,7 +48,7 @@ foreach inst [$block getInsts] {
             set clock [$net getName]
             continue
         }
-        if {[llength [$net getBTerms]] > 0} {
+        if {[llength [$net getBTerms]] > 0 || [$net getName] ni [list spare_${group}_lo spare_${group}_hi]} {
             set free no
         }
         foreach other [$net getITerms] {

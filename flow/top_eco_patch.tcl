@@ -42,7 +42,7 @@ foreach lane {0 1 2 3} {
     flag_p_$lane     inv    lane_$lane  {A n:flag_n_$lane}                             {Y n:flag_$lane}
     keep_n_$lane     oai22  lane_$lane  {A1 n:flag_$lane A2 n:flag_$lane B1 n:sat_write_n B2 qn:WDATA$bit} {Y n:keep_n_$lane}
     next_$lane       aoi22  lane_$lane  {A1 n:set_n_$lane A2 n:keep_n_$lane B1 qn:RESET B2 qn:RESET} {Y n:next_$lane}
-    read_$lane       mux2   lane_$lane  {A1 d:RSP$bit A2 d:RSP$bit B1 n:sat_read B2 n:flag_$lane} {Y d:RSP$bit}
+    read_$lane       mux2   -          {A1 d:RSP$bit A2 d:RSP$bit B1 n:sat_read B2 n:flag_$lane} {Y d:RSP$bit}
 "
 }
 

@@ -29,3 +29,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The plan's count of changed nets (plan, Functional ECO of release 1.3)
+[[goal]]
+figure = "nets_rerouted"
+min = 96
+max = 96
