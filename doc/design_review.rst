@@ -6,6 +6,8 @@ the requirements alone. Every fault below was shown with its failing case and is
 in the plan and the interface specification. No target was relaxed. Rows R1 to R13 come
 from the first reading, and rows S1 to S6 from a second reading of the fixed plan. Rows
 L1 and L2 come from the crossings check of the first whole sign-off of the routed top.
+Rows E1 to E5 come from a reading of the release 1.3 change (a functional ECO in metal only),
+against the sign-off command's own description and the project's scripts, before that work.
 
 Bench runs are named as in the testbench (workload, swap, delays, calibration,
 conflicts, saturation, ahb_errors, dsp_reset, dsp_pulse and hclk_reset). The CI
@@ -197,3 +199,46 @@ not exist yet is marked as not yet run.
      - The slave sees ``dsp_ready`` through two more ``hclk`` stages after the reset
        synchronizer, which still catches a reset of any length.
      - crossings, dsp_reset, dsp_pulse
+   * - E1
+     - An incremental detailed route of the routed top reroutes neighbours and clock trunks
+       that the patch never touched. The frozen clock tree compares cells and sinks, not
+       wires, so hold slack of under 10 ps moves unseen and nearly every mask changes.
+     - high
+     - Only the nets of the netlist difference are routed, every other net held as special
+       wiring in a scratch session and the routes spliced into the patched DEF (plan,
+       Functional ECO of release 1.3). The ECO configuration bounds nets_rerouted to the
+       plan's count and [frozen] layers names the layers left unchanged.
+     - ECO sign-off: frozen (nets_rerouted, layer items), goals; runs/release-1.3.rst, masks
+   * - E2
+     - Stitching the used spare flops into the nearest chain fails the top scan check, which
+       counts spare flops apart. DFFASRHQNx1 has no scan input, and the nearest chain may
+       be the ``hclk`` chain.
+     - medium
+     - The used spares stay off the chains, SE and SI tied low, listed as unscanned (plan,
+       Scan). Each flop's synchronous reset is gated into its D.
+     - ``make eco-top-scan-sim``; ECO sign-off: equiv, rtl (resets)
+   * - E3
+     - ``make spare-list`` reads the base database, so an edited doc/spares/dpd_top.csv fails
+       spare-list-check, and the used spares never appear in any list.
+     - medium
+     - A list of the ECO's own, doc/spares/dpd_top_eco.csv, generated from its database and
+       held to it. A used spare counts as free no longer, even where all its nets stay in its
+       group. The base list and the spread check stay on the base.
+     - ``make spare-list-check`` in ``make signoff``
+   * - E4
+     - Every own check (flat timing, summed IR drop, scan and reset simulations, hand-off)
+       reads the base top or the unpatched RTL, so release 1.3 would ship unchecked.
+     - high
+     - ``make signoff`` also runs them on the ECO's layout and the patched RTL, with the bad
+       cases of flat timing and IR drop, and release 1.3 is handed off from the ECO's
+       database (``make eco-handoff``).
+     - ``make signoff`` of the release commit
+   * - E5
+     - The ECO configuration's first run fails record, having no row in runs/signoff.csv, and
+       a listed timing miss would make ``--release`` impossible.
+     - medium
+     - A ``--record`` run of the ECO configuration first, committed with the other rows
+       unchanged, then the clean ``make signoff`` and ``--release`` at that commit. A miss
+       that survived three attempts would stay pending and the README would say that release
+       1.3 is not signed off.
+     - ECO ``--record`` run, then ``--release`` (runs/release-1.3.rst)

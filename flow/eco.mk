@@ -73,10 +73,10 @@ ECO_HANDOFF := HANDOFF_DIR=build/handoff_eco HANDOFF_TOP=$(ECO_DIR) HANDOFF_TOP_
 
 .PHONY: eco-flat-timing eco-flat-timing-bad eco-ir-levels eco-ir-levels-bad eco-top-scan-sim eco-reset-x-check \
 	eco-handoff eco-handoff-check eco-handoff-check-bad
-eco-flat-timing: $(ECO_DIR)/final.spef $(LANE_DIR)/final.spef
+eco-flat-timing: $(ECO_DIR)/final.spef build/dpd_lane/final.spef
 	TOP_DIR=$(ECO_DIR) tests/flat_timing.sh build/own_flat_eco
 
-eco-flat-timing-bad: $(ECO_DIR)/final.spef $(LANE_DIR)/final.spef
+eco-flat-timing-bad: $(ECO_DIR)/final.spef build/dpd_lane/final.spef
 	TOP_DIR=$(ECO_DIR) tests/flat_timing_bad.sh build/own_flat_eco/bad
 
 eco-ir-levels:
@@ -85,7 +85,7 @@ eco-ir-levels:
 eco-ir-levels-bad:
 	$(ECO_IR_ENV) tests/ir_levels_bad.sh build/own_ir_eco/bad
 
-eco-top-scan-sim: $(ECO_DIR)/final.v $(LANE_DIR)/final.v
+eco-top-scan-sim: $(ECO_DIR)/final.v build/dpd_lane/final.v
 	SCAN_MODELS="$(TOP_SCAN_MODELS)" tests/scan_shift.sh $(SIM_DIR)/top_scan_eco dpd_top 0-19 $^ -- $(SIMULATE)
 
 eco-reset-x-check: $(ECO_SRC)/patched tests/reset_x_tb.sv
@@ -99,3 +99,24 @@ eco-handoff-check:
 
 eco-handoff-check-bad:
 	$(MAKE) $(ECO_HANDOFF) handoff-check-bad
+
+# DRC OF THE REROUTED WINDOWS
+# Sign-off's DRC of the top checks a sample of its 10 um windows, drawn towards those with more wires. Further
+# draws of the ECO's GDS, each with its own seed and folder, must together with the whole run's draw cover
+# every window that a rerouted net crosses. The seeds are those that the record of release 1.3 names.
+ECO_DRC_SEEDS ?= 11 12
+ECO_DRC_RUNS := $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed))
+.PHONY: eco-drc-seeds eco-drc-cover
+eco-drc-seeds: $(ECO_DIR)/final.gds
+	status=0; pids=""; \
+	for seed in $(ECO_DRC_SEEDS); do \
+		signoff run -j 4 signoff/dpd_top_eco.toml --only drc --seed $$seed --out build/signoff/eco_drc_seed$$seed \
+			> build/signoff/eco_drc_seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 3 $(addsuffix .log,$(ECO_DRC_RUNS)); \
+	exit $$status
+
+eco-drc-cover:
+	$(ECO_PYTHON) tests/eco_drc_windows.py $(ECO_DIR)/final.def $(ECO_DIR)/patch_nets.txt $(ECO_SIGNOFF_DIR) \
+		$(ECO_DRC_RUNS)
