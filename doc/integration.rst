@@ -277,6 +277,36 @@ eighth of what a lane would need to carry a step from idle to its workload by it
 4% of droop (plan, Decoupling capacitance). The rest of a step's first charge must come from the
 chip's supply network and package.
 
+Release 1.3: interface revision 2
+---------------------------------
+
+Release 1.3 is a functional change made in metal only on the top of release 1.2 (plan,
+Functional ECO of release 1.3). Firmware tells the two revisions apart by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 1 (releases 1.0 to 1.2)
+     - Revision 2 (release 1.3)
+   * - ``ID`` (0x0000)
+     - 0x4450_0001
+     - 0x4450_0002
+   * - ``CAL_SAT`` (0x001C)
+     - [3:0] accumulator saturated, [7:4] read 0
+     - [3:0] as before, [7:4] bit 4 + l set when lane l's capture wrote an entry without
+       valid, RW1C
+
+- A calibration window whose capture held a cycle without valid sets that lane's bit, since
+  such a cycle enters the correlation as 48 zero symbols. Firmware that finds a bit set
+  should clear it and repeat the windows of that run.
+- The bit counts only the 256 captured cycles, and ``dsp_rst_n`` clears it
+  (interface specification, Capture without valid).
+- The block's layout is release 1.2's in every base layer and in V5 and above, and only
+  M1 to M5 and V1 to V4 change. The lane is unchanged.
+- ``make eco-handoff`` makes the hand-off of release 1.3 from the ECO's database into
+  ``build/handoff_eco``, with the same views and checks as below.
+
 Hand-off views
 --------------
 

@@ -104,7 +104,7 @@ eco-handoff-check-bad:
 # Sign-off's DRC of the top checks a sample of its 10 um windows, drawn towards those with more wires. Further
 # draws of the ECO's GDS, each with its own seed and folder, must together with the whole run's draw cover
 # every window that a rerouted net crosses. The seeds are those that the record of release 1.3 names.
-ECO_DRC_SEEDS ?= 11 12
+ECO_DRC_SEEDS ?= 11 12 16 17 22
 ECO_DRC_RUNS := $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/eco_drc_seed$(seed))
 .PHONY: eco-drc-seeds eco-drc-cover
 eco-drc-seeds: $(ECO_DIR)/final.gds
@@ -120,3 +120,11 @@ eco-drc-seeds: $(ECO_DIR)/final.gds
 eco-drc-cover:
 	$(ECO_PYTHON) tests/eco_drc_windows.py $(ECO_DIR)/final.def $(ECO_DIR)/patch_nets.txt $(ECO_SIGNOFF_DIR) \
 		$(ECO_DRC_RUNS)
+
+# CONTINUOUS INTEGRATION
+# The patched bench on the patched RTL, as sign-off runs it.
+.PHONY: eco-function-check
+eco-function-check: $(ECO_SRC)/patched
+	signoff run -j 4 signoff/dpd_top_eco.toml --only lock,design,bench --out build/signoff/eco_function
+
+CI_TARGETS += eco-function-check
