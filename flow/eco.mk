@@ -128,3 +128,13 @@ eco-function-check: $(ECO_SRC)/patched
 	signoff run -j 4 signoff/dpd_top_eco.toml --only lock,design,bench --out build/signoff/eco_function
 
 CI_TARGETS += eco-function-check
+
+# PICTURE
+# The rerouted nets by layer over the top's macros, with the spares used, for the record of release 1.3.
+# Committed, so made only on request.
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.def $(ECO_DIR)/patch_nets.txt
+	QT_QPA_PLATFORM=offscreen $(ECO_PYTHON) flow/eco_picture.py $(ECO_DIR)/final.def $(ECO_DIR)/patch_nets.txt \
+		doc/images/dpd_top_eco_nets.png $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
+		views/dpd_txphy.lef build/dpd_lane/dpd_lane.lef
+	rm -f doc/images/dpd_top_eco_nets.gds
