@@ -90,3 +90,38 @@ from +104.4 to +71.1 ps and the lane's from +41.5 to +27.9 ps (runs/release-1.2.
 causes found). The spare flops are on no scan chain. The top's IR drop fell from 1.70% to
 1.50% because its worst node in release 1.1, the sample-buffer SRAM's clock buffer at a row's end,
 moved; the SRAM's own pin reads about the same (runs/release-1.2.rst).
+
+Release 1.3, commit a9afd08
+---------------------------
+
+A functional change made in metal only on the top of release 1.2, whose base layers, clock tree,
+pins and outline it keeps. The lane is unchanged. Judged by ``signoff run --release`` on the lane,
+the top and the ECO's own configuration, with the lock compared, after a clean ``make signoff`` of
+the commit (runs/release-1.3.rst).
+
+- Interface revision 2: ``CAL_SAT[7:4]`` flag a lane's capture entries without valid (RW1C, set
+  wins over a clear), and ``ID`` reads 0x4450_0002 (interface specification, Capture without valid;
+  doc/integration.rst).
+- rtl/, tb/ and models/ keep release 1.2's design. The change to the RTL, the model and the
+  testbench is eco/dpd_top_eco.patch, which make applies to a copy; the patched bench has a run of
+  its own, ``capture_invalid``.
+- The ECO is a script on release 1.2's routed top: 47 gates and 4 flops written onto free spares
+  (51 cells), no cell added, removed, moved or resized. Only the 96 changed nets are routed, on M2
+  to M5, every other net's wiring held. Nine masks change, M1 to M5 and V1 to V4.
+- signoff/dpd_top_eco.toml signs the ECO off with the same limits, a [frozen] table against
+  release 1.2's routed top and goals of 0 on added, removed, resized and moved cells. Its own
+  checks and hand-off run on the ECO's layout and the patched RTL (``make eco-handoff``).
+
+Signed off: dpd_lane, dpd_top and dpd_top_eco, SIGNOFF PASS under the release bars at commit
+a9afd08 with the lock compared, after a clean ``make signoff`` of that commit in which every own
+check on the base and on the ECO, its bad inputs and the long bench runs passed. In the ECO's run,
+frozen, equiv and rtl passed.
+
+Open: the cycle at which a flag is set (edge S + 2 + c) and the one-edge difference between the
+clear of bits [7:4] and of [3:0] cannot be seen at the ports, so the bench checks them only relative
+to other events; a copy of the RTL that sets the flag one edge late passes its runs. The "set wins"
+case rests on a read and a write with the same address timing being taken at the same
+``dsp_clk`` edge, which the bench measures but the specification does not promise. The 32 existing
+nets that the patch reads were rerouted whole, not extended; the top's setup and hold moved by under
+0.3 ps. The ECO's database comes from its DEF, which carries no dont_touch, so a later metal fix must
+set it again on the spares. Release 1.2's open items stand.

@@ -81,7 +81,17 @@ f0fea9a.
      - 10,859 (5.2% SLVT)
      - cd92ded
 
-The stage figures of commit 8cca0d0, before the outline at 52% and the hold fixes, are in
+   * - dpd_top_eco
+     - patch and route of the changed nets (extracted)
+     - +60.4
+     - 0
+     - +10.1
+     - 0 markers, 96 nets routed
+     - 10,846 (51 spares used)
+     - a9afd08
+
+The ECO's row is from its final stage's report (build/dpd_top_eco/eco.rpt), beside +60.6 and +10.1
+read the same way on release 1.2's top. The stage figures of commit 8cca0d0, before the outline at 52% and the hold fixes, are in
 runs/top-signoff-8cca0d0.rst and runs/top-hold-classes.rst.
 
 Runs that decided something:
@@ -179,6 +189,27 @@ Runs that decided something:
    * - Route and ECO stages of both levels rebuilt at 075f14b
      - databases byte for byte those of release 1.2 (22c756a)
      - runs/release-1.2.rst
+   * - ECO of release 1.3, read gates in the lanes' spare groups (first route)
+     - worst path through a patch net +18.7 ps at SS; gates moved to the nearest AO22
+     - runs/release-1.3.rst
+   * - ECO of release 1.3, equiv and rtl on the patched DEF before routing
+     - passed; equiv failed on the base top, as it should
+     - runs/release-1.3.rst
+   * - Frozen check with every layer listed, ECO
+     - M1 to M5 and V1 to V4 changed, V5 to M9 unchanged
+     - runs/release-1.3.rst
+   * - Whole sign-off of dpd_top_eco with --record, before a9afd08
+     - SIGNOFF PASS (30); its rows added to runs/signoff.csv
+     - runs/release-1.3.rst
+   * - DRC of the ECO's GDS, seeds 11, 12, 16, 17 and 22
+     - all pass; with the whole run's draw every one of the 56 rerouted windows checked
+     - runs/release-1.3.rst
+   * - make signoff on a clean clone, a9afd08
+     - lane (29), top (30) and dpd_top_eco (31) SIGNOFF PASS; every own check on base and ECO passed
+     - runs/release-1.3.rst
+   * - Release runs (--release), a9afd08, lock compared
+     - lane (29), top (30) and dpd_top_eco (31) SIGNOFF PASS, nothing open
+     - runs/release-1.3.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
