@@ -41,6 +41,14 @@ wiring and routed the 96 alone on M2 to M5 in a few seconds, with no marker of t
 splice put their routes into the patched DEF. Sign-off's equiv and rtl passed on the patched netlist
 before it was routed.
 
+The stages' own checks were seen to fail on bad inputs while they were written: the patch stage
+stopped on a register name that the database did not hold (its bus brackets are escaped there); the
+route stage on an incomplete, empty or unknown net list, a listed net that still had wiring or had
+one pin, an unlisted net that had gained a pin, held wiring left apart and held metal shorting a
+listed pin; and the splice on a net missing from either DEF, a listed net without routes, an
+unlisted net routed in the scratch DEF and a moved cell. A trial patch of 6 spares in the same
+stages left the wiring of all 15,156 held nets identical to the base's.
+
 Two placements of the read gates were routed:
 
 - First, each lane's AO22 of the response bit came from the lane's own group, the nearest that held
