@@ -4,6 +4,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from def_wiring import net_entries, wiring
+
 definition, nets_file, png = sys.argv[1:4]
 lefs = sys.argv[4:]
 
@@ -45,26 +47,16 @@ for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+)\s+\+ (?:FIXED|PLACED|FI
                                                int(y) / units + height))
 
 # WIRES OF THE REROUTED NETS
-nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S).group(1)
 used = set()
-for entry in re.split(r"\n\s*- ", "\n" + nets)[1:]:
-    name = entry.split(None, 1)[0].replace("\\", "")
+for name, entry in net_entries(text):
     if name not in rerouted:
         continue
     for instance in re.findall(r"\( (spare_\S+) \S+ \)", entry.split("+ ROUTED")[0]):
         if not re.match(r"spare_\d+_(lo|hi)$", name):
             used.add(instance)
-    for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
-        layer = statement.split()[0]
-        points = []
-        last = None
-        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", statement):
-            x = last[0] if x == "*" else int(x)
-            y = last[1] if y == "*" else int(y)
-            last = (x, y)
-            points.append(db.DPoint(x / units, y / units))
+    for layer, points in wiring(entry):
         if layer in wire_layers and len(points) > 1:
-            top.shapes(wire_layers[layer]).insert(db.DPath(points, 0.6))
+            top.shapes(wire_layers[layer]).insert(db.DPath([db.DPoint(x / units, y / units) for x, y in points], 0.6))
 
 for instance in used:
     master, x, y = places[instance]

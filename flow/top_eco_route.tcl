@@ -9,6 +9,15 @@ file delete $report
 read_def $::env(ECO_DEF)
 set block [ord::get_db_block]
 
+# The via of a wire shape, a technology via or one of the DEF's own.
+proc shape_via {shape} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getVia]
+    }
+    return $via
+}
+
 # Pins of a net that its wiring does not reach by metal: wire segments, vias and pins are joined where
 # their shapes on one layer touch.
 proc open_pins {net} {
@@ -18,10 +27,7 @@ proc open_pins {net} {
     odb::dbWireShapeItr_begin $shapes [$net getWire]
     while {[odb::dbWireShapeItr_next $shapes $shape]} {
         if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
+            set via [shape_via $shape]
             lassign [$shape getViaXY] x y
             set rects {}
             foreach box [$via getBoxes] {
@@ -141,10 +147,7 @@ foreach net [$block getNets] {
     odb::dbWireShapeItr_begin $shapes $wire
     while {[odb::dbWireShapeItr_next $shapes $shape]} {
         if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
+            set via [shape_via $shape]
             odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
         } else {
             odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
@@ -207,10 +210,7 @@ dict for {name net} $eco_nets {
     odb::dbWireShapeItr_begin $shapes $wire
     while {[odb::dbWireShapeItr_next $shapes $shape]} {
         if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
+            set via [shape_via $shape]
             dict incr via_counts [$via getName]
             foreach box [$via getBoxes] {
                 lappend layers_touched [[$box getTechLayer] getName]

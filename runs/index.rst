@@ -210,6 +210,9 @@ Runs that decided something:
    * - Release runs (--release), a9afd08, lock compared
      - lane (29), top (30) and dpd_top_eco (31) SIGNOFF PASS, nothing open
      - runs/release-1.3.rst
+   * - ECO route stage rerun after its via lookups became one procedure
+     - scratch and spliced DEF byte for byte those of release 1.3 (a9afd08)
+     - runs/release-1.3.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where

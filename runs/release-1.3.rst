@@ -193,6 +193,12 @@ Runs
   its record check passing, nothing open. In the ECO's run frozen (15 items), equiv and rtl passed,
   and none was N/A.
 
+- After the release, the route stage's three via lookups became one procedure, and the DEF wiring
+  reader of the DRC cover check and of the picture became one module (flow/def_wiring.py). The route
+  stage run again gave the same scratch DEF and the same spliced DEF byte for byte, so the ECO's GDS
+  kept its hash (1ac3b236...); the cover check gave the same output and still failed on one draw,
+  and the picture came out the same.
+
 Excerpts of the ECO configuration's whole run in the clean ``make signoff``:
 
 .. code-block:: text

@@ -8,6 +8,9 @@ import sys
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from def_wiring import net_entries, wiring  # noqa: E402
+
 # The die is cut into 44 x 27 windows of about 10 um. A cut holds the shapes that touch its window and
 # a margin of about 0.6 um round it, so its window is the one whose box, grown by the margin, holds
 # the centre of every small via of the cut. Supply vias are left out, since a cut keeps the whole of a
@@ -29,25 +32,16 @@ def read_def(path, names):
         text = file.read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
-    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
-    if not units or not die or not nets:
+    if not units or not die or not re.search(r"^NETS \d+ ;", text, re.M):
         fail(f"{path}: no UNITS, DIEAREA or NETS section")
     scale = int(units.group(1))
     die = [int(value) / scale for value in die.groups()]
     boxes = {}
-    for entry in re.split(r"\n\s*- ", "\n" + nets.group(1))[1:]:
-        name = entry.split(None, 1)[0].replace("\\", "")
+    for name, entry in net_entries(text):
         if name not in names:
             continue
         found = []
-        for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
-            points = []
-            last = None
-            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", statement):
-                x = last[0] if x == "*" else int(x)
-                y = last[1] if y == "*" else int(y)
-                last = (x, y)
-                points.append(last)
+        for layer, points in wiring(entry):
             if not points:
                 fail(f"{path}: a wiring statement of {name} has no point")
             xs = [point[0] / scale for point in points]
