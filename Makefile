@@ -23,7 +23,6 @@ FORCE:
 -include flow/top.mk
 -include flow/handoff.mk
 -include flow/spares.mk
--include flow/eco.mk
 
 # LANE PARTITION
 LANE_DIR := build/dpd_lane
@@ -227,25 +226,21 @@ ir-levels-bad:
 	tests/ir_levels_bad.sh build/own_ir/bad
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the ECO of release 1.3 on the routed top, the whole sign-off of the
-# lane, the top and the ECO, each after the one it needs, and the project's own checks on the layouts that
-# each was run on. A failing step does not stop the others, and the target fails at the end if any did.
+# Both levels from their sources to GDS, the whole sign-off of the lane and the top, each after the one it
+# needs, and the project's own checks on the layouts that each was run on. A failing step does not stop the
+# others, and the target fails at the end if any did.
 # The bench's long runs take some 22 minutes on 4 threads, so they run beside the rest.
 OWN_CHECKS := lane-check lane-check-bad lane-scan-sim lane-scan-sim-bad top-scan-sim reset-x-check \
 	reset-x-check-bad flat-timing flat-timing-bad ir-levels ir-levels-bad handoff handoff-check \
-	handoff-check-bad spare-list-check spare-spread spare-spread-bad spare-nearest spare-nearest-bad decap-cells \
-	eco-flat-timing eco-flat-timing-bad eco-ir-levels eco-ir-levels-bad eco-top-scan-sim eco-reset-x-check \
-	eco-handoff eco-handoff-check eco-handoff-check-bad
+	handoff-check-bad spare-list-check spare-spread spare-spread-bad spare-nearest spare-nearest-bad decap-cells
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views
 	$(MAKE) lane top
-	$(MAKE) eco eco-synth
 	status=0; \
 	$(MAKE) bench-long > $(BENCH_LONG_DIR).log 2>&1 & long=$$!; \
 	signoff run -j 8 $(LANE_SIGNOFF) || status=1; \
 	signoff run -j 8 signoff/dpd_top.toml || status=1; \
-	signoff run -j 8 signoff/dpd_top_eco.toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; done; \
 	wait $$long || { echo "FAIL bench-long"; status=1; }; \
 	cat $(BENCH_LONG_DIR).log; \

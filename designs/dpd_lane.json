@@ -59,7 +59,8 @@
    "+test=ahb_errors",
    "+test=dsp_reset",
    "+test=dsp_pulse",
-   "+test=hclk_reset"
+   "+test=hclk_reset",
+   "+test=capture_invalid"
   ]
  },
  "spec": "doc/plan.rst",

@@ -32,19 +32,11 @@ $(SPARE_DIR)/$(1).csv: $(SPARE_DB_$(1)) flow/spare_list.tcl flow/spares.txt FORC
 endef
 $(foreach level,$(SPARE_LEVELS),$(eval $(call spare_list,$(level))))
 
-# The ECO of release 1.3 has a list of its own, from its database, with the spares that it used no
-# longer free. The base top's list stays that of release 1.2.
-SPARE_DB_dpd_top_eco ?= $(abspath build/dpd_top_eco/eco.odb)
-SPARE_LISTS += $(SPARE_DIR)/dpd_top_eco.csv
-$(SPARE_DIR)/dpd_top_eco.csv: $(SPARE_DB_dpd_top_eco) flow/spare_list.tcl flow/spares.txt FORCE
-	@mkdir -p $(@D)
-	SPARE_DB=$(SPARE_DB_dpd_top_eco) SPARE_LEVEL=dpd_top SPARE_LIST=$@ $(call layout,flow/spare_list.tcl,$(SPARE_DIR)/dpd_top_eco_list.log)
-
 spare-list: $(SPARE_LISTS)
 
 spare-list-check: $(SPARE_LISTS)
 	@status=0; \
-	for level in $(SPARE_LEVELS) dpd_top_eco; do \
+	for level in $(SPARE_LEVELS); do \
 		if cmp -s $(SPARE_DOC_DIR)/$$level.csv $(SPARE_DIR)/$$level.csv; then \
 			echo "PASS $$level: $(SPARE_DOC_DIR)/$$level.csv matches the routed database"; \
 		else \

@@ -41,6 +41,8 @@ module dpd_reg_engine (
   input  logic [7:0]        windows_done,
   input  logic [2:0]        hold_flags,
   input  logic [3:0]        sat_flags,
+  input  logic              capture_cycle,
+  input  logic [3:0]        ingress_valid,
 
   // ACCUMULATOR AND SAMPLE BUFFER ACCESS
   output logic              accum_req,
@@ -116,6 +118,9 @@ module dpd_reg_engine (
   logic [31:0] accum_latched_high;
 
   logic [31:0] global_rdata;
+  logic [3:0]  capture_invalid;
+  logic [3:0]  capture_invalid_set;
+  logic [3:0]  capture_invalid_clear;
   logic [3:0]        lane_ack_q;
   logic [3:0][31:0]  lane_rdata_q;
   logic [31:0] lane_rdata;
@@ -414,6 +419,19 @@ module dpd_reg_engine (
     end
   end
 
+  // CAPTURE WITHOUT VALID
+  // Cleared by the write itself rather than by a strobe a cycle later. A set in the same cycle wins.
+  assign capture_invalid_set = capture_cycle ? ~ingress_valid : 4'd0;
+  assign capture_invalid_clear = (issue_global_write && (op_addr[4:2] == REG_CAL_SAT)) ? op_wdata[7:4] : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_invalid <= 4'd0;
+    end else begin
+      capture_invalid <= (capture_invalid & ~capture_invalid_clear) | capture_invalid_set;
+    end
+  end
+
   always_comb begin
     case (op_addr[4:2])
       REG_ID: global_rdata = BLOCK_ID;
@@ -424,7 +442,7 @@ module dpd_reg_engine (
       REG_CAL_STATUS: global_rdata = {16'd0, windows_done, 4'd0, correlating, capture_active,
                                       run_waiting, run_active};
       REG_CAL_HOLD: global_rdata = {29'd0, hold_flags};
-      default: global_rdata = {28'd0, sat_flags};
+      default: global_rdata = {24'd0, capture_invalid, sat_flags};
     endcase
   end
 

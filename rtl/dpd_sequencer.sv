@@ -26,6 +26,7 @@ module dpd_sequencer (
   output logic             run_active,
   output logic             run_waiting,
   output logic             capture_active,
+  output logic             capture_cycle,      // the ingress register holds a window cycle
   output logic             correlating,
   output logic [7:0]       windows_done,
   output logic [2:0]       hold_flags
@@ -57,6 +58,8 @@ module dpd_sequencer (
   assign run_waiting = (state == Q_WAIT) && blocked;
   assign correlating = (state == Q_CORRELATE);
   assign capture_active = (capture_remaining != 9'd0);
+  assign capture_cycle = (capture_remaining <= 9'(CAPTURE_CYCLE_FIRST))
+                      && (capture_remaining >= 9'(CAPTURE_CYCLE_LAST));
 
   // RUN CONTROL
   always_ff @(posedge clk) begin

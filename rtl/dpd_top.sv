@@ -103,6 +103,7 @@ module dpd_top (
   logic              run_active;
   logic              run_waiting;
   logic              capture_active;
+  logic              capture_cycle;
   logic              correlating;
   logic [7:0]        windows_done;
   logic [2:0]        hold_flags;
@@ -432,6 +433,8 @@ module dpd_top (
     .windows_done        (windows_done),
     .hold_flags          (hold_flags),
     .sat_flags           (sat_flags),
+    .capture_cycle       (capture_cycle),
+    .ingress_valid       (sym_valid),
     .accum_req           (accum_req),
     .accum_write         (accum_write),
     .accum_lane          (accum_lane),
@@ -465,6 +468,7 @@ module dpd_top (
     .run_active          (run_active),
     .run_waiting         (run_waiting),
     .capture_active      (capture_active),
+    .capture_cycle       (capture_cycle),
     .correlating         (correlating),
     .windows_done        (windows_done),
     .hold_flags          (hold_flags)

@@ -2,7 +2,7 @@
 package dpd_top_pkg;
 
   // IDENTIFICATION
-  localparam logic [31:0] BLOCK_ID = 32'h4450_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h4450_0002;
 
   // GLOBAL REGISTER WORD OFFSETS
   localparam logic [2:0] REG_ID = 3'd0;
@@ -29,5 +29,9 @@ package dpd_top_pkg;
 
   // Capture window length seen from cap_start, with the lane's capture write
   localparam int CAPTURE_SPAN = 260;
+
+  // The ingress register holds window cycle c while capture_remaining reads CAPTURE_SPAN - 1 - c
+  localparam int CAPTURE_CYCLE_FIRST = CAPTURE_SPAN - 1;
+  localparam int CAPTURE_CYCLE_LAST = CAPTURE_SPAN - 256;
 
 endpackage

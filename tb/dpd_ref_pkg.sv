@@ -6,7 +6,7 @@ package dpd_ref_pkg;
   localparam int SEGMENT_COUNT = 4;
   localparam int ENTRIES = dpd_pkg::MAP_ENTRIES;
   localparam int CLASSES = ENTRIES / 4;
-  localparam logic [31:0] ID_VALUE = 32'h4450_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4450_0002;
 
   // ADDRESS MAP
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -341,6 +341,41 @@ package dpd_ref_pkg;
       return 0;
     endfunction
   endclass
+
+  // Capture entries without valid, CAL_SAT[7:4]
+  class capture_flag_model;
+    logic [3:0] invalid;
+    longint unsigned reset_edge;       // last dsp_clk edge held in reset
+
+    function new();
+      invalid = '0;
+      reset_edge = 0;
+    endfunction
+
+    function void reset(longint unsigned edge_number);
+      invalid = '0;
+      reset_edge = edge_number;
+    endfunction
+
+    // Valid of one lane's word taken at edge launch + 1 + cycle, for the window launched at edge launch.
+    // A window launched before a reset ended with it, and the reset cleared what it had set.
+    function void take(int lane, longint unsigned launch, int cycle, bit valid);
+      if (launch < reset_edge) begin
+        return;
+      end
+      if (cycle >= 0 && cycle <= 255 && !valid) begin
+        invalid[lane] = 1'b1;
+      end
+    endfunction
+
+    function void write(logic [3:0] ones);
+      invalid &= ~ones;
+    endfunction
+  endclass
+
+  function automatic logic [31:0] cal_sat_value(logic [3:0] saturated, logic [3:0] invalid);
+    return {24'h0, invalid, saturated};
+  endfunction
 
   // Buffer word of one stored sample
   function automatic logic [31:0] buffer_word(int window, int cycle, int lane, logic [11:0] sample);
