@@ -53,8 +53,9 @@ module dpd_lane
   logic [TAIL_BITS-1:0] previous_tail;
   logic [SYMBOLS-1:0][INDEX_BITS-1:0] index;
   logic index_sof;
-  logic swap;
-  map_set_t shadow_map;
+  logic lookup_sof;
+  logic swap_late;
+  map_set_t swap_map;
   logic [MAP_COPIES-1:0][SEGMENTS-1:0][COPY_SYMBOLS-1:0][CODE_BITS-1:0] copy_code;
   logic [SEGMENTS-1:0][SYMBOLS-1:0][CODE_BITS-1:0] code;
   logic [SEGMENTS-1:0][SYMBOLS-1:0][CODE_BITS-1:0] delayed;
@@ -100,7 +101,8 @@ module dpd_lane
     .previous_symbol (previous_tail[TAIL_BITS-1 -: SYMBOL_BITS]),
     .sof             (input_sof),
     .index           (index),
-    .index_sof       (index_sof)
+    .index_sof       (index_sof),
+    .lookup_sof      (lookup_sof)
   );
 
   // MAP LOOKUP (E3)
@@ -108,8 +110,8 @@ module dpd_lane
     dpd_map_lookup u_lookup (
       .clk        (clk),
       .rst_n      (rst_n),
-      .swap       (swap),
-      .shadow_map (shadow_map),
+      .swap       (swap_late),
+      .shadow_map (swap_map),
       .index      (index[copy * COPY_SYMBOLS +: COPY_SYMBOLS]),
       .code       (copy_code[copy])
     );
@@ -125,7 +127,8 @@ module dpd_lane
       .clk           (clk),
       .rst_n         (rst_n),
       .delay_setting (segment_delay[segment]),
-      .frame_start   (index_sof),
+      .setting_load  (index_sof),
+      .frame_start   (lookup_sof),
       .code          (code[segment]),
       .delayed       (delayed[segment])
     );
@@ -154,8 +157,8 @@ module dpd_lane
     .read_done       (map_read_done),
     .read_data       (map_read_data),
     .frame_start     (input_sof),
-    .swap            (swap),
-    .shadow_map      (shadow_map),
+    .swap_late       (swap_late),
+    .swap_map        (swap_map),
     .next_set        (next_set),
     .active_set      (active_set),
     .default_active  (default_active),

@@ -18,8 +18,8 @@ module dpd_map_store
 
   // SWAP
   input  logic                     frame_start,     // sof in the lane input register
-  output logic                     swap,
-  output map_set_t                 shadow_map,
+  output logic                     swap_late,       // swap a cycle after the frame start
+  output map_set_t                 swap_map,        // the shadow map as it was at the swap
   output logic [SET_BITS-1:0]      next_set,        // MAP_NEXT
   output logic [SET_BITS-1:0]      active_set,
   output logic                     default_active,
@@ -40,6 +40,10 @@ module dpd_map_store
   logic [MAP_WORDS-1:0] read_word;    // one-hot word of a read
   logic fetch_pending;
   map_set_t fetched_map;
+  map_set_t shadow_map;
+  logic swap;
+  logic fetch_late;
+  map_set_t shadow_prev;
 
   assign word = word_address[2:0];
   assign commit = word_write && word == 3'd7;
@@ -144,6 +148,29 @@ module dpd_map_store
       default_active <= 1'b0;
     end
   end
+
+  // LATE SWAP
+  // The lookup works a stage behind the frame start, so its copies load a cycle after the swap. A fetch in
+  // the swap cycle has replaced the shadow map by then, so the map that it replaced is kept for that load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      swap_late <= 1'b0;
+      fetch_late <= 1'b0;
+    end else begin
+      swap_late <= swap;
+      fetch_late <= fetch_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_prev <= '0;
+    end else if (fetch_pending) begin
+      shadow_prev <= shadow_map;
+    end
+  end
+
+  assign swap_map = fetch_late ? shadow_prev : shadow_map;
 
   assign coded_set = swap ? next_set : active_set;
   assign coded_default = default_active && !swap;
