@@ -23,6 +23,7 @@ FORCE:
 -include flow/top.mk
 -include flow/handoff.mk
 -include flow/spares.mk
+-include flow/lane_tests.mk
 
 # LANE PARTITION
 LANE_DIR := build/dpd_lane
