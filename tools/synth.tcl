@@ -5,6 +5,7 @@ set boxes {}
 set resets {}
 set extra_libs {}
 set vts {LVT RVT}
+set gate_bits 0
 set files {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -16,6 +17,7 @@ foreach word $argv {
             reset    { lappend resets $value }
             lib      { lappend extra_libs $value }
             vt       { set vts [split $value ,] }
+            gate_bits { set gate_bits $value }
             default  { error "synth.tcl: unknown word $word" }
         }
     } else {
@@ -67,8 +69,13 @@ set_design_rules -same_polarity
 
 # CLOCK GATES
 # Enables of three bits or more become ICGx1 clock gates. Their SE pin is tied low here and joined to scan_en
-# when the flow inserts scan.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 3
+# when the flow inserts scan. Without gate_bits a gate takes as many registers as its drive allows (six);
+# gate_bits=N puts up to N behind one gate, and the clock tree builder buffers behind it.
+if {$gate_bits > 0} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 3 -max_bits $gate_bits
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 3
+}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
