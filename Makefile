@@ -61,7 +61,7 @@ lane-abstract: $(LANE_DIR)/dpd_lane.lef
 lane-views: $(LANE_VIEWS)
 lane-equiv: $(LANE_DIR)/equiv/report.json
 
-LANE_SYNTH_WORDS := reset=rst_n $(LANE_RTL)
+LANE_SYNTH_WORDS := reset=rst_n gate_bits=24 $(LANE_RTL)
 $(eval $(call content_stamp,$(LANE_DIR)/synth.stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(LANE_SYNTH_WORDS)))
 $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
 	$(call synthesize,dpd_lane,$(LANE_DIR),$(LANE_SDC),$(LANE_SYNTH_WORDS))

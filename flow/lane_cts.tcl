@@ -84,9 +84,10 @@ report_clock_arrivals cts_built $lane_corners $report
 
 # REPAIR
 # Hold gets 10 ps in hand at both corners: about 5 ps for extraction, and the 4 to 6 ps by which flat
-# timing of the top reads hold inside a lane worse than the lane alone.
+# timing of the top reads hold inside a lane worse than the lane alone. Setup is repaired to 30 ps, so
+# that the 20 ps that sign-off keeps at SS survive routing and extraction.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 check_placement

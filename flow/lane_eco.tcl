@@ -22,7 +22,7 @@ file delete $report
 # Hold is brought back to the 10 ps margin on extracted wires, where it reads a few ps off the estimate
 # of the route stage, and the changed nets are routed anew. Larger fixes belong to the earlier stages.
 set before [instance_masters]
-set eco_setup_margin 5
+set eco_setup_margin 25
 set eco_hold_margin 10
 set eco_route_limit 1200
 source tools/eco_repair.tcl

@@ -30,7 +30,7 @@ report_corners groute $lane_corners $report
 # timing of the top takes, since estimates on global routes move by a few ps either way.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 6 -hold_missed_only
 detailed_placement
 check_placement
