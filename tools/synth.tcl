@@ -6,6 +6,9 @@ set resets {}
 set extra_libs {}
 set vts {LVT RVT}
 set gate_bits 0
+set activity ""
+set activity_scope ""
+set power_weight 0
 set files {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -18,6 +21,9 @@ foreach word $argv {
             lib      { lappend extra_libs $value }
             vt       { set vts [split $value ,] }
             gate_bits { set gate_bits $value }
+            activity { set activity $value }
+            scope    { set activity_scope $value }
+            power    { set power_weight $value }
             default  { error "synth.tcl: unknown word $word" }
         }
     } else {
@@ -70,9 +76,9 @@ set_design_rules -same_polarity
 # CLOCK GATES
 # Enables of three bits or more become ICGx1 clock gates. Their SE pin is tied low here and joined to scan_en
 # when the flow inserts scan. Without gate_bits a gate takes as many registers as its drive allows (six);
-# gate_bits=N puts up to N behind one gate, and the clock tree builder buffers behind it.
+# with it a gate may take more, and the clock tree builder buffers behind it.
 if {$gate_bits > 0} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 3 -max_bits $gate_bits
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 3 -max_bits $gate_bits -free_trees
 } else {
     set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 3
 }
@@ -81,8 +87,14 @@ if {$gate_bits > 0} {
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
+# With a dump of the ports at work, power=W prices switching against area by that activity.
 file mkdir $out
-synthesize -stages $out/stages
+set power_options {}
+if {$activity ne ""} {
+    read_activity -scope $activity_scope -clock clk $activity
+    set power_options [list -power $power_weight]
+}
+synthesize -stages $out/stages {*}$power_options
 report_results
 report_cell_usage
 report_checks -path_count 5
