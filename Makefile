@@ -24,6 +24,7 @@ FORCE:
 -include flow/handoff.mk
 -include flow/spares.mk
 -include flow/lane_tests.mk
+-include flow/estimate.mk
 
 # LANE PARTITION
 LANE_DIR := build/dpd_lane
@@ -61,8 +62,11 @@ lane-abstract: $(LANE_DIR)/dpd_lane.lef
 lane-views: $(LANE_VIEWS)
 lane-equiv: $(LANE_DIR)/equiv/report.json
 
-LANE_SYNTH_WORDS := reset=rst_n gate_bits=24 $(LANE_RTL)
-$(eval $(call content_stamp,$(LANE_DIR)/synth.stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(LANE_SYNTH_WORDS)))
+# Clock gates take up to 24 registers with a tree behind them, and switching is priced by the workload's
+# activity at the lane's ports (Power recovery of release 1.4).
+LANE_SYNTH_WORDS := reset=rst_n gate_bits=24 activity=$(LANE_ACTIVITY) scope=$(LANE_ACTIVITY_SCOPE) power=1 \
+	$(LANE_RTL)
+$(eval $(call content_stamp,$(LANE_DIR)/synth.stamp,$(LANE_RTL) $(LANE_ACTIVITY) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(LANE_SYNTH_WORDS)))
 $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
 	$(call synthesize,dpd_lane,$(LANE_DIR),$(LANE_SDC),$(LANE_SYNTH_WORDS))
 
