@@ -25,6 +25,7 @@ FORCE:
 -include flow/spares.mk
 -include flow/lane_tests.mk
 -include flow/estimate.mk
+-include flow/power.mk
 
 # LANE PARTITION
 LANE_DIR := build/dpd_lane
