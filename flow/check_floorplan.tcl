@@ -1,10 +1,10 @@
 # SETTINGS
-# The outline is set at RTL freeze from 52% utilization (cells, taps and macros over the core), and the
-# routed lane must hold that within half a point. Placement ends with 1.4 to 2.0% less cell area than
-# routing (both measured at RTL freeze), so the placed lane's band is the routed one less that growth
-# (plan, Sizes and origins).
-set routed_band {0.515 0.525}
-set placed_band {0.505 0.518}
+# The outline was set at RTL freeze from 52% utilization (cells, taps and macros over the core). Release
+# 1.4's narrower pipeline fills 50.4% of the same core when routed, and the routed lane must hold that
+# within half a point. Placement ends with 1.4 to 2.0% less cell area than routing, so the placed lane's
+# band is the routed one less that growth (plan, Sizes and origins).
+set routed_band {0.499 0.509}
+set placed_band {0.489 0.502}
 
 # Standard cells keep 2 um from the SRAMs, where the power grid stage cuts the rows.
 set sram_halo 2.0
