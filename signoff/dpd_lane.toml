@@ -77,3 +77,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after a first placement"
+
+# Release 1.4's power recovery: the lane's standard cells, SRAMs left out, at 90% of release 1.3's 15.00 mW
+# (sign-off power of the workload at TT), rounded down to 0.1 mW.
+[[goal]]
+figure = "lane_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.5
