@@ -238,7 +238,8 @@ ir-levels-bad:
 # The bench's long runs take some 22 minutes on 4 threads, so they run beside the rest.
 OWN_CHECKS := lane-check lane-check-bad lane-scan-sim lane-scan-sim-bad top-scan-sim reset-x-check \
 	reset-x-check-bad flat-timing flat-timing-bad ir-levels ir-levels-bad handoff handoff-check \
-	handoff-check-bad spare-list-check spare-spread spare-spread-bad spare-nearest spare-nearest-bad decap-cells
+	handoff-check-bad spare-list-check spare-spread spare-spread-bad spare-nearest spare-nearest-bad decap-cells \
+	lane-swap-check lane-swap-check-bad lane-power-breakdown lane-power-breakdown-bad
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views

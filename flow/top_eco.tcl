@@ -40,12 +40,18 @@ set ahb_inputs $::ahb_inputs
 set scan_reference [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_reference -min -40 -add_delay $ahb_inputs
 
+# The ingress and scan inputs in shift keep the 35 ps that the tree stage gave them, since routing moves
+# their hold by a few ps, and flat timing read 8.9 ps at in_sof and 9.4 ps at scan_in[16] without it.
+set shift_inputs [get_ports {in_l*_data* in_l*_valid in_sof scan_in*}]
+set_input_delay {*}$scan_reference -min -35 -add_delay $shift_inputs
+
 set eco_setup_margin 5
 set eco_hold_margin 10
 set eco_route_limit 1200
 source tools/eco_repair.tcl
 set changes [eco_changes $before]
 set_input_delay {*}$scan_reference -min 0 -add_delay $ahb_inputs
+set_input_delay {*}$scan_reference -min 0 -add_delay $shift_inputs
 
 # MARKERS
 set markers [router_markers $build/eco_drc.rpt]
