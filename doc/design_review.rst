@@ -7,7 +7,10 @@ in the plan and the interface specification. No target was relaxed. Rows R1 to R
 from the first reading, and rows S1 to S6 from a second reading of the fixed plan. Rows
 L1 and L2 come from the crossings check of the first whole sign-off of the routed top.
 Rows E1 to E5 come from a reading of the release 1.3 change (a functional ECO in metal only),
-against the sign-off command's own description and the project's scripts, before that work.
+against the sign-off command's own description and the project's scripts, before that work; the
+make targets that cover them are those of its release commit a9afd08. Rows P1 to P9 come from the
+release 1.4 change (revision 2 in the sources and the lane's power recovery, plan, Power recovery
+of release 1.4).
 
 Bench runs are named as in the testbench (workload, swap, delays, calibration,
 conflicts, saturation, ahb_errors, dsp_reset, dsp_pulse and hclk_reset). The CI
@@ -242,3 +245,78 @@ not exist yet is marked as not yet run.
        that survived three attempts would stay pending and the README would say that release
        1.3 is not signed off.
      - ECO ``--record`` run, then ``--release`` (runs/release-1.3.rst)
+   * - P1
+     - With 23 clock gates holding 1,952 flops behind them, a gate whose test enable is not
+       joined to ``scan_en`` stops every chain that crosses its registers in shift, and a
+       chain that ends behind a closed gate reads a constant.
+     - high
+     - The flow joins every gate's SE to ``scan_en`` as before, and the chains are stitched
+       by location through gated and free flops alike (4 chains of 1,001 to 1,002 flops).
+     - ``make lane-scan-sim`` and its bad cases on the routed netlist; the floorplan check
+       (chains); sign-off timing in shift mode
+   * - P2
+     - The lookup works a stage later, so the copies load a cycle after the swap is decided.
+       A ``MAP_NEXT`` fetch that lands in the swap cycle has replaced the shadow map by then,
+       and the frame would start on the set armed next, not the one that was due.
+     - high
+     - The map store keeps the replaced shadow map (``shadow_prev``, behind its own gate)
+       and the copies load from it when a fetch landed in the swap cycle.
+     - lane swap bench (fetch swept across the swap edge, a swap at every frame) and its bad
+       copies; locked bench swap and conflicts runs
+   * - P3
+     - A gate's enable arrives from the registers through the gate's own tree position, and
+       an enable that is late at SS or changes during the clock's high phase at FF corrupts
+       every register behind the gate.
+     - high
+     - Sign-off times the gates' enable checks in every mode at SS and FF, and flat timing
+       holds the test enables at 0 in shift so that the gated registers and their enables
+       are timed there too.
+     - sign-off slack (func and shift, SS and FF) of both levels; ``make flat-timing``
+   * - P4
+     - A gated register with a synchronous reset (the map copies, the shadow map and its
+       copy, the staging words, the delay settings) keeps its value through reset if its
+       gate stays closed while the reset is low.
+     - high
+     - Synthesis folds the reset into each gate's enable, so the gate opens for the reset.
+     - lane swap bench (reset in traffic: default map, zero delays and staging after it);
+       ``make reset-x-check``; sign-off equiv and rtl; locked bench dsp_reset and dsp_pulse
+   * - P5
+     - New enables (the late swap, the shadow copy's load, its select, the sampled delay
+       setting) that no run exercises leave their gate or select untested.
+     - medium
+     - The locked bench reaches each of them, and the one mutant that it leaves in the new
+       logic (the late-fetch select held at the shadow map) is killed by the lane swap bench.
+     - sign-off coverage and mutants of the lane; ``make lane-swap-check``
+   * - P6
+     - The kit's SRAM views charge every clock edge whatever the enable, so gating an SRAM's
+       clock would save power only in the model, and a goal on the lane's whole power would
+       count it.
+     - medium
+     - The SRAMs' clocks stay ungated, and the goal is on sign-off's power_mw less
+       macro_power_mw, which leaves the SRAMs out.
+     - sign-off goals (lane_cell_power_mw); plan, Power recovery of release 1.4
+   * - P7
+     - A measure judged only on the final layout hides which one saved what, and the stage
+       estimate reads combinational logic 41% high, so a logic measure judged on it would be
+       misjudged.
+     - medium
+     - Register measures are judged at placement, gate and tree measures after the tree, on
+       the stage estimate, and the logic measure on sign-off power of a routed lane.
+     - plan, Power recovery of release 1.4 (Judged); runs/release-1.4.rst
+   * - P8
+     - Moving an SRAM or its region to shorten data wires changes the floorplan that the
+       checks and the top's views assume.
+     - low
+     - No cause in the breakdown pointed to a long wire, so neither SRAM nor region moved.
+       Only the utilization band follows the smaller lane.
+     - ``make lane-check`` (macros at the same places and orientations, utilization)
+   * - P9
+     - Release 1.3 and earlier carry the bench of their day in tb/, so beside today's lock,
+       which holds the bench, their lock check fails and they cannot be rebuilt and signed
+       off as released.
+     - medium
+     - The README says to check such a commit out beside a lock of the two limits files
+       alone.
+     - a9afd08 rebuilt beside such a lock: lock, design and bench pass for all three
+       configurations and the lane, top and ECO DEF and GDS equal release 1.3's recorded
+       sha256; beside today's lock its lock check fails on tb/

@@ -103,19 +103,20 @@ the edge E0 at which the top's ingress register takes a word.
    * - E2
      - index
      - lane
-     - index of each of the 48 positions from its symbol and the one before
+     - none; the 48 symbols and the last symbol of the cycle before (98 bits)
    * - E3
-     - lookup
+     - lookup input
      - lane
-     - 192 lookups in the active map, held in four copies of 12 positions each
+     - none, the same 98 bits a cycle later
    * - E4
-     - segment delay
+     - codes
      - lane
-     - each segment's codes delayed by 0 to 7 symbols
+     - index of each of the 48 positions from its symbol and the one before, and 192 lookups
+       in the active map, held in four copies of 12 positions each
    * - E5
      - drive
      - lane
-     - none, placed in the partition's bottom rows
+     - each segment's codes delayed by 0 to 7 symbols; placed in the partition's bottom rows
    * - E6
      - PHY capture
      - PHY
@@ -129,8 +130,16 @@ zero-delay simulation counts the same edges as the silicon. Calibration aligns s
 to symbols by this latency, which is fixed by construction.
 
 We look up before delaying, so every symbol of a frame is coded with one map set on all
-four segments, whatever their delays. The delay stage keeps the last 7 codes of each
-segment from the previous cycle.
+four segments, whatever their delays. The delay keeps the last 7 codes of each segment from
+the previous cycle.
+
+Up to release 1.3 the index, the codes and the delayed codes each had a register (E2 to E4:
+192, 768 and 768 bits). An index takes twice the bits of its symbol, and the codes were held
+twice, so release 1.4 carries the symbols to the lookup instead and delays the codes straight
+into the drive register: 764 fewer registers, which load in nearly every cycle (Power recovery
+of release 1.4). The edges at the ports are unchanged. The lookup now works a stage later, so the
+active copies load the new set a cycle after the swap is decided, from the shadow map as it stood
+then, and the map store keeps the shadow map that a fetch in the swap cycle replaces.
 
 Each map bit feeds 48 lookups. Holding the active map in four copies cuts that to 12
 lookups a copy, and lets each copy sit beside the positions it serves.
@@ -149,9 +158,10 @@ register. The lane's own behaviour at these ports is as follows.
 - Lane register indexes 5 to 15 read 0 and ignore writes, and a capture write is
   acknowledged and has no effect. ``MAP_ACTIVE`` reads 0x100 after reset. A ``MAP_NEXT``
   write is acknowledged once the shadow register holds the set.
-- An armed swap takes place as the ``sym_sof`` cycle enters the index stage, so the
-  lookup of that cycle uses the new set. ``SEG_DELAY`` is taken when the same cycle
-  enters the segment-delay stage's input.
+- An armed swap is decided as the ``sym_sof`` cycle enters the index stage (E2), from the
+  shadow register as it stands then, so the lookup of that cycle uses the new set.
+  ``SEG_DELAY`` is taken as the same cycle enters the lookup input (E3), and applies from
+  that cycle's codes on.
 - ``cap_start`` is a one-cycle pulse with ``cap_window``. Window cycle 0 is the word that
   the lane input register takes at the edge after the lane registers ``cap_start``, and
   the lane then writes 256 consecutive cycles. A ``cap_start`` during a window restarts
@@ -329,10 +339,13 @@ Sizes and origins
   (with one row at the north edge a strap end stood 0.056 um from the pins). That leaves
   490 rows, a core of 97.86 x 132.3 um = 12,947 um2 as the floorplan check counts it
   (12,960 um2 with the core's full width of 97.956 um).
-- Laid out at 98 x 133.65 um, the routed lane fills 52.0% of its core (6,734 um2) and the
-  placed lane 51.3% (6,643 um2). Placement ends with 1.4% (at 133.65 um) to 2.0% (at
-  130 um) less cell area than routing, so the floorplan check holds the routed lane to
-  51.5 to 52.5% and the placed lane to 52.5 / 1.014 = 51.8% down to 51.5 / 1.020 = 50.5%.
+- Laid out at 98 x 133.65 um, the routed lane of release 1.3 filled 52.0% of its core
+  (6,734 um2) and the placed lane 51.3% (6,643 um2). Placement ends with 1.4% (at 133.65 um)
+  to 2.0% (at 130 um) less cell area than routing.
+- Release 1.4 keeps the outline. Its narrower pipeline (Power recovery of release 1.4) fills
+  50.4% of the core routed (6,529 um2) and 49.5% placed (6,412 um2), so the floorplan check
+  holds the routed lane to 49.9 to 50.9% and the placed lane to 50.9 / 1.014 = 50.2% down to
+  49.9 / 1.020 = 48.9%.
 - The top strip above the partitions holds SRAMs 42 um tall. The lanes end at
   211.41 um. The SRAM row stands 8.24 um above them, on the M4 pitch that its pins use,
   at 4,576 x 0.048 = 219.648 um, leaving the 8.24 um channel for the buses that run east
@@ -829,9 +842,11 @@ judged on every eighth row height, so each stated distance is the pitch plus 8 u
      - AHB slave, register engine, sequencer, correlator
      - 20 um, 28 um
 
-This gives 63 groups in the lane (37 over the rows and 26 more in the modules, 945 cells, 3.9%
-of its standard cells with the spares) and 64 in the top (37 and 27, 896 cells, 7.6%, most of the
-regular ones in the channels between the lanes and the band above the PHY). They take about 2% of
+This gave 63 groups in the lane of release 1.2 (37 over the rows and 26 more in the modules, 945
+cells, 3.9% of its standard cells with the spares) and 64 in the top (37 and 27, 896 cells, 7.6%,
+most of the regular ones in the channels between the lanes and the band above the PHY). The same
+rules, over the boxes that the modules' placed cells take in release 1.4, give 48 groups in its
+lane (34 and 14, 720 cells) and 62 in the top (37 and 25, 864 cells). They take about 2% of
 the lane's free rows and under 1% of the top's. ``make spare-spread`` checks every
 kind against its distance on each level's routed layout.
 
@@ -845,8 +860,8 @@ add a clock buffer. Left to the tree builder, the first trial gave the lane's sc
 clock buffers of their own and raised its clock power from 3.2 to 4.1 mW. Instead the spare flops
 come off the clock before the tree is built (flow/spare_clocks.tcl), and afterwards each joins
 the nearest leaf net of its own clock that no clock gate drives, so it is clocked with that leaf's
-registers. The lane has ungated leaves all over its rows: its 126 spare flops stand a median of
-11 um (at most 44 um) from their leaf buffer, and the top's 64 a median of 6 um (at most 23 um).
+registers. The lane has ungated leaves all over its rows: release 1.2's 126 spare flops stood a
+median of 11 um (at most 44 um) from their leaf buffer, and the top's 64 a median of 6 um (at most 23 um).
 Their cost is their clock pins and wires, 0.48 fF a pin, some 60 fF in a lane. The flops get
 dont_touch once they are joined.
 
@@ -871,7 +886,9 @@ calibration starting), before the supply outside the block responds.
   SRAMs), 4.65 pC per cycle. The SRAMs and the PHY are taken to carry their own capacitance.
 - Droop allowed. Setup is timed at 0.63 V, 10% under nominal. Static drop may take 3% on each
   rail, 6% between them, which leaves 4%, or 28 mV, for the droop of a cycle.
-- Capacitance needed, charge over droop: 697 pF for a lane and 166 pF for the top.
+- Capacitance needed, charge over droop: 697 pF for a lane and 166 pF for the top. In release 1.4
+  a lane's cells take 11.87 mW at the workload (Power recovery of release 1.4), 17.0 mA or 15.3 pC
+  a cycle, so a lane needs 547 pF. It holds 86.0 pF.
 - The kit's decap cells. The Liberty files have no view of them, so flow/decap_cells.sh measures
   each cell in ngspice, from the kit's post-layout netlist and transistor models, at TT
   (flow/decap_cells.csv). DECAPx10 gives 5.36 fF in 0.32 um2 (16.7 fF/um2), DECAPx6 3.25 fF,
@@ -904,142 +921,269 @@ Placement
 - The cells are FIRM and join the grid with global_connect. They have no signal pins, so the
   global routes do not change, and detailed routing takes them as obstructions on M1.
 
+Power recovery of release 1.4
+-----------------------------
+
+Release 1.4 takes interface revision 2 into the sources and cuts the lane's cell power. The
+goal is sign-off's power of the lane at the workload (TT) less its SRAMs, at most 90% of release
+1.3's figure rounded down to 0.1 mW: release 1.3's lane gives 27.191 - 12.190 = 15.001 mW, so the
+bound is 13.5 mW (signoff/dpd_lane.toml, lane_cell_power_mw). The SRAMs' clocks stay ungated.
+The kit's SRAM views charge every clock edge whatever the enable, which a real macro does not, so
+gating them would save power only in the model, and the goal leaves them out for the same reason.
+The clock, the outline, the pins and the function stay as they are.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make lane-power-breakdown`` splits sign-off's own power of each instance (its power report of
+the final netlist, with the workload's activity and extracted parasitics) into groups and units.
+The flops' clock-pin share comes from a second run on sign-off's database, parasitics and
+activity, in which every flop pin but the clock keeps its duty and has no transitions. A logic
+cell is charged in equal shares to the units that its fan-out reaches through logic. For release
+1.3's lane the groups add up to sign-off's 27.191 mW exactly.
+
+.. list-table:: Release 1.3's lane by group (mW, TT, workload)
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Group
+     - Power
+   * - Clock network
+     - 6.567
+   * - of it tree buffers, clock gates (289), flops' clock pins
+     - 2.832, 0.141, 3.594
+   * - Registers, less their clock pins
+     - 3.416
+   * - Combinational logic
+     - 5.018
+   * - of it repair and hold buffers
+     - 1.514
+   * - SRAMs (Liberty 6.190, and 3 mW a macro stated in the configuration)
+     - 12.190
+   * - Total
+     - 27.191
+
+.. list-table:: Release 1.3's lane by unit
+   :header-rows: 1
+   :widths: 22 12 12 12 10 12 10 10
+
+   * - Unit
+     - Registers, mW
+     - Logic, mW
+     - Clock pins, mW
+     - Flops
+     - Loads a cycle
+     - Gated
+     - Gates
+   * - input
+     - 0.135
+     - 0.189
+     - 0.138
+     - 114
+     - 55.4
+     - 0
+     - 0
+   * - map index
+     - 0.297
+     - 0.178
+     - 0.234
+     - 193
+     - 95.1
+     - 0
+     - 0
+   * - map store and its copies
+     - 0.002
+     - 0.016
+     - 0.010
+     - 1528
+     - 0.3
+     - 1525
+     - 260
+   * - map lookup
+     - 1.222
+     - 2.186
+     - 0.930
+     - 768
+     - 368.3
+     - 0
+     - 0
+   * - segment delay
+     - 0.984
+     - 1.125
+     - 1.067
+     - 928
+     - 421.9
+     - 48
+     - 8
+   * - drive registers
+     - 0.773
+     - 1.196
+     - 0.930
+     - 768
+     - 368.2
+     - 0
+     - 0
+   * - capture
+     - 0.003
+     - 0.123
+     - 0.071
+     - 84
+     - 1.2
+     - 29
+     - 7
+   * - lane registers
+     - 0.001
+     - 0.007
+     - 0.046
+     - 115
+     - 0.3
+     - 81
+     - 14
+   * - spares
+     - 0
+     - 0
+     - 0.167
+     - 126
+     - 0
+     - 0
+     - 0
+   * - clock tree (buffers and gates)
+     - 
+     - 
+     - 2.973
+     - 
+     - 
+     - 
+     - 
+
+"Loads a cycle" is the sum over a unit's flops of their output transitions in a cycle, so a
+flop that changes in every other cycle counts 0.5. The symbols are valid in 99% of cycles, so the
+datapath's 2,823 ungated flops load in nearly every cycle, and each one's clock pin draws about
+1.2 uW whether its value changes or not. The map copies, the shadow map and the staging words load
+only at a frame boundary or a register write and sit behind gates. Their gates were synthesis's:
+at most six registers to a gate, so 20 enables had 289 gates, each with a clock pin on the free
+tree.
+
+Causes and measures
+~~~~~~~~~~~~~~~~~~~
+
+The first two measures below were chosen from the breakdown of release 1.3 before either was
+laid out. The third came from judging the second, whose logic rose by 0.43 mW with another mapping
+of the lookup, and was laid out and judged in the same way. Each has the first stage at which it
+can be judged. The register and clock measures are judged on the stage
+estimate (``make lane-power-estimate``): the workload's activity at every register, SRAM output
+and input from the RTL bench, the rest propagated, at TT. On release 1.3's routed lane it agrees
+with sign-off within 2% for the clock (3.04 against 2.97 mW) and the registers (7.06 against 7.01),
+but reads the combinational logic 41% high (7.10 against 5.02), so a measure on logic is judged
+on sign-off's power of a routed lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 14 26 18
+
+   * - Measure
+     - Cause in the breakdown
+     - Expected
+     - Cost
+     - Judged at
+   * - Narrower pipeline (RTL)
+     - The index register holds each symbol twice (192 bits for 98), and the codes are held
+       twice, at the lookup and again delayed (768 bits each). These 2,496 flops draw 4.47 mW.
+     - -2.2 mW: -1.8 in these flops and their clock pins, -0.4 in the tree
+     - 764 fewer flops, 256 gated flops to keep the shadow map at a swap. No stage gains logic:
+       the lookup keeps its path, and the delay select moves in front of the drive register,
+       whose input path had 638 ps to spare.
+     - placement
+   * - Clock gates with a tree behind them (synthesis, ``gate_bits``)
+     - 289 gates of six registers on the free tree: their clock pins and about 42 leaf buffers
+       run every cycle (0.14 and 0.72 mW)
+     - -0.35 mW (gates merged by hand on release 1.3's placement: -0.40 in the clock, +0.04 in
+       200 more hold buffers)
+     - about 100 more hold buffers, and skew between gated and free branches
+     - clock tree
+   * - Synthesis priced by the workload's activity (``power=1``)
+     - The lookup and delay logic draws 4.5 to 5.0 mW of switching, and synthesis mapped it
+       without knowing what toggles.
+     - not known in advance
+     - cells and area as synthesis chooses; the synthesized lane must still prove equal to the RTL
+     - sign-off power of the routed lane
+
+Examined and not taken:
+
+- Tree buffers and leaf wire. Six settings of the tree stage on release 1.3's placement (leaf
+  buffers of BUFx6f, clustering size and diameter, slew targets) each gave 0.03 to 1.44 mW more
+  clock power at the stage estimate than release 1.3's. The kit's buffers spend about the same
+  energy per fF of load at any size, so smaller leaves only add buffers above them.
+- Downsizing by slack after routing. A scripted stage on release 1.3's routed lane resized
+  3,185 cells and rerouted 3,712 nets for 0.18 mW (1.2%). Most of it came from the buffers that
+  drive ``phy_drv``, whose slew rose from 39 to 56 ps and whose setup at the PHY pins fell by
+  4.5 ps, and the incremental route moved 14 clock nets by up to 0.9 um. The saving does not
+  pay for a stage that reroutes a sixth of the nets and touches the clock wiring.
+- Hold buffers. The 490 hold buffers drew 0.10 mW.
+- The capture path outside its window. The capture unit draws 0.20 mW in all.
+- Long data wires. The switching sits in the lookup and delay logic between neighbouring
+  registers, and no unit's power points to a long wire, so the SRAMs keep their places and
+  regions and the floorplan check is unchanged but for utilization.
+- The spare flops. Their 126 clock pins drew 0.17 mW, but release 1.2 put them on the tree's
+  leaves so that a fix in metal needs no clock wiring (Clocking of the spare flops).
+- The synchronous reset of the datapath registers. The drive codes are 0 in reset by the
+  interface specification, and the registers in front of them keep the codes defined after a
+  reset.
+
+Function
+~~~~~~~~
+
+The pipeline change keeps every edge at the ports (Symbol pipeline). The locked bench passes at
+both levels with latency 6 in every lane and 48 symbols a cycle, and its long runs pass. The lane
+swap bench (``make lane-swap-check``) sweeps ``MAP_NEXT`` fetches across the swap edge and
+``SEG_DELAY`` writes across a frame start, and passes on the RTL of release 1.3 and of release 1.4;
+seven bad copies of the RTL each fail it. It kills the one mutant of the new logic that the
+locked bench leaves, the late-fetch select held at the shadow map.
+
+Judged
+~~~~~~
+
+Each measure was laid out on top of the ones before it, with the same flow. The stage estimates
+are at the measure's judging stage, the sign-off figures from ``--only power`` runs of the routed
+lanes (runs/release-1.4.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Lane
+     - Stage estimate at TT (mW)
+     - Cells at sign-off (mW)
+     - Change (mW)
+   * - Release 1.3
+     - placed: registers 7.29, cells 14.42; after the tree: tree 2.93, gates 0.14
+     - 15.00
+     -
+   * - Narrower pipeline
+     - placed: registers 5.42, cells 12.41
+     - 13.13
+     - -1.87
+   * - and gates of up to 24 registers with a tree behind them (92 gates)
+     - after the tree: tree 2.87 to 2.27, gates 0.15 to 0.06, registers 5.39 to 5.25, logic
+       7.01 to 7.67 (a different mapping of the lookup)
+     - 12.74
+     - -0.40
+   * - and synthesis priced by the workload, trees behind gates free (23 gates)
+     - not judged there (logic)
+     - 11.87
+     - -0.87
+
+The narrower pipeline saved what we expected in its flops, but the tree builder kept nearly as
+many leaf buffers for the smaller sink count, so the tree fell by 0.06 mW instead of 0.4. The
+power weight alone, with synthesis choosing its own gates (293 of them), gave 12.93 mW: its
+mapping saved 0.85 mW of logic and its gates cost as much on the tree. All three measures are
+kept. The lane's cells come to 11.87 mW, 79.1% of release 1.3's, against the goal of 13.5 mW.
+
 Functional ECO of release 1.3
 -----------------------------
 
-Release 1.3 adds the capture-without-valid flags, ``CAL_SAT[7:4]``, and reads ``ID`` as
-0x4450_0002 (interface revision 2). It is made at the top in metal only, on release 1.2's routed
-top as make builds it (``build/dpd_top/eco.odb``): every cell keeps its place and size, fill and
-decap included, and the change is wired from the top's free spares. The lane does not change.
-The RTL and test change is eco/dpd_top_eco.patch, which make applies to a copy of the sources
-(``make eco-src``), so rtl/, tb/ and models/ keep release 1.2's design. The copy is synthesized
-as the ECO's reference netlist (``make eco-synth``), and signoff/dpd_top_eco.toml signs the
-ECO off with the same limits.
-
-Netlist difference
-~~~~~~~~~~~~~~~~~~
-
-The patched RTL adds four registers, ``u_reg_engine.capture_invalid[3:0]``, and changes the
-next state of six bits of the engine's response register, ``rsp_data[0]``, ``[1]`` and ``[7:4]``.
-No other register changes. The cones are written by hand in flow/top_eco_patch.tcl as 47 gates and
-4 flops, reading the QN pins of existing registers, so that each gate's inputs are found by the
-registers' RTL names:
-
-- Window cycle: ``capture_cycle`` is 1 while ``u_sequencer.capture_remaining`` reads 4 to 259,
-  which is when the ingress register holds window cycle 0 to 255. It is the XOR of bit 8 with
-  ``capture_remaining[7:2] == 0``, three NAND2, two NOR2, an inverter and an XOR2.
-- Set: lane l's ``u_ingress<l>.sym_valid`` QN passes a spare buffer beside its register, so the
-  lane's own valid net gains only a short stub, and a NAND2 with ``capture_cycle`` gives the set.
-- Clear: ``sat_write`` is ``issue_global_write`` with ``op_addr[4:2]`` = 7, from a NOR2, an
-  inverter, a NAND2 and a NOR2 beside the address registers. A flag is kept while
-  ``sat_write`` and ``op_wdata[4 + l]`` are not both 1 (an OAI22 of the flag and both
-  complements), and the next state is an AOI22 of the set, the keep term and the reset
-  (``top_rst_n`` QN), so a set wins over a clear and the reset over both. The flop is a spare
-  SDFHx1, whose SE and SI stay on their tie.
-- Read multiplexer: ``global_read`` is the engine's issue state (state 2) with ``op_global`` and
-  no ``op_write``. For ``CAL_SAT`` (``op_addr[4:2]`` = 7 and no ``op_accum``, whose latched high
-  word takes precedence in the response register) an AO22 per bit adds the flag to the old D
-  net, which is 0 for that address. For ``ID`` (``op_addr[4:2]`` = 0) an XOR2 on bits 0 and 1
-  turns 0x4450_0001 into 0x4450_0002, since the old D net of bit 0 is 1 and of bit 1 is 0
-  there.
-
-The old cones keep every cell, and none is left without a load: each old D net now feeds its
-new gate. Sign-off's equiv compares the result with the patched synthesis and rtl with the
-patched RTL.
-
-Spares taken
-~~~~~~~~~~~~
-
-The stage gives each gate a target point, the middle of the registers that it joins (or of the
-gates that it joins), and takes the nearest free spare of its kind by the distance that
-``make spare-nearest`` gives. Each lane's set, flag, keep and next-state cells come from one
-group, the nearest that holds all their kinds, and each response bit's AO22 is the nearest to
-its register. The stage writes the choice with each distance to ``build/dpd_top_eco/patch.rpt``.
-The four flops taken are among the five nearest free flops that ``make spare-nearest`` lists at
-the flags' target (208.44, 235.57 um), 10.0 to 17.7 um away.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 44 28
-
-   * - Logic
-     - Spares (group, kinds)
-     - Distance from target
-   * - window cycle
-     - 038 (2 NAND2, 2 NOR2, inverter, XOR2), 039 (NAND2)
-     - 7.6 to 13.2 um
-   * - address, issue and ``ID`` decode
-     - 023, 039, 045, 052, 053 (NAND2, NOR2, inverters)
-     - 5.4 to 21.5 um
-   * - ``ID`` bits 0 and 1
-     - 053 and 045 (XOR2)
-     - 2.5 and 4.5 um
-   * - lane 0 to 3 flag, keep and next state
-     - 052, 053, 045, 044 (flop, inverter, OAI22, AOI22 each)
-     - 2.2 to 21.1 um
-   * - lane 0 to 3 set
-     - 052, 053, 045, 044 (NAND2)
-     - 21.5 to 52.5 um, since the target lies halfway to the lane's ingress register
-   * - ``CAL_SAT`` bits 4 to 7
-     - 039, 023, 040, 046 (AO22)
-     - 6.3 to 26.8 um
-   * - lane 0 to 3 valid buffers
-     - 020, 043, 024, 041 (BUFx2)
-     - 3.3 to 12.5 um
-
-Nets
-~~~~
-
-The patch changes 96 nets: 51 new nets of its own; 32 existing nets that gain a load (26 QN
-nets of the registers that it reads) or whose register D pin moves to a new gate (6 old D nets
-of ``rsp_data``); and 13 tie nets of the groups used, which lose the pins that leave them.
-These 96, and no other net, are routed again, and sign-off's nets_rerouted must be 96.
-
-Routing
-~~~~~~~
-
-The changed nets' wires are removed in the patch stage. The route stage reads the patched DEF
-into a scratch session, turns every other net's wiring into special wiring so that the router
-holds it, routes the 96 nets on M2 to M5, and splices their routes into the patched DEF, which
-is the layout. The old wiring of the 43 existing nets reached M5 at most (M4 for all but one),
-so the patch leaves V5 and every layer above it as they were: [frozen] layers lists V5, M6, V6,
-M7, V7, M8, V8 and M9. M1 to M5 and V1 to V4 change, which is the mask set that the fix costs.
-
-Clock and scan
-~~~~~~~~~~~~~~
-
-The four flops are already sinks of ungated ``dsp_clk`` leaf nets, joined after the tree was
-built in release 1.2 (Clocking of the spare flops), so the patch touches no clock net and no
-clock buffer is needed. The flops stay off the scan chains: the used SDFHx1 keep SE and SI
-tied low, and the nearest chain may be the ``hclk`` chain. They are listed as unscanned in
-Scan, and the top scan shift simulation runs on the ECO's netlist.
-
-Expected slack
-~~~~~~~~~~~~~~
-
-Timed on the patched database with placement parasitics, before routing, at SS for setup and
-FF for hold:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - New paths, by end point
-     - Setup
-     - Hold
-   * - flags' D (``capture_invalid``)
-     - +369 ps
-     - +45 ps
-   * - ``rsp_data[7:4]`` D (through the AO22)
-     - +79 ps
-     - +16 ps
-   * - ``rsp_data[1:0]`` D (through the XOR2)
-     - +123 ps
-     - +38 ps
-
-The same estimate gives the base's response register +254 to +307 ps of setup and +35 to +55 ps
-of hold on these six bits. The new read paths run from the engine's state and address registers
-through up to six x1 gates, or through the old cone and one AO22 whose wires reach a spare up to
-27 um away, and stay above the top's worst path of release 1.2 (+71.1 ps). The flag's own QN
-reaches the response register through an inverter, which holds the hold slack of that short
-path above 10 ps. Timing is met with spares alone, and no cell may be moved or resized for it.
+Release 1.3 added the capture-without-valid flags (``CAL_SAT[7:4]``) and ``ID`` 0x4450_0002,
+interface revision 2, as a fix in metal only on release 1.2's routed top: 51 free spares were
+rewired and 96 nets routed again on M2 to M5, and no cell was added, removed, moved or resized.
+Its plan, its patch of the sources and the stages that made it are those of its release commit
+a9afd08. From release 1.4 on, revision 2 is in rtl/ and tb/, and both levels are built from them.
