@@ -172,8 +172,12 @@ Supplies
   chip grid that feeds the block more sparsely must make up the difference above M9.
 - The PHY draws 60 mW from VDD, 3.75 mW through each of its 16 segment drivers' supply
   pins (PHY views, Supply), and each of the 13 SRAMs is taken at 3 mW on top of its own
-  Liberty power. The rest of the block's power comes from the workload and is given in Flat
-  timing and IR drop.
+  Liberty power. The rest comes from the workload. In release 1.4 (commit 39c899f) the block
+  draws 190.5 mW at the workload (TT): 3.7 mW in the top's cells, 30.5 mW in its five SRAMs,
+  60 mW in the PHY and 24.1 mW in each lane, of which 11.9 mW in its cells and 12.2 mW in its two
+  SRAMs (release 1.3: 203.0 mW, 27.2 mW a lane). Flat timing and IR drop gives the figures of
+  release 1.1. Sign-off's IR drop of the top is 1.50% on VDD and 1.49% on VSS, and the drop
+  summed over both levels at a lane 0.64% and 0.62% (``make ir-levels``).
 - AVDD and AVSS are the PHY's analog supply. They are the PHY's M9 bars, brought out
   unchanged as pins of the block, 1.6 um wide over the PHY's full height at die
   x = 10.8 m um (AVDD for m = 2, 6, ... 38, AVSS for m = 4, 8, ... 36). They must be fed
@@ -264,31 +268,33 @@ mux and the tie cells that drive the group's inputs. The instances are named
 ``spare_<group>_<kind>_<n>``, their outputs are open, and the spare flops are clocked from a leaf
 of the level's tree. doc/spares/dpd_lane.csv and doc/spares/dpd_top.csv list every spare of the
 release with its kind, cell, centre, orientation, clock net and whether it is free, as
-``make spare-list`` writes them from the routed databases (release 1.2, commit 22c756a, whose
-``make signoff`` found the lists equal to its databases), and ``make spare-list-check`` fails
+``make spare-list`` writes them from the routed databases (release 1.4, 39c899f, whose
+``make signoff`` found the lists equal to its databases: 720 spares in a lane and 864 at the top,
+all free), and ``make spare-list-check`` fails
 where a database no longer matches its list. In a lane the names are those of each instance of
 ``dpd_lane``. ``make spare-nearest SPARE_X=x SPARE_Y=y SPARE_KIND=kind`` prints the free spares
 of a kind nearest a point at each level, which is where a fix starts.
 
 Every free site of both levels, but for a 1 um halo round each spare, holds the kit's decap
-cells, about 81 pF in each lane and 440 pF at the top (release 1.2, commit 22c756a;
-runs/release-1.2.rst). That is an
-eighth of what a lane would need to carry a step from idle to its workload by itself within
-4% of droop (plan, Decoupling capacitance). The rest of a step's first charge must come from the
+cells, 86.0 pF in each lane and 438.6 pF at the top in release 1.4 (39c899f;
+runs/release-1.4.rst). Release 1.4 cut a lane's cells to 11.9 mW at the workload, so a lane
+would need about 550 pF to carry a step from idle to its workload by itself within 4% of droop,
+and holds a sixth of that (plan, Decoupling capacitance). The rest of a step's first charge must come from the
 chip's supply network and package.
 
-Release 1.3: interface revision 2
----------------------------------
+Interface revision 2
+--------------------
 
-Release 1.3 is a functional change made in metal only on the top of release 1.2 (plan,
-Functional ECO of release 1.3). Firmware tells the two revisions apart by ``ID``.
+Release 1.3 made interface revision 2 in metal only on the top of release 1.2 (plan,
+Functional ECO of release 1.3). From release 1.4 it is in the sources, and both levels are laid
+out anew from them. Firmware tells the two revisions apart by ``ID``.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Revision 1 (releases 1.0 to 1.2)
-     - Revision 2 (release 1.3)
+     - Revision 2 (release 1.3 on)
    * - ``ID`` (0x0000)
      - 0x4450_0001
      - 0x4450_0002
@@ -302,10 +308,6 @@ Functional ECO of release 1.3). Firmware tells the two revisions apart by ``ID``
   should clear it and repeat the windows of that run.
 - The bit counts only the 256 captured cycles, and ``dsp_rst_n`` clears it
   (interface specification, Capture without valid).
-- The block's layout is release 1.2's in every base layer and in V5 and above, and only
-  M1 to M5 and V1 to V4 change. The lane is unchanged.
-- ``make eco-handoff`` makes the hand-off of release 1.3 from the ECO's database into
-  ``build/handoff_eco``, with the same views and checks as below.
 
 Hand-off views
 --------------

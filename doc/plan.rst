@@ -1058,7 +1058,7 @@ cell is charged in equal shares to the units that its fan-out reaches through lo
 
 "Loads a cycle" is the sum over a unit's flops of their output transitions in a cycle, so a
 flop that changes in every other cycle counts 0.5. The symbols are valid in 99% of cycles, so the
-datapath's 2,823 ungated flops load in nearly every cycle, and each one's clock pin draws about
+datapath's 2,815 ungated flops load in nearly every cycle, and each one's clock pin draws about
 1.2 uW whether its value changes or not. The map copies, the shadow map and the staging words load
 only at a frame boundary or a register write and sit behind gates. Their gates were synthesis's:
 at most six registers to a gate, so 20 enables had 289 gates, each with a clock pin on the free

@@ -125,3 +125,41 @@ case rests on a read and a write with the same address timing being taken at the
 nets that the patch reads were rerouted whole, not extended; the top's setup and hold moved by under
 0.3 ps. The ECO's database comes from its DEF, which carries no dont_touch, so a later metal fix must
 set it again on the spares. Release 1.2's open items stand.
+
+Release 1.4, commit 39c899f
+----------------------------------
+
+The next spin of the base layers. Interface revision 2 is in the sources, both levels are laid out
+anew from them, and the lane's cells draw a fifth less power at the same clock, outline, pins, port
+budgets and function. Judged by ``signoff run --release`` on the lane and the top, with the lock
+compared, after a clean ``make signoff`` of the commit (runs/release-1.4.rst).
+
+- Revision 2 (``CAL_SAT[7:4]``, ``ID`` 0x4450_0002) in rtl/ and tb/, which equal release 1.3's
+  patched copy; tb/ is the locked bench. The ECO configuration of release 1.3 and its stages left
+  the tree, and release 1.3 and earlier are rebuilt beside a lock of the two limits files alone
+  (README, Earlier releases).
+- The lane carries the symbols, not their indexes or codes, into the lookup, and delays the codes
+  straight into the drive register: 764 fewer flops that loaded in nearly every cycle. The map
+  copies load a cycle after the swap, from the shadow map as it stood at the swap (plan, Symbol
+  pipeline).
+- The lane's synthesis gives its clock gates a tree of their own (23 gates for 1,952 flops, where
+  289 gates served 1,683) and prices switching by the workload's activity at the lane's ports.
+- The lane's cells draw 11.87 mW at the workload (TT), against 15.00 mW in release 1.3 and the
+  goal of 13.5 mW in signoff/dpd_lane.toml; the block's power falls from 203.0 to 190.5 mW.
+- A lane swap and delay bench from the interface specification, with seven bad copies of the RTL,
+  and a breakdown of the lane's power by group and unit from sign-off's own instance power, both in
+  ``make signoff``; the swap bench also in CI.
+- The top's ECO stage repairs the ingress and scan inputs in shift as its tree stage does, which
+  flat timing needed against the new lane.
+
+Signed off: dpd_lane and dpd_top, SIGNOFF PASS under the release bars at commit 39c899f
+with the lock compared, after a clean ``make signoff`` of that commit in which every own check, its
+bad inputs and the long bench runs passed. The lane's goal lane_cell_power_mw passed at 11.873 mW.
+
+Open: the locked bench leaves one mutant in the new logic (the late-fetch select held at the shadow
+map), which the lane swap bench kills outside sign-off's mutant run. The lane's hold at sign-off
+fell from +9.2 to +7.5 ps (FF), inside the flow's 10 ps margin read on its own extraction. The
+stage estimate reads combinational logic 41% high, so logic measures are judged only on sign-off
+power of a routed lane. Synthesis is tuned to the workload's activity; traffic with other
+statistics is not measured. The open items of release 1.2 stand but for the decap figure: a lane
+now holds a sixth of what a step from idle would need.

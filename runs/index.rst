@@ -2,8 +2,8 @@ Runs
 ====
 
 Stage results of the committed flow, read from the stage reports of each level (slack at SS for setup
-and at FF for hold, in ps). Overflow is from global routing. The lane's layout has not changed since
-f0fea9a.
+and at FF for hold, in ps). Overflow is from global routing. The rows are those of release 1.4's
+layouts, commit 39c899f; earlier releases' are in their records (runs/release-1.*.rst).
 
 .. list-table::
    :header-rows: 1
@@ -18,81 +18,76 @@ f0fea9a.
      - Commit
    * - dpd_lane
      - clock tree, repaired
-     - +26.3
+     - +45.9
      - 0
      - +10.0
      - 
+     - 23,210 and 720 spares
+     - 39c899f
+   * - dpd_lane
+     - global route, repaired
+     - +36.4
+     - 0
+     - +6.5
+     - 0 (82 tracks on the first routes)
      - 
-     - f0fea9a
+     - 39c899f
    * - dpd_lane
      - route (extracted)
-     - +43.5
+     - +47.3
      - 0
-     - +7.9
-     - 0 (171 tracks on the first routes)
+     - +7.6
      - 
-     - f0fea9a
+     - 
+     - 39c899f
    * - dpd_lane
      - ECO
-     - +43.5
+     - +47.3
      - 0
      - +10.1
      - 
-     - 23,121 (52.0% utilization)
-     - f0fea9a
+     - 23,226 (50.4% utilization)
+     - 39c899f
    * - dpd_top
      - placement (before hold repair)
-     - +93.6
+     - +95.1
      - 0
-     - -151.9
      - 
-     - 6,899
-     - cd92ded
+     - 
+     - 6,848
+     - 39c899f
    * - dpd_top
      - clock tree, repaired
-     - +17.5
-     - 0
-     - +10.1
-     - 
-     - 8,603 (1,381 hold delay cells)
-     - cd92ded
-   * - dpd_top
-     - global route, repaired
-     - +45.2
-     - 0
-     - +10.1
-     - 3 tracks on 3 edges, routed clean
-     - 
-     - cd92ded
-   * - dpd_top
-     - route (extracted)
-     - +45.6
-     - 0
-     - +6.2
-     - 
-     - 
-     - cd92ded
-   * - dpd_top
-     - ECO
-     - +45.6
+     - +56.6
      - 0
      - +10.0
      - 
-     - 10,859 (5.2% SLVT)
-     - cd92ded
-
-   * - dpd_top_eco
-     - patch and route of the changed nets (extracted)
-     - +60.4
+     - 8,495
+     - 39c899f
+   * - dpd_top
+     - global route, repaired
+     - +60.5
      - 0
      - +10.1
-     - 0 markers, 96 nets routed
-     - 10,846 (51 spares used)
-     - a9afd08
-
-The ECO's row is from its final stage's report (build/dpd_top_eco/eco.rpt), beside +60.6 and +10.1
-read the same way on release 1.2's top. The stage figures of commit 8cca0d0, before the outline at 52% and the hold fixes, are in
-runs/top-signoff-8cca0d0.rst and runs/top-hold-classes.rst.
+     - 1 track on 1 edge, routed clean
+     - 
+     - 39c899f
+   * - dpd_top
+     - route (extracted)
+     - +59.9
+     - 0
+     - +8.8
+     - 
+     - 
+     - 39c899f
+   * - dpd_top
+     - ECO
+     - +59.9
+     - 0
+     - +10.1
+     - 
+     - 10,771 (6.0% SLVT)
+     - 39c899f
 
 Runs that decided something:
 
@@ -213,6 +208,27 @@ Runs that decided something:
    * - ECO route stage rerun after its via lookups became one procedure
      - scratch and spliced DEF byte for byte those of release 1.3 (a9afd08)
      - runs/release-1.3.rst
+   * - Function checks of revision 2 in the sources, fa31e9f, before any layout
+     - lane and top lock, design, bench, coverage, mutants passed; long bench runs passed
+     - runs/release-1.4.rst
+   * - Release 1.3 (a9afd08) rebuilt beside a lock of the two limits files
+     - DEF and GDS equal to the recorded hashes; lock, design and bench passed
+     - runs/release-1.4.rst
+   * - Lane power measures, one layout each, sign-off power of the routed lane
+     - cells 15.00 (1.3), 13.13, 12.74, 12.93 (rejected), 11.87 mW
+     - runs/release-1.4.rst
+   * - Tree-stage settings on release 1.3's placement (six) and a gate merge by hand
+     - no setting below release 1.3's clock power; the merge -0.40 mW
+     - runs/release-1.4.rst
+   * - Downsizing by slack on release 1.3's routed lane
+     - -0.18 mW for 3,712 rerouted nets; not taken
+     - runs/release-1.4.rst
+   * - Flat timing of the first top against the new lane
+     - hold 8.9 ps at in_sof, 9.4 at scan_in[16] (fast, shift); 10.1 after the ECO stage's fix
+     - runs/release-1.4.rst
+   * - Whole sign-off of both levels with --record, 39c899f
+     - lane SIGNOFF PASS (28), top SIGNOFF PASS (29); runs/signoff.csv recorded
+     - runs/release-1.4.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
