@@ -1177,7 +1177,8 @@ The narrower pipeline saved what we expected in its flops, but the tree builder 
 many leaf buffers for the smaller sink count, so the tree fell by 0.06 mW instead of 0.4. The
 power weight alone, with synthesis choosing its own gates (293 of them), gave 12.93 mW: its
 mapping saved 0.85 mW of logic and its gates cost as much on the tree. All three measures are
-kept. The lane's cells come to 11.87 mW, 79.1% of release 1.3's, against the goal of 13.5 mW.
+kept. The lane's cells come to 11.87 mW, 79.1% of release 1.3's, against the goal of 13.5 mW, in
+release 1.4's release runs (commit 39c899f, runs/release-1.4.rst).
 
 Functional ECO of release 1.3
 -----------------------------

@@ -7,6 +7,11 @@ was redesigned for power at the same clock, outline, pins, port budgets and func
 standard cells draw 11.87 mW at the workload (TT), against 15.00 mW in release 1.3 and a goal
 of 13.5 mW (plan, Power recovery of release 1.4). The release commit is 39c899f.
 
+The goal's base is release 1.3's lane release run (a9afd08): power_mw 27.191 mW less
+macro_power_mw 12.190 mW is 15.001 mW, of which 90% is 13.501 mW, so the bound is 13.5 mW
+(signoff/dpd_lane.toml). Release 1.3's top, the ECO configuration's release run, gives power_mw
+202.991 mW less macro_power_mw 199.234 mW, 3.757 mW of the top's own cells.
+
 Revision 2 in the sources
 -------------------------
 
