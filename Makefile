@@ -203,7 +203,7 @@ top-scan-sim: build/dpd_top/final.v $(LANE_DIR)/final.v
 	SCAN_MODELS="$(TOP_SCAN_MODELS)" tests/scan_shift.sh $(SIM_DIR)/top_scan dpd_top 0-19 $^ -- $(SIMULATE)
 
 reset-x-check: $(RESET_X_SOURCES) tests/reset_x_tb.sv
-	tests/reset_x_check.sh $(SIM_DIR)/reset_x $(RESET_X_SOURCES) -- $(SIMULATE)
+	tests/bench_check.sh $(SIM_DIR)/reset_x tests/reset_x_tb.sv "reset X check" $(RESET_X_SOURCES) -- $(SIMULATE)
 
 reset-x-check-bad: $(RESET_X_SOURCES) tests/reset_x_tb.sv
 	tests/reset_x_bad.sh $(SIM_DIR)/reset_x_bad $(RESET_X_SOURCES) -- $(SIMULATE)

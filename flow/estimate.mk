@@ -54,7 +54,9 @@ endef
 
 LANE_ACTIVITY_DIR := build/dpd_lane/activity
 LANE_ACTIVITY := $(LANE_ACTIVITY_DIR)/lane3.vcd
-LANE_ACTIVITY_SCOPE := power_dump/dpd_tb/dut/u_lane3
+# The lane that sign-off takes its activity from, as the bench names it and as synthesis reads the dump
+LANE_ACTIVITY_INSTANCE := dpd_tb.dut.u_lane3
+LANE_ACTIVITY_SCOPE := power_dump/$(subst .,/,$(LANE_ACTIVITY_INSTANCE))
 $(eval $(call workload_dump,$(LANE_ACTIVITY_DIR),$(BENCH_SOURCES) tests/power_dump.sv))
 
 # An estimate of the current sources counts the lane's own dump; one of earlier sources makes its own.
@@ -67,7 +69,7 @@ endif
 
 $(POWER_DIR)/counts.tsv: $(POWER_VCD) flow/power_activity.py
 	@mkdir -p $(@D)
-	$(POWER_PYTHON) flow/power_activity.py count $(POWER_VCD) $@ --scope dpd_tb.dut.u_lane3
+	$(POWER_PYTHON) flow/power_activity.py count $(POWER_VCD) $@ --scope $(LANE_ACTIVITY_INSTANCE)
 
 # ACTIVITY FOR ONE NETLIST
 POWER_ACTIVITY_INPUTS := $(POWER_NETLIST) $(POWER_DIR)/counts.tsv flow/power_activity.py

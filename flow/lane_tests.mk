@@ -6,7 +6,7 @@ LANE_SWAP_MODELS := models/fakeram7_64x256.sv models/fakeram_256x128.sv
 
 .PHONY: lane-swap-check lane-swap-check-bad
 lane-swap-check: tests/lane_swap_tb.sv
-	tests/lane_swap.sh build/sim/lane_swap $(LANE_RTL) $(LANE_SWAP_MODELS) -- $(SIMULATE)
+	tests/bench_check.sh build/sim/lane_swap tests/lane_swap_tb.sv "lane swap" $(LANE_RTL) $(LANE_SWAP_MODELS) -- $(SIMULATE)
 
 lane-swap-check-bad: tests/lane_swap_tb.sv
 	tests/lane_swap_bad.sh build/sim/lane_swap_bad $(LANE_RTL) $(LANE_SWAP_MODELS) -- $(SIMULATE)

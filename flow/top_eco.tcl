@@ -32,9 +32,11 @@ set before [instance_masters]
 # Flat timing counts the tester's port budget from the mean clock of both levels' registers, and reads
 # the hold of the AHB inputs in shift up to 30 ps shorter than the repair reads it here. The repair sees
 # them 40 ps earlier, and the budget is set back before the outputs. The ports are the constraints' own
-# collection, which read_sdc leaves in the session; the stage stops if the constraints no longer give it.
-if {![info exists ::ahb_inputs] || [llength $::ahb_inputs] == 0} {
-    error "the constraints $::env(TOP_SDC) give no ahb_inputs collection"
+# collections, which read_sdc leaves in the session; the stage stops if the constraints no longer give them.
+foreach collection {ahb_inputs ingress scan_inputs} {
+    if {![info exists ::$collection] || [llength [set ::$collection]] == 0} {
+        error "the constraints $::env(TOP_SDC) give no $collection collection"
+    }
 }
 set ahb_inputs $::ahb_inputs
 set scan_reference [at_mean_arrival scan_clk]
@@ -42,7 +44,7 @@ set_input_delay {*}$scan_reference -min -40 -add_delay $ahb_inputs
 
 # The ingress and scan inputs in shift keep the 35 ps that the tree stage gave them, since routing moves
 # their hold by a few ps, and flat timing read 8.9 ps at in_sof and 9.4 ps at scan_in[16] without it.
-set shift_inputs [get_ports {in_l*_data* in_l*_valid in_sof scan_in*}]
+set shift_inputs [concat $::ingress $::scan_inputs]
 set_input_delay {*}$scan_reference -min -35 -add_delay $shift_inputs
 
 set eco_setup_margin 5

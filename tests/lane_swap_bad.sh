@@ -29,7 +29,7 @@ check_copy() {
     if [ -n "$patch" ] && ! patch -s -p1 -d "$dir/copy" < "$patch" > "$dir/patch.log" 2>&1; then
         return 2
     fi
-    tests/lane_swap.sh "$dir/run" "${copied[@]}" -- "$@" > "$dir/check.log" 2>&1
+    tests/bench_check.sh "$dir/run" tests/lane_swap_tb.sv "lane swap" "${copied[@]}" -- "$@" > "$dir/check.log" 2>&1
 }
 
 # UNCHANGED COPY

@@ -30,7 +30,7 @@ check_copy() {
     if [ -n "$patch" ] && ! patch -s -p1 -d "$dir/copy" < "$patch" > "$dir/patch.log" 2>&1; then
         return 2
     fi
-    tests/reset_x_check.sh "$dir/run" "${copied[@]}" -- "$@" > "$dir/check.log" 2>&1
+    tests/bench_check.sh "$dir/run" tests/reset_x_tb.sv "reset X check" "${copied[@]}" -- "$@" > "$dir/check.log" 2>&1
 }
 
 # UNCHANGED COPY
