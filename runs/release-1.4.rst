@@ -220,6 +220,10 @@ after the first layout of the narrower pipeline came out of the ECO stage at +6.
   beside a CI run of the same commit), each with the lock compared and its record check passing,
   nothing open. The top's levels check read the lane's release run.
 
+- After the release, the reset and lane swap benches share one runner (tests/bench_check.sh), and
+  the top's ECO stage takes its shift inputs from the constraints' collections. Rebuilt, the lane
+  was not synthesized again and the top's ECO stage gave the same final DEF and GDS (sha256 below).
+
 Excerpts of the release runs:
 
 .. code-block:: text
