@@ -209,6 +209,15 @@ reset-x-check-bad: $(RESET_X_SOURCES) tests/reset_x_tb.sv
 	tests/reset_x_bad.sh $(SIM_DIR)/reset_x_bad $(RESET_X_SOURCES) -- $(SIMULATE)
 
 # FLAT TIMING
+# Setup paths by class at each level and flat, from two sign-off runs' netlists and parasitics; the period
+# follows DSP_PERIOD_PS when it is set. Not part of make signoff: a report for the plan and the records.
+CLASS_LANE_RUN ?= build/signoff/dpd_lane
+CLASS_TOP_RUN ?= build/signoff/dpd_top
+CLASS_OUT ?= build/timing_classes
+.PHONY: timing-classes
+timing-classes:
+	flow/timing_classes.sh $(CLASS_LANE_RUN) $(CLASS_TOP_RUN) $(CLASS_OUT)
+
 # Both levels read flat, each lane instance with its own parasitics, at SS and FF in both modes, with the
 # insertion from the PHY's clock pin, the lanes' port registers and the SLVT share. The bad run spoils one
 # input or limit a case and must see each fail.

@@ -1180,6 +1180,160 @@ mapping saved 0.85 mW of logic and its gates cost as much on the tree. All three
 kept. The lane's cells come to 11.87 mW, 79.1% of release 1.3's, against the goal of 13.5 mW, in
 release 1.4's release runs (commit 39c899f, runs/release-1.4.rst).
 
+Speed grade of release 1.5
+--------------------------
+
+Release 1.5 signs the block off with ``dsp_clk`` at 1.171875 GHz (853.3 ps, 56.25 GBd a lane at 48
+symbols a cycle), 50 ps less than today's period, with one layout that serves both grades. The
+outline, the partitions and their places, the pins, the PHY's views and alignment, the locked port
+budgets, interface revision 2, the locked bench, latency 6 and the lane's power goal (now at the
+faster clock) stay. The constraints take the period as a variable (``DSP_PERIOD_PS``, 853.3 by
+default); each level's configuration holds the grade as a goal on its ``dsp_clk`` period figure
+(``period_clk_ns`` in the lane, ``period_phy_refclk_ns`` at the top, dsp_clk's source), since the
+locked limits give only the longest period.
+
+First look
+~~~~~~~~~~
+
+Release 1.4's routed layouts were timed at 853.3 ps without being rebuilt: sign-off's timing
+(``--only timing``, own output folders) of both levels and the flat timing script, run directly
+and not through make, whose stamps hash the constraints into every stage. Both final DEF files
+kept their sha256 (lane eeb65dd3..., top 2b45b486...). ``flow/timing_classes.sh`` groups every
+endpoint's worst setup path by class from the two sign-off runs (slow corner, functional mode).
+
+.. list-table:: Release 1.4's layouts at 853.3 ps (setup, slow corner)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Worst slack
+     - Failing endpoints, TNS
+     - Worst class
+   * - Lane (sign-off)
+     - +22.7 ps (903.3 ps: +47.7)
+     - 0, 0
+     - reset fan-out from ``rst_n``
+   * - Top (sign-off)
+     - +40.7 ps (+90.7)
+     - 0, 0
+     - sequencer's window counter
+   * - Flat (flow's extraction)
+     - +28.8 ps (+78.8)
+     - 0, 0
+     - sequencer's window counter
+
+Hold did not move (lane +7.5 ps, top +8.7 ps, flat +10.1 ps at FF), nor did insertion (440.6 ps)
+or SLVT (0.60%). The classes nearest to failing, each with its worst path (logic depth in cells,
+cell and wire delay, capture less launch clock latency, repair buffers on the path):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 9 34 30
+
+   * - Class (level)
+     - Worst (ps)
+     - Under 50 ps
+     - Worst path
+     - Depth, logic/wire (ps), skew (ps), repair
+   * - Reset fan-out from ``rst_n`` (lane)
+     - +23.4
+     - 516 of 4,025
+     - ``rst_n`` to drive register ``phy_drv[242]``; half the period of input budget (426.65 ps)
+     - 10, 278/32, -40, 6
+   * - Map lookup fan-out (lane)
+     - +78.0
+     - 0 of 1,794
+     - ``u_index.symbols[62]`` to ``g_copy[2].u_lookup.code[31]``
+     - 9, 679/14, -41, 1
+   * - Drive registers to the PHY window (lane)
+     - +136.7
+     - 0 of 792
+     - ``u_regs.phy_trim[21]`` to port ``phy_trim[21]``
+     - 6, 437/15, -219, 3
+   * - Sequencer's counters (top)
+     - +40.7
+     - 1 of 143
+     - ``u_sequencer.window_count[0]`` to ``window_count[15]``
+     - 18, 779/4, -1, 0
+   * - Correlator's accumulate (top)
+     - +50.8
+     - 0 of 1,258
+     - ``u_correlator.accum_read_entry[0]`` to ``sum_low[18]``
+     - 26, 784/6, -4, 0
+   * - Top reset register fan-out (top)
+     - +73.5
+     - 0 of 237
+     - ``top_rst_n`` to ``u_ingress0.sym_valid``
+     - 15, 717/13, -28, 9
+   * - Ingress ports (top)
+     - +64.7
+     - 0 of 390
+     - ``in_l0_data[10]`` to ``u_ingress0.sym_data[10]`` (360 ps input delay)
+     - 0, -, -, 0
+   * - Crossings, hclk and dsp_clk (top)
+     - +574.0
+     - 0 of 84
+     - ``u_reg_engine.rsp_data[1]`` to ``u_ahb_slave.hrdata[1]``
+     - 5, 252/4, +97, 0
+
+In the flat block the lane's reset comes from the top's ``lane_rst_n`` registers and is no worse
+than +73.5 ps (the top reset class); its half-period port budget is what makes the lane's own class
+the worst there. The lookup and drive classes keep at least +78 ps in the flat block.
+
+Causes and measures
+~~~~~~~~~~~~~~~~~~~
+
+No endpoint fails at 853.3 ps. Every class loses about the 50 ps of period, and the lane's port
+classes 25 ps, since their budgets are half the period. Layout is rebuilt in any case, because the
+constraints that every stage reads change. So the plan is the smallest change that restores the
+flow's own margins at the new period, with two measures held back for a class that misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 20 20 22
+
+   * - Measure
+     - Cause it answers
+     - Expected gain
+     - Cost
+     - Judged at
+   * - 1. The period through the flow: synthesis, repair at the tree, global route and ECO stages
+       at 853.3 ps, with the same settings (setup repair margins 30/25/25 ps) and floorplan
+     - Every class was repaired against 903.3 ps; the lane's reset class lost 25 ps of budget
+     - Repair brings the classes under 25 ps back to at least the flow's margins: lane >= +20 ps
+       at sign-off (flow's extraction reads 2 to 3 ps worse on the lane), top and flat >= +25 ps
+     - Lane cells' power 11.87 x 903.3/853.3 = 12.57 mW from the clock alone, plus repair of at
+       most 0.2 mW (12.8 mW against the 13.5 mW goal); under 1% more cells; SLVT under 2%; hold
+       buffers about as before (hold does not follow the period)
+     - Synthesis (cells), placement (setup estimate by class), after the tree and at global route
+       (slack by class); routed only after that
+   * - 2. Held back: the lane's reset fan-out. Let repair see the class with a path group of its
+       own weighted first, or move the port buffer tree toward the middle of the lane's west edge
+     - 4,025 synchronous-reset endpoints behind one port with half the period of budget
+     - +20 to +40 ps on the class
+     - Buffers only; no function change
+     - After the tree
+   * - 3. Held back: the sequencer's window counter (18 cells deep, 16-bit compare). Restructure
+       the compare in RTL, a class that the reports show, without changing latency
+     - Long carry and compare chain in one cycle
+     - +100 ps on the class
+     - A few cells; RTL change with the locked bench, lane swap bench and mutants run again
+     - Synthesis and placement
+
+Not taken: Vt swaps beyond what repair chooses (SLVT stays under 1%, the limit is 25%, and nothing
+points to cell speed), SRAM moves (no class ends or starts at an SRAM within 200 ps of failing) and
+tree settings (skew on the worst paths is under 45 ps).
+
+Base grade
+~~~~~~~~~~
+
+The layouts signed off at 853.3 ps are also timed and their power measured at 903.3 ps, in their
+own sign-off runs: the constraints by ``DSP_PERIOD_PS=903.3``, the bench and its workload by a copy
+of the design file with the first clock at 0.9033 ns (``flow/grade_design.py``), chosen by the
+configurations' ``[vars]``. The top's run reads the lanes' power from the lane's base-grade report.
+These runs never record. Expected: setup as at release 1.4 or better, cells' power about 5.5% lower
+than at 853.3 ps.
+
 Functional ECO of release 1.3
 -----------------------------
 
