@@ -30,8 +30,8 @@
  "clocks": [
   {
    "port": "phy_refclk",
-   "period_ns": 0.9033,
-   "target_ns": 0.9033
+   "period_ns": 0.8533,
+   "target_ns": 0.8533
   },
   {
    "port": "hclk",

@@ -5,6 +5,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
+# SPEED GRADE
+# dsp_clk's period in ps: 853.3 for the 1.171875 GHz grade (56.25 GBd a lane), the default, which the
+# layout is built and signed off at; DSP_PERIOD_PS=903.3 times the same layout at the 1.107 GHz grade.
+set dsp_period 853.3
+if {[info exists ::env(DSP_PERIOD_PS)]} {
+    set dsp_period $::env(DSP_PERIOD_PS)
+}
+
 # CLOCKS
 # The lane's clk pin carries dsp_clk in functional mode and scan_clk in shift mode, both selected at the top.
 if {$mode eq "shift"} {
@@ -12,7 +20,7 @@ if {$mode eq "shift"} {
     set period 10000
 } else {
     set clock dsp_clk
-    set period 903.3
+    set period $dsp_period
 }
 create_clock -name $clock -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks $clock]

@@ -10,13 +10,20 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set functional [expr {$mode in {func flow}}]
 set scan [expr {$mode in {shift flow}}]
 
+# SPEED GRADE
+# dsp_clk's period in ps: 853.3 for the 1.171875 GHz grade (56.25 GBd a lane), the default, which the
+# layout is built and signed off at; DSP_PERIOD_PS=903.3 times the same layout at the 1.107 GHz grade.
+set dsp_period 853.3
+if {[info exists ::env(DSP_PERIOD_PS)]} {
+    set dsp_period $::env(DSP_PERIOD_PS)
+}
+
 # CLOCKS
 # The PHY makes dsp_clk from its ref_clk and drives the tree from its dsp_clk pin. The port's clock
 # times the PHY's own checks, which its views give against ref_clk. dsp_clk is generated at the PHY's
 # dsp_clk pin: with the port's clock carried through the PHY, the timer ends the common part of every
 # dsp_clk path at ref_clk, the reference of those checks, and removes no pessimism of the 300 to 450 ps
 # of tree below it. Both run in shift too, where they clock the PHY alone.
-set dsp_period 903.3
 create_clock -name phy_refclk -period $dsp_period [get_ports phy_refclk]
 create_generated_clock -name dsp_clk -source [get_ports phy_refclk] -master_clock phy_refclk -divide_by 1 \
     [get_pins u_phy/dsp_clk]

@@ -17,8 +17,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.9033,
-   "target_ns": 0.9033
+   "period_ns": 0.8533,
+   "target_ns": 0.8533
   }
  ],
  "reset": {

@@ -37,13 +37,15 @@ lane-power-estimate: $(POWER_STAGE_DIR)/power.rpt
 # estimates count it. The run must end in the bench's own pass line, as in the bench's runs.
 # $(call workload_dump,DIR,SOURCES)
 define workload_dump
-$(1)/obj/power_dump: $(2) design.json tb/bench.mk
+$(1)/obj/power_dump: $(2) tb/bench.mk
 	@mkdir -p $(1)
 	$$(BENCH_VERILATOR) --trace -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
 		--Mdir $(1)/obj --top-module power_dump -o power_dump $(2) \
 		> $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
 
-$(1)/lane3.vcd: $(1)/obj/power_dump
+# The dump follows the bench's clock, which the design file gives, as well as the bench.
+$$(eval $$(call content_stamp,$(1)/workload.stamp,$(1)/obj/power_dump design.json,period_ns=$$(BENCH_PERIOD_NS)))
+$(1)/lane3.vcd: $(1)/workload.stamp
 	$(1)/obj/power_dump +test=workload +period_ns=$$(BENCH_PERIOD_NS) +dump=$$@ \
 		> $(1)/workload.log 2>&1 || { tail -30 $(1)/workload.log; exit 1; }
 	@last=$$$$(grep -v -e '^FIGURE ' -e '^- ' -e '^[[:space:]]*$$$$' $(1)/workload.log | tail -1); \

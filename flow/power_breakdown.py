@@ -35,7 +35,8 @@ PORT_UNITS = [
 REPAIR_BUFFERS = ["rebuffer*", "hold*", "input*", "output*", "split*", "wire*", "load_slew*"]
 PHYSICAL_CELLS = ["FILLER*", "DECAP*", "TAPCELL*"]
 CLOCK_PORT = "clk"
-CLOCK_HZ = 1.107e9
+PERIOD_FIGURE = "period_clk_ns"
+CLOCK_HZ = None
 TOLERANCE = 0.02
 FIGURES = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
            "internal_power_mw", "switching_power_mw", "leakage_power_mw"]
@@ -196,6 +197,11 @@ def breakdown(arguments):
     if missing:
         raise InputError(f"{report_path} has no figure {', '.join(missing)}")
     report = {name: float(figures[name]) for name in FIGURES}
+    # The lane's clock follows the speed grade that sign-off ran at.
+    if not isinstance(figures.get(PERIOD_FIGURE), (int, float)) or figures[PERIOD_FIGURE] <= 0:
+        raise InputError(f"{report_path} has no figure {PERIOD_FIGURE}")
+    global CLOCK_HZ
+    CLOCK_HZ = 1e9 / float(figures[PERIOD_FIGURE])
     power = read_instances(os.path.join(arguments.signoff, "power", "instances.tsv"),
                            ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"])
     activity = read_activity(os.path.join(arguments.signoff, "activity", "activity.tcl"))

@@ -43,7 +43,8 @@ set worst_setup [report_corners groute_repaired {slow fast} $report]
 report_insertion groute_repaired $report
 
 # Detailed routing takes a layout that nearly meets timing, within 3% of the period.
-if {$worst_setup < -0.03 * 903.3} {
+set period [get_property [get_clocks phy_refclk] period]
+if {$worst_setup < -0.03 * $period} {
     error "setup misses by $worst_setup ps on global routes"
 }
 

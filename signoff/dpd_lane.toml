@@ -1,5 +1,13 @@
 include = "signoff/dpd_lane.limits.toml"
+design = "$design"
+
+# Speed grade. The default is the 1.171875 GHz grade (dsp_clk 853.3 ps), at which the layout is signed
+# off. make signoff-base-grade times the same layout at 1.107 GHz with -D design= a copy of the design
+# file whose clock is 0.9033 ns (the bench and its workload take their clock from it) and
+# -D dsp_period_ps=903.3 (the constraints').
+[vars]
 design = "designs/dpd_lane.json"
+dsp_period_ps = "853.3"
 
 [files]
 synth = "build/dpd_lane/synth.v"
@@ -9,10 +17,12 @@ gds = "build/dpd_lane/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_lane.sdc"]
+vars = { DSP_PERIOD_PS = "$dsp_period_ps" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dpd_lane.sdc"]
+vars = { DSP_PERIOD_PS = "$dsp_period_ps" }
 
 # The lane is tested where it stands in the top, so the top's macros need their models here too.
 [[macro]]
@@ -56,8 +66,8 @@ against = "pin"
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_pct = [0, 50]
+output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
@@ -84,3 +94,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 figure = "lane_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 13.5
+
+# Release 1.5's speed grade: dsp_clk at 1.171875 GHz. The locked limit gives the longest period, so the
+# grade is held here.
+[[goal]]
+figure = "period_clk_ns"
+max = 0.8533

@@ -11,7 +11,7 @@ module lane_swap_tb;
   localparam int EDGES = 8192;                // bench records, indexed by edge
   localparam int ACK_LIMIT = 16;              // edges a request may wait for cfg_ack
   localparam int DETAIL_LIMIT = 3;            // detailed FAIL lines per tag
-  localparam realtime PERIOD = 0.9033ns;
+  localparam realtime PERIOD = 0.8533ns;
 
   // LANE REGISTER BUS
   localparam logic [11:0] ADDRESS_SEG_DELAY = 12'h000;

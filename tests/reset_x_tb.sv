@@ -2,7 +2,7 @@
 module reset_x_tb;
 
   // CLOCKS
-  localparam realtime DSP_PERIOD = 0.9033ns;
+  localparam realtime DSP_PERIOD = 0.8533ns;
   localparam realtime BUS_PERIOD = 2.5ns;
   localparam realtime BUS_OFFSET = 0.37ns;    // keeps hclk edges off dsp_clk edges
 
