@@ -10,7 +10,8 @@ Rows E1 to E5 come from a reading of the release 1.3 change (a functional ECO in
 against the sign-off command's own description and the project's scripts, before that work; the
 make targets that cover them are those of its release commit a9afd08. Rows P1 to P9 come from the
 release 1.4 change (revision 2 in the sources and the lane's power recovery, plan, Power recovery
-of release 1.4).
+of release 1.4). Rows G1 to G5 come from a reading of the release 1.5 change (the 1.171875 GHz
+speed grade, plan, Speed grade of release 1.5) before that work.
 
 Bench runs are named as in the testbench (workload, swap, delays, calibration,
 conflicts, saturation, ahb_errors, dsp_reset, dsp_pulse and hclk_reset). The CI
@@ -320,3 +321,47 @@ not exist yet is marked as not yet run.
      - a9afd08 rebuilt beside such a lock: lock, design and bench pass for all three
        configurations and the lane, top and ECO DEF and GDS equal release 1.3's recorded
        sha256; beside today's lock its lock check fails on tb/
+   * - G1
+     - Only the constraints move to 853.3 ps. The bench takes its clock from the design file
+       (0.9033 ns), so the workload runs 5.9% slower than the mode that power signs off: power
+       fails at both levels, and the lane's goal is read at 1.107 GHz activity, about 0.7 mW
+       low.
+     - high
+     - The design files, the bench's clock, the synthesis workload dump (whose stamp now holds
+       the bench's period) and the constraints all run at the grade's period. The 1.107 GHz run
+       takes copies of the design files made by ``flow/grade_design.py``, chosen by the
+       configurations' ``[vars]``, and the top's run takes the lanes' power from the lane's run at
+       that grade.
+     - whole sign-off of both levels at 853.3 ps; ``make signoff-base-grade``
+       (runs/release-1.5.rst)
+   * - G2
+     - The lane's own ``*`` port entry asks for 0.45 ns, but half of 853.3 ps is 426.65 ps, so
+       every north and west port fails its input and output delay and the lane cannot pass.
+     - high
+     - The entry is 50% of the period (``input_pct``, ``output_pct``), which holds at both
+       grades and in shift; the partition budgets document says how far each budget moved.
+     - lane sign-off's sdc check at 853.3 ps and at 903.3 ps
+   * - G3
+     - A first look that runs ``make flat-timing`` after the period edit lays both levels out
+       again, since the stage stamps hash the constraints, and reports on new layouts instead of
+       release 1.4's.
+     - medium
+     - The first look ran the flat timing script and sign-off's timing directly on release 1.4's
+       databases, and recorded the sha256 of both final DEF files before and after (unchanged).
+     - runs/release-1.5.rst, First look
+   * - G4
+     - A 1.107 GHz run with ``--record`` writes period 0.9033 over 0.8533 in runs/signoff.csv, and
+       the clean make signoff and ``--release`` then fail the record check at both levels.
+     - medium
+     - ``make signoff-base-grade`` runs without ``--record``; runs/signoff.csv keeps the whole runs
+       at 853.3 ps, recorded before ``--release``.
+     - clean make signoff and ``--release`` of the release commit (not yet run)
+   * - G5
+     - Scaling ``CAL_DELAY`` by 903.3/853.3 treats the PHY's latency, which is whole edges at
+       either grade, as a fixed time: with 30 edges in the PHY and 2 ns of optics the setting
+       stays 32 at both grades, and scaling gives 34, so every sample is stamped two window
+       cycles early and added into the wrong context (the fault of R3).
+     - medium
+     - The setting is the PHY's latency in edges plus the optics delay divided by the period,
+       rounded to an edge; the PHY's latency in edges is an assumption for the analog team.
+     - integration notes, CAL_DELAY at each speed grade; PHY views, assumptions

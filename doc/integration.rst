@@ -77,15 +77,15 @@ Clocks
      - Notes
    * - ``phy_refclk``
      - ``phy_refclk`` (in)
-     - 903.3 ps
+     - 853.3 or 903.3 ps
      - the PHY's reference, from which it makes ``dsp_clk``
    * - ``dsp_clk``
      - the PHY's ``dsp_clk`` pin
-     - 903.3 ps
-     - 1.107 GHz, sourced by the PHY inside the block
+     - 853.3 or 903.3 ps
+     - 1.171875 or 1.107 GHz, sourced by the PHY inside the block
    * - ``enc_clk``
      - ``enc_clk`` (out)
-     - 903.3 ps
+     - 853.3 or 903.3 ps
      - ``dsp_clk`` forwarded to the encoder, ``scan_clk`` in shift mode
    * - ``hclk``
      - ``hclk`` (in)
@@ -98,6 +98,40 @@ Clocks
 
 ``phy_refclk`` must run whenever the block is in use or in reset, because ``dsp_clk``
 comes from it. Every clock takes 30 ps of setup and 10 ps of hold uncertainty.
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two speed grades. It is built and signed off at 1.171875 GHz
+(853.3 ps, 56.25 GBd a lane), and the same layout is timed at 1.107 GHz (903.3 ps,
+53.1 GBd). Only the period of ``phy_refclk``, ``dsp_clk`` and ``enc_clk`` differs.
+The latency stays 6 cycles, the port budgets of ingress and AHB-Lite are the same, and
+the PHY's windows are the same in ps. The block's constraints take the period in ps from
+the environment variable ``DSP_PERIOD_PS`` and default to 853.3. Partition port budgets
+gives every figure that follows the period at both grades, and ``CAL_DELAY`` needs its
+own setting at each grade (CAL_DELAY at each speed grade).
+
+.. list-table:: Power at the workload (TT), layout built at 853.3 ps
+   :header-rows: 1
+
+   * - Grade
+     - Block
+     - Each lane
+     - Top's own cells
+   * - 1.171875 GHz (853.3 ps)
+     - 193.8 mW
+     - 24.59 mW
+     - 4.066 mW
+   * - 1.107 GHz (903.3 ps)
+     - open (below)
+     - 23.74 mW
+     - 3.854 mW
+
+Both rows include the PHY's 60 mW and the SRAMs at 3 mW each. The 853.3 ps row is the whole
+sign-off of release 1.5's layouts; the 903.3 ps row is ``make signoff-base-grade`` on the same
+layouts. Its top run counted the lanes by their Liberty alone (94.3 mW for the block), not by the
+lane's run at that grade, so the block's figure at 903.3 ps is still open. The figures of release 1.4
+under Supplies are those of its own layout at 1.107 GHz.
 
 Constraints at chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,6 +342,99 @@ out anew from them. Firmware tells the two revisions apart by ``ID``.
   should clear it and repeat the windows of that run.
 - The bit counts only the 256 captured cycles, and ``dsp_rst_n`` clears it
   (interface specification, Capture without valid).
+
+CAL_DELAY at each speed grade
+-----------------------------
+
+``CAL_DELAY`` counts ``dsp_clk`` edges from the edge at which the PHY takes a cycle's
+drive codes to the edge after which it drives the photodiode sample that measured them
+(interface specification, Stamping). The sequencer adds its fixed term of 9 edges
+(``STAMP_FIXED``) itself, so the setting holds only what lies outside the block, in two
+parts that behave differently when the period changes:
+
+- the PHY's own latency, N_PHY edges, a whole number at either grade (Transmit PHY
+  views, Latency),
+- the optics delay t_opt from the modulator to the tap photodiode, a fixed time.
+
+At a period T the setting is therefore::
+
+    CAL_DELAY = N_PHY + round(t_opt / T)
+
+with t_opt / T rounded to the nearest edge. Firmware must compute the setting for the
+grade in use and never scale the setting of one grade by the ratio of the periods.
+Scaling treats N_PHY as a time. With 30 edges in the PHY and 2 ns of optics the setting
+is 32 at both grades, while 32 x 903.3 / 853.3 = 33.9 rounds to 34, so every sample would
+be stamped two window cycles early and added into an unrelated context (Design review, R3 and G5).
+
+.. list-table:: ``CAL_DELAY`` for N_PHY = 30 edges
+   :header-rows: 1
+
+   * - t_opt
+     - t_opt / T at 903.3 ps
+     - ``CAL_DELAY`` at 903.3 ps
+     - t_opt / T at 853.3 ps
+     - ``CAL_DELAY`` at 853.3 ps
+   * - 0 ns
+     - 0
+     - 30
+     - 0
+     - 30
+   * - 0.5 ns
+     - 0.554
+     - 31
+     - 0.586
+     - 31
+   * - 1.0 ns
+     - 1.107
+     - 31
+     - 1.172
+     - 31
+   * - 1.5 ns
+     - 1.661
+     - 32
+     - 1.758
+     - 32
+   * - 2.0 ns
+     - 2.214
+     - 32
+     - 2.344
+     - 32
+   * - 2.5 ns
+     - 2.768
+     - 33
+     - 2.930
+     - 33
+   * - 3.0 ns
+     - 3.321
+     - 33
+     - 3.516
+     - 34
+   * - 3.5 ns
+     - 3.875
+     - 34
+     - 4.102
+     - 34
+   * - 4.0 ns
+     - 4.428
+     - 34
+     - 4.688
+     - 35
+   * - 4.5 ns
+     - 4.982
+     - 35
+     - 5.274
+     - 35
+   * - 5.0 ns
+     - 5.535
+     - 36
+     - 5.860
+     - 36
+
+For another N_PHY the settings shift by the difference. At 3.0 and 4.0 ns of optics the
+two grades need settings one edge apart. Where t_opt / T lies close to a half edge, the
+optics delay must be known more closely than its distance from that half edge before
+the rounding can be trusted. For example, 3.0 ns at 853.3 ps is 3.516 edges, only
+13.45 ps (3,000 - 3.5 x 853.3) past the half edge.
 
 Hand-off views
 --------------

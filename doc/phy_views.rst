@@ -77,7 +77,9 @@ Timing
 
 All timing is given against ``ref_clk``, with the fixed delay from ``ref_clk`` to
 ``dsp_clk`` that the table states. The windows at the ``dsp_clk`` pin are those of the
-specification and are the same at every corner.
+specification and are the same at every corner. They are also the same at both speed
+grades, 1.107 GHz (903.3 ps, 53.1 GBd a lane) and 1.171875 GHz (853.3 ps, 56.25 GBd),
+because the views give every figure in ps and none of them as a share of the period.
 
 =================================  ==================================================
 Item                               Value
@@ -96,7 +98,87 @@ Limits                             100 ps transition at inputs, 20 fF load at ou
 
 For our drive registers this means that data must reach a PHY pin no earlier than
 210 ps after the ``dsp_clk`` edge at FF (hold and 10 ps of uncertainty), and no later
-than 1,008.3 ps after it at SS (903.3 + 180 - 45 - 30 ps).
+than 1,008.3 ps after it at SS (903.3 + 180 - 45 - 30 ps), or 958.3 ps at 853.3 ps.
+
+Margins at both grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's constraints count the PHY ports from the lane's ``clk`` pin, which the
+pre-tree reaches 60 ps (FF) to 150 ps (SS) after the PHY's ``dsp_clk`` pin. With T the
+period:
+
+- A drive code launched on edge N must reach the PHY pin no later than
+  T + 180 - 45 - 30 - 150 = T - 45 ps after edge N at the lane's ``clk`` pin (SS, late
+  pre-tree). This covers the lane's own tree to the drive register, its clock to output
+  and the wire across the halo.
+- It must change no earlier than 180 + 20 + 10 - 60 = 150 ps after that edge (FF, early
+  pre-tree).
+- A photodiode sample switches 150 - 150 = 0 ps (late pre-tree) to 150 - 60 = 90 ps
+  (early pre-tree) after the lane's ``clk`` pin. For setup, the lane's input path to its
+  sample register has T - 90 - 30 = T - 120 ps plus that register's own clock arrival.
+- For hold, the sample may switch 0 ps after the ``clk`` pin, so the input path must be
+  longer than the sample register's clock arrival plus 10 ps and the register's hold
+  time. Hold therefore does not depend on the period, and it is repaired in the lane's
+  input path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin, from the lane's ``clk`` pin
+     - At 903.3 ps
+     - At 853.3 ps
+     - Moved
+     - Slack at 903.3 ps
+     - Slack at 853.3 ps
+   * - drive codes, latest arrival at the PHY pin (setup, SS)
+     - 858.3 ps
+     - 808.3 ps
+     - -50.0 ps
+     - 245.0 ps
+     - 195.0 ps
+   * - drive codes, earliest change at the PHY pin (hold, FF)
+     - 150 ps
+     - 150 ps
+     - 0
+     - 36.5 ps
+     - 36.5 ps
+   * - photodiode samples, input path to the sample register (setup, SS)
+     - 783.3 ps
+     - 733.3 ps
+     - -50.0 ps
+     - 464.2 ps
+     - 414.2 ps
+   * - photodiode samples, earliest switching (hold, FF)
+     - 0 ps
+     - 0 ps
+     - 0
+     - 27.7 ps
+     - 27.7 ps
+
+Counted from the PHY's own pin, a drive code must arrive between 210 ps and T + 105 ps
+after the edge that launched it, a span of T - 105 ps, that is 798.3 ps at 903.3 ps and
+748.3 ps at 853.3 ps. The PHY's capture window itself (45 ps setup, 20 ps hold) is the
+same at both grades, so the faster grade takes all of its 50.0 ps from our setup side.
+The slacks are the worst at the PHY ports of the layout built at 853.3 ps (release 1.5), read by
+``flow/phy_margins.sh`` from the lane's whole sign-off run at 853.3 ps and from its run at
+903.3 ps (``make signoff-base-grade``), setup at SS and hold at FF.
+
+Latency
+-------
+
+The PHY's own latency is counted as ``CAL_DELAY`` counts (interface specification,
+Stamping): ``dsp_clk`` edges from the edge at which the PHY takes a cycle's drive codes
+to the edge after which it drives the photodiode sample that measured them, less the
+optics delay between the modulator and the tap photodiode. We take it to be a whole
+number of edges, N_PHY, the same at both speed grades, because we assume that the PHY
+registers the codes, converts the sample and presents it on ``dsp_clk``. The optics
+delay, in contrast, is a time, and its share of ``CAL_DELAY`` changes with the period
+(Integration notes, CAL_DELAY at each speed grade).
+
+The specification gives no figure for N_PHY. The testbench's model of the PHY delays
+each sample by a whole number of edges that every calibration run sets equal to its
+``CAL_DELAY`` (runs use 0 to 37), with no optics delay. We plan with N_PHY = 30 edges,
+and the analog team must give the true count.
 
 Supply
 ------
@@ -220,6 +302,18 @@ are made again.
      - a 12-bit sample every 8 cycles, all four lanes in the same cycle, ``pd_valid``
        high for that cycle only
      - given by the specification
+   * - Timing at 56.25 GBd
+     - at 853.3 ps (1.171875 GHz) the PHY captures 180 ps after its ``dsp_clk`` pin
+       with 45 ps setup and 20 ps hold, ``pd`` and ``pd_valid`` switch 150 ps after it,
+       and ``ref_clk`` to ``dsp_clk`` is 100 ps, all as at 903.3 ps. No figure scales
+       with the period
+     - assumed by us
+   * - Latency
+     - N_PHY whole ``dsp_clk`` edges from taking a cycle's drive codes to the edge after
+       which the sample that measured them is driven, optics excluded, the same count
+       at 903.3 and 853.3 ps. We plan with 30 edges. To confirm: that the count is whole
+       and does not change with the period, and its value
+     - assumed by us
    * - Input loads
      - 1 fF on each ``drv`` and ``trim`` pin, 2 fF on ``ref_clk``
      - assumed by us

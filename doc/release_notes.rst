@@ -163,3 +163,19 @@ stage estimate reads combinational logic 41% high, so logic measures are judged 
 power of a routed lane. Synthesis is tuned to the workload's activity; traffic with other
 statistics is not measured. The open items of release 1.2 stand but for the decap figure: a lane
 now holds a sixth of what a step from idle would need.
+
+Release 1.5, commit 7c8c109 (not yet signed off)
+------------------------------------------------
+
+The 1.171875 GHz speed grade (``dsp_clk`` 853.3 ps, 56.25 GBd a lane) at release 1.4's outline,
+pins, latency and function, with one layout for both grades (plan, Speed grade of release 1.5;
+runs/release-1.5.rst). The constraints take the period from ``DSP_PERIOD_PS`` (853.3 ps by default);
+each level's configuration holds the grade as a goal; the lane's own port entry is 50% of the
+period; ``make signoff-base-grade`` times the layouts at 903.3 ps. No RTL or floorplan change.
+
+Measured: whole sign-off of both levels at 853.3 ps with the goals met, SIGNOFF PASS (lane setup
++33.8 ps, top +52.6 ps, flat +39.9 ps; hold +6.6, +8.2, +10.1 ps; lane cells 12.056 mW against
+13.5 mW); at 903.3 ps every check run passed (lane +58.8 ps, top +102.6 ps).
+
+Open: the clean ``make signoff`` and ``--release`` of the release commit were not run to their end;
+the block's power at 903.3 ps does not yet take the lanes' power from the lane's run at that grade.

@@ -229,6 +229,15 @@ Runs that decided something:
    * - Whole sign-off of both levels with --record, 39c899f
      - lane SIGNOFF PASS (28), top SIGNOFF PASS (29); runs/signoff.csv recorded
      - runs/release-1.4.rst
+   * - Release 1.4's layouts timed at 853.3 ps, not rebuilt (first look)
+     - lane +22.7, top +40.7, flat +28.8 ps setup; no failing endpoint; DEF sha256 unchanged
+     - runs/release-1.5.rst
+   * - Whole sign-off of both levels at 853.3 ps with --record, 7c8c109
+     - lane SIGNOFF PASS (28, cells 12.056 mW), top SIGNOFF PASS (29); runs/signoff.csv recorded
+     - runs/release-1.5.rst
+   * - Same layouts at 903.3 ps (make signoff-base-grade), not recorded
+     - lane and top PARTIAL with none failed; setup +58.8 / +102.6 ps; block power open
+     - runs/release-1.5.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where

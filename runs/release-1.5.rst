@@ -91,3 +91,171 @@ Classes with more than 200 ps of slack are left out here.
     sequencer                  40.7    143      1     0.0   18  778.5    4.0    -0.5   0
 
 The causes and measures taken from these are in the plan.
+
+Measure 1: the period through the flow
+--------------------------------------
+
+Commit 2d51f37 gave the flow the period: constraints at 853.3 ps by default, the design files,
+the own benches and the synthesis workload dump at 0.8533 ns. The dump's rule had hashed only the
+bench's sources, so the first rebuild reused the 0.9033 ns dump; its stamp now holds the bench's
+period, and the lane was rebuilt from a fresh dump (its log reads 0.8533 ns). Nothing else in the
+flow changed: same floorplan, settings and repair margins. Measures 2 and 3 of the plan were not
+needed and were not taken.
+
+.. list-table:: Expected against measured
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Expected (plan)
+     - Measured
+   * - Lane setup, sign-off
+     - at least +20 ps
+     - +33.8 ps (flow's own ECO stage +30.3 ps)
+   * - Top setup, sign-off
+     - at least +25 ps
+     - +52.6 ps (flow +31.9 ps)
+   * - Flat setup, flow's extraction
+     - at least +25 ps
+     - +39.9 ps (func), +30.4 ps (shift)
+   * - Lane cells' power (goal, 13.5 mW)
+     - 12.57 mW from the clock, at most 12.8 mW with repair
+     - 12.056 mW
+   * - Cells, lane synthesized
+     - under 1% more
+     - 20,743 against 20,363 (+1.9%)
+   * - SLVT
+     - under 2%
+     - 0.53% (593 of 111,412, flat)
+   * - Hold, lane / top / flat
+     - about as before
+     - +6.6 / +8.2 / +10.1 ps (release 1.4: +7.5 / +8.7 / +10.1)
+
+Classes after (``make timing-classes`` on the two whole runs at 853.3 ps, worst setup in ps, before
+in brackets): lane reset fan-out from ``rst_n`` +34.7 (+23.4), 72 endpoints under 50 ps (516);
+lane map lookup +450.4 at the lane's own level, +116.2 flat (+78.0); top correlator +52.6 (+50.8);
+sequencer's window counter +91.8 (+40.7); top reset register fan-out +146.3 (+73.5). No endpoint
+fails and TNS is 0 at every level.
+
+The lane's cells drew less than the clock ratio predicts (12.06 mW against 11.87 x 1.059 =
+12.57 mW); its energy a cycle fell 4.1% (10.29 pJ against 10.72 pJ). Synthesis priced switching by
+a workload dump taken at the new period, and repair at the new period chose other cells; the
+breakdown of ``make lane-power-breakdown`` on the new run passed (groups within 2% of sign-off),
+and the split of the change between the two was not measured.
+
+Whole sign-off at 853.3 ps (working build of commit 2d51f37, recorded in commit 7c8c109)
+----------------------------------------------------------------------------------------
+
+- ``signoff run -j 8 signoff/dpd_lane.toml --record``: SIGNOFF PASS (28 passed), goals
+  period_clk_ns 0.8533 <= 0.8533 and lane_cell_power_mw 12.056 <= 13.5.
+- ``signoff run -j 8 signoff/dpd_top.toml --record``: SIGNOFF PASS (29 passed), goal
+  period_phy_refclk_ns 0.8533 <= 0.8533; levels read the lane's run above.
+- Own checks on the same build, each passing: flat-timing and its bad cases, lane-check and its 17
+  bad cases (after the 130 um outline's pattern was widened to 51.4%, which the larger lane gives),
+  both lane scan simulations and bad cases, reset-x-check and bad cases, lane-swap-check and its 7
+  bad cases, lane-power-breakdown and bad cases, spare-list-check (after the lists were made anew:
+  lane 750 and top 896 spares, all free), spare-spread, spare-nearest and their bad cases,
+  decap-cells.
+
+Layouts (sha256, working build, and the same in a clean clone of 7c8c109 rebuilt by
+``make signoff``'s own flow):
+
+- lane final.def ``b36fd3ddb63b953175a27392baffe3125c57056861803bf1efc121a981c1c6fa``
+- lane final.gds ``b862f511b575c09f6252a82e3a176f3bc9b0ac49ef9e07bd2668972309450b33``
+- top final.def ``8ecb28efbac1df1f7b7b8a37956b3def39f6d7118aab19ef961ac9e385b3d700``
+- top final.gds ``ea60ee095217a0dc7274c5f4e8a88cc82f3f32c3610c2c32e45fd658f4d418db`` (working
+  build; the clean clone was stopped before its top GDS)
+
+Figures beside release 1.4
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.4 (903.3 ps)
+     - 1.5 (853.3 ps)
+     - Change
+   * - Lane cells' power (TT, workload)
+     - 11.873 mW
+     - 12.056 mW
+     - +1.5%
+   * - Lane energy a cycle, cells
+     - 10.72 pJ
+     - 10.29 pJ
+     - -4.1%
+   * - Lane power_mw
+     - 24.066 mW
+     - 24.594 mW
+     - +2.2% (SRAMs' Liberty power follows the clock)
+   * - Block power_mw
+     - 190.46 mW
+     - 193.77 mW
+     - +1.7%
+   * - Block energy a cycle
+     - 172.0 pJ
+     - 165.3 pJ
+     - -3.9%
+   * - Top's own cells
+     - 3.727 mW
+     - 4.066 mW
+     - +9.1% (clock +5.9%; the rest not split)
+   * - Setup lane / top / flat
+     - +47.7 / +90.7 / +78.8 ps
+     - +33.8 / +52.6 / +39.9 ps
+     - 50 ps less period
+   * - Hold lane / top / flat
+     - +7.5 / +8.7 / +10.1 ps
+     - +6.6 / +8.2 / +10.1 ps
+     -
+   * - Insertion (flat, SS)
+     - 440.6 ps
+     - 450.9 ps
+     - +2.3% (tree rebuilt)
+   * - Lane port registers from their mean
+     - 6.8 ps
+     - 10.1 ps
+     - limit 42.7 ps
+   * - Lane cells synthesized / placed
+     - 20,363 / 23,946
+     - 20,743 / 24,853
+     - +1.9% / +3.8% (repair at the shorter period)
+   * - SLVT
+     - 0.60%
+     - 0.53%
+     -
+   * - Mutants (lane, top)
+     - 97/95%, 97/95%
+     - 97/95%, 97/95%
+     -
+
+Base grade: the same layouts at 903.3 ps
+----------------------------------------
+
+``make signoff-base-grade`` in the working build of commit 7c8c109 (layouts as above), never
+recorded: each level ``--only bench,timing,power,ir`` with ``-D design=`` a copy of its design file
+at 0.9033 ns (``flow/grade_design.py``) and ``-D dsp_period_ps=903.3``; the bench's workload log
+reads "dsp clock period 0.9033 ns" and the effective constraints ``create_clock ... -period
+0.903300``.
+
+- Lane: SIGNOFF PARTIAL (11 passed, none failed). Setup +58.8 ps, hold +6.6 ps, latency 6 and 48
+  symbols a cycle, power_mw 23.741 mW, cells 11.548 mW, IR 0.275%. PHY ports (``flow/phy_margins.sh``):
+  drive codes setup +245.0 / hold +36.5 ps, photodiode samples +464.2 / +27.7 ps (at 853.3 ps:
+  +195.0 / +36.5 and +414.2 / +27.7).
+- Top: SIGNOFF PARTIAL (11 passed, none failed). Setup +102.6 ps, hold +8.2 ps, latency 6 (spread
+  0), top's own cells 3.854 mW, IR 1.471%. Its power_mw of 94.3 mW counts the lanes by their Liberty
+  alone: with ``--only`` and no levels check, the top did not take the lanes' power from the lane's
+  run named by ``-D lane_report=``, so the block's power at 903.3 ps is open. The lane's run at that
+  grade cannot be whole with SIGNOFF PASS, since the grade's goal (period at most 0.8533 ns) fails
+  there by design.
+
+Not run
+-------
+
+- The clean ``make signoff`` of the release commit and ``signoff run --release`` of both levels with
+  the lock compared: a clean clone of 7c8c109 had rebuilt both levels (lane DEF and GDS and top DEF
+  equal to the working build's) and begun the lane's sign-off when it was stopped, to keep the
+  session's landing time. Until those runs pass, release 1.5 is not signed off.
+- The block's power at 903.3 ps from the lane's run at that grade (above).
+- The long bench runs at 853.3 ps (they run in ``make signoff``).
