@@ -13,16 +13,8 @@ foreach file [list $run/layout/final.v $run/parasitics/$corner.spef] {
 }
 
 # LIBRARIES
-set libdir $::env(PLATFORM_DIR)/lib/NLDM
-foreach flavor {RVT LVT SLVT} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $libdir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_${date}.lib.gz
-    }
-    read_liberty $libdir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
-}
-foreach sram {fakeram7_64x256 fakeram_256x128} {
-    read_liberty $libdir/$sram.lib
-}
+source flow/sta_libraries.tcl
+read_kit_libraries $corner {fakeram7_64x256 fakeram_256x128}
 
 # DESIGN
 set ::clock_tree_built 1

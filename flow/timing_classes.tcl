@@ -6,7 +6,6 @@ set out $::env(CLASS_OUT)
 set lane_run $::env(CLASS_LANE_RUN)
 set top_run $::env(CLASS_TOP_RUN)
 set lane_views $::env(CLASS_LANE_VIEWS)
-set platform $::env(PLATFORM_DIR)
 set ::env(SIGNOFF_MODE) func
 
 # INPUTS
@@ -25,16 +24,8 @@ foreach file $inputs {
 }
 
 # LIBRARIES
-set libdir $platform/lib/NLDM
-foreach flavor {RVT LVT SLVT} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $libdir/asap7sc7p5t_${group}_${flavor}_SS_nldm_${date}.lib.gz
-    }
-    read_liberty $libdir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
-}
-foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram_256x128} {
-    read_liberty $libdir/$sram.lib
-}
+source flow/sta_libraries.tcl
+read_kit_libraries SS {fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram_256x128}
 read_liberty views/dpd_txphy_ss.lib
 if {$level eq "top"} {
     read_liberty $lane_views/dpd_lane_ss.lib
