@@ -157,6 +157,22 @@ Whole sign-off at 853.3 ps (working build of commit 2d51f37, recorded in commit 
   lane 750 and top 896 spares, all free), spare-spread, spare-nearest and their bad cases,
   decap-cells.
 
+Excerpt of the two reports (verdict and goals)::
+
+    PASS  goals        3 of 3 items passed
+        die_area_um2 13098 (at most 13098)
+        lane_cell_power_mw 12.056 (at most 13.5)
+        period_clk_ns 0.8533 (at most 0.8533)
+    SIGNOFF PASS dpd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  goals        5 of 5 items passed
+        bench_lane_symbols_per_cycle 48 (at least 48)
+        bench_latency_cycles 6 (at most 7)
+        bench_latency_spread_cycles 0 (at most 0)
+        die_area_um2 1.1777e+05 (at most 1.1777e+05)
+        period_phy_refclk_ns 0.8533 (at most 0.8533)
+    SIGNOFF PASS dpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Layouts (sha256, working build, and the same in a clean clone of 7c8c109 rebuilt by
 ``make signoff``'s own flow):
 
@@ -165,6 +181,8 @@ Layouts (sha256, working build, and the same in a clean clone of 7c8c109 rebuilt
 - top final.def ``8ecb28efbac1df1f7b7b8a37956b3def39f6d7118aab19ef961ac9e385b3d700``
 - top final.gds ``ea60ee095217a0dc7274c5f4e8a88cc82f3f32c3610c2c32e45fd658f4d418db`` (working
   build; the clean clone was stopped before its top GDS)
+
+Pictures of both routed layouts (doc/images, ``make pictures``) are of this build.
 
 Figures beside release 1.4
 --------------------------
