@@ -1,14 +1,16 @@
-include = "signoff/dpd_top.limits.toml"
+include = ["signoff/dpd_top.limits.toml", "$grade"]
 design = "$design"
 
 # Speed grade. The default is the 1.171875 GHz grade (dsp_clk 853.3 ps), at which the layout is signed
-# off. make signoff-base-grade times the same layout at 1.107 GHz with -D design= a copy of the design
-# file whose clock is 0.9033 ns, -D dsp_period_ps=903.3 and -D lane_report= the lane's own run at that
-# grade, from which the lanes' power is taken.
+# off; its goal is in signoff/dpd_top.grade.toml. make signoff-base-grade times the same layout at
+# 1.107 GHz with -D design= a copy of the design file whose clock is 0.9033 ns, -D dsp_period_ps=903.3
+# and -D grade= a file that flow/grade_lane_power.py writes from the lane's own run at that grade: the
+# grade's goal, and the lanes' power as the lane macro's own figure, since without a whole lane run at
+# that grade the lanes would count by their Liberty views alone.
 [vars]
 design = "design.json"
 dsp_period_ps = "853.3"
-lane_report = "build/signoff/dpd_lane/report.json"
+grade = "signoff/dpd_top.grade.toml"
 
 [files]
 synth = "build/dpd_top/synth.v"
@@ -56,7 +58,7 @@ load_ff = 4.0
 
 [[macro]]
 name = "dpd_lane"
-report = "$lane_report"
+report = "build/signoff/dpd_lane/report.json"
 lef = "build/dpd_lane/dpd_lane.lef"
 gds = "build/dpd_lane/final.gds"
 lib = { slow = "build/dpd_lane/dpd_lane_ss.lib", typical = "build/dpd_lane/dpd_lane_tt.lib", fast = "build/dpd_lane/dpd_lane_ff.lib" }
@@ -161,12 +163,6 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb_slave.held_addr", "u_ahb_slave.held_write", "u_ahb_slave.held_wdata", "u_ahb_slave.hold_grace", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.req", "u_ahb_slave.rst_n_previous", "u_ahb_slave.state"]
 reason = "the assertion of the hclk reset synchronizer reaches the slave's synchronous reset at once. At the edge where it falls the slave's registers may split between their reset and their normal next state, but the reset then holds for at least two more hclk edges, at which every controlling register is set from the reset branch, and the AHB master is held in reset by the same hresetn. A request raised at that edge lasts one hclk cycle, with held registers that may be stale, and is ignored by the engine, because the dsp_clk copy of hresetn, which falls no later than the slave's reset, holds the engine's request synchronizer and edge register at 1 until two dsp_clk edges after hresetn rises, and the engine then takes no rise while its synchronized abort is low"
-
-# Release 1.5's speed grade: dsp_clk at 1.171875 GHz, generated one to one from phy_refclk at the PHY.
-# The locked limit gives the longest period, so the grade is held here.
-[[goal]]
-figure = "period_phy_refclk_ns"
-max = 0.8533
 
 # Bumps of the top's grid (Zastrugi-DPD plan, power grid): a 16 um pad every 43.2 um on each rail, fed at
 # points 2 um apart along the M9 strap under it.
