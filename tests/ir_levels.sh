@@ -63,12 +63,14 @@ for net in ("VDD", "VSS"):
 
 lane_limits = read_toml("signoff/dpd_lane.limits.toml")
 top_limits = read_toml("signoff/dpd_top.limits.toml")
-# The bumps may stand in a file that the configuration includes
+# The bumps may stand in a file that the configuration includes, whose path may name its [vars]
 def config_sources(path):
     config = read_toml(path)
     found = dict(config.get("power", {}).get("sources", {}))
     included = config.get("include", [])
+    names = config.get("vars", {})
     for name in [included] if isinstance(included, str) else included:
+        name = re.sub(r"\$(\w+)", lambda var: str(names.get(var.group(1), var.group(0))), name)
         for net, points in config_sources(name).items():
             found.setdefault(net, []).extend(points)
     return found
