@@ -332,8 +332,9 @@ not exist yet is marked as not yet run.
        takes copies of the design files made by ``flow/grade_design.py``, chosen by the
        configurations' ``[vars]``, and the top's run takes the lanes' power from the lane's run at
        that grade.
-     - whole sign-off of both levels at 853.3 ps; ``make signoff-base-grade``
-       (runs/release-1.5.rst)
+     - whole sign-off of both levels at 853.3 ps (power's period items pass); ``make
+       signoff-base-grade`` of dba4cea, whose bench reads 0.9033 ns and whose top counts the lanes
+       from the lane's run at 903.3 ps (runs/release-1.5.rst)
    * - G2
      - The lane's own ``*`` port entry asks for 0.45 ns, but half of 853.3 ps is 426.65 ps, so
        every north and west port fails its input and output delay and the lane cannot pass.
@@ -355,7 +356,9 @@ not exist yet is marked as not yet run.
      - medium
      - ``make signoff-base-grade`` runs without ``--record``; runs/signoff.csv keeps the whole runs
        at 853.3 ps, recorded before ``--release``.
-     - clean make signoff and ``--release`` of the release commit (not yet run)
+     - ``make signoff-base-grade`` in the release build of dba4cea, after its clean make signoff
+       and both ``--release`` runs, whose record checks passed (18 of 18 each); runs/signoff.csv
+       unchanged since 7c8c109 (runs/release-1.5.rst)
    * - G5
      - Scaling ``CAL_DELAY`` by 903.3/853.3 treats the PHY's latency, which is whole edges at
        either grade, as a fixed time: with 30 edges in the PHY and 2 ns of optics the setting

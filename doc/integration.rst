@@ -111,7 +111,7 @@ the environment variable ``DSP_PERIOD_PS`` and default to 853.3. Partition port 
 gives every figure that follows the period at both grades, and ``CAL_DELAY`` needs its
 own setting at each grade (CAL_DELAY at each speed grade).
 
-.. list-table:: Power at the workload (TT), layout built at 853.3 ps
+.. list-table:: Power at the workload (TT), layout built at 853.3 ps (release 1.5, commit dba4cea)
    :header-rows: 1
 
    * - Grade
@@ -123,15 +123,16 @@ own setting at each grade (CAL_DELAY at each speed grade).
      - 24.59 mW
      - 4.066 mW
    * - 1.107 GHz (903.3 ps)
-     - open (below)
+     - 189.3 mW
      - 23.74 mW
      - 3.854 mW
 
-Both rows include the PHY's 60 mW and the SRAMs at 3 mW each. The 853.3 ps row is the whole
-sign-off of release 1.5's layouts; the 903.3 ps row is ``make signoff-base-grade`` on the same
-layouts. Its top run counted the lanes by their Liberty alone (94.3 mW for the block), not by the
-lane's run at that grade, so the block's figure at 903.3 ps is still open. The figures of release 1.4
-under Supplies are those of its own layout at 1.107 GHz.
+Both rows include the PHY's 60 mW, and each SRAM at its Liberty's own power plus the 3 mW that
+the limits add to each. The 853.3 ps row is the release run of release 1.5's layouts; the 903.3 ps
+row is ``make signoff-base-grade`` on the same layouts, whose top run counts each lane with the
+power of the lane's own run at that grade. The IR drop of the top at 903.3 ps is 1.503% on VDD and
+1.488% on VSS (1.555% and 1.534% at 853.3 ps). The figures of release 1.4 under Supplies are those
+of its own layout at 1.107 GHz.
 
 Constraints at chip level
 ~~~~~~~~~~~~~~~~~~~~~~~~~

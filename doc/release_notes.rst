@@ -164,18 +164,26 @@ power of a routed lane. Synthesis is tuned to the workload's activity; traffic w
 statistics is not measured. The open items of release 1.2 stand but for the decap figure: a lane
 now holds a sixth of what a step from idle would need.
 
-Release 1.5, commit 7c8c109 (not yet signed off)
-------------------------------------------------
+Release 1.5, commit dba4cea
+---------------------------
 
 The 1.171875 GHz speed grade (``dsp_clk`` 853.3 ps, 56.25 GBd a lane) at release 1.4's outline,
 pins, latency and function, with one layout for both grades (plan, Speed grade of release 1.5;
 runs/release-1.5.rst). The constraints take the period from ``DSP_PERIOD_PS`` (853.3 ps by default);
 each level's configuration holds the grade as a goal; the lane's own port entry is 50% of the
-period; ``make signoff-base-grade`` times the layouts at 903.3 ps. No RTL or floorplan change.
+period; ``make signoff-base-grade`` times the layouts at 903.3 ps, with the top counting each lane
+at the power of the lane's own run at that grade. No RTL or floorplan change; the clock trees,
+repair and synthesis ran again at the new period.
 
-Measured: whole sign-off of both levels at 853.3 ps with the goals met, SIGNOFF PASS (lane setup
-+33.8 ps, top +52.6 ps, flat +39.9 ps; hold +6.6, +8.2, +10.1 ps; lane cells 12.056 mW against
-13.5 mW); at 903.3 ps every check run passed (lane +58.8 ps, top +102.6 ps).
+Signed off: a clean ``make signoff`` of dba4cea exited 0 (both levels SIGNOFF PASS, every own check
+and bad case, the long bench runs), and ``signoff run --release`` gave SIGNOFF PASS for dpd_lane and
+dpd_top with the lock compared and the grade's goal met. Lane setup +33.8 ps, top +52.6 ps, flat
++39.9 ps; hold +6.6, +8.2, +10.1 ps; insertion 450.9 ps; SLVT 0.53%; lane cells 12.056 mW against
+13.5 mW; block 193.8 mW. At 903.3 ps on the same layouts every check run passed: lane setup
++58.8 ps, top +102.6 ps, lane cells 11.548 mW, block 189.3 mW.
 
-Open: the clean ``make signoff`` and ``--release`` of the release commit were not run to their end;
-the block's power at 903.3 ps does not yet take the lanes' power from the lane's run at that grade.
+Open: flat timing and the own checks were not run at 903.3 ps. The lane's clock tree came out with
+half the buffers of release 1.4's at the same settings, for reasons not found; its transition at
+the registers is 36.8 ps (limit 60). The top's own cells draw 3.854 mW at 903.3 ps, 3.4% more than
+release 1.4's layout. The PHY's latency in edges, used for ``CAL_DELAY`` at each grade, is an
+assumption for the PHY's designers (doc/phy_views.rst). The open items of release 1.4 stand.

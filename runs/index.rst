@@ -235,8 +235,17 @@ Runs that decided something:
    * - Whole sign-off of both levels at 853.3 ps with --record, 7c8c109
      - lane SIGNOFF PASS (28, cells 12.056 mW), top SIGNOFF PASS (29); runs/signoff.csv recorded
      - runs/release-1.5.rst
-   * - Same layouts at 903.3 ps (make signoff-base-grade), not recorded
-     - lane and top PARTIAL with none failed; setup +58.8 / +102.6 ps; block power open
+   * - Same layouts at 903.3 ps (make signoff-base-grade), working build of 7c8c109, not recorded
+     - lane and top PARTIAL with none failed; setup +58.8 / +102.6 ps; the top counted the lanes at
+       nothing (94.3 mW)
+     - runs/release-1.5.rst
+   * - Clean make signoff of dba4cea, then --release of both levels
+     - exit 0; lane SIGNOFF PASS (29), top SIGNOFF PASS (30), lock compared, records within 2%;
+       layouts byte for byte those of 7c8c109's build
+     - runs/release-1.5.rst
+   * - make signoff-base-grade in the release build of dba4cea, not recorded
+     - lane and top PARTIAL with none failed; setup +58.8 / +102.6 ps; block 189.28 mW with each
+       lane at its own run's 23.741 mW
      - runs/release-1.5.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on

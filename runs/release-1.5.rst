@@ -138,10 +138,16 @@ sequencer's window counter +91.8 (+40.7); top reset register fan-out +146.3 (+73
 fails and TNS is 0 at every level.
 
 The lane's cells drew less than the clock ratio predicts (12.06 mW against 11.87 x 1.059 =
-12.57 mW); its energy a cycle fell 4.1% (10.29 pJ against 10.72 pJ). Synthesis priced switching by
-a workload dump taken at the new period, and repair at the new period chose other cells; the
-breakdown of ``make lane-power-breakdown`` on the new run passed (groups within 2% of sign-off),
-and the split of the change between the two was not measured.
+12.57 mW); its energy a cycle fell 4.1% (10.29 pJ against 10.72 pJ). By sign-off's classes
+(release 1.4's release run against release 1.5's whole run): clock 2.105 to 1.674 mW (-20.5%,
+where the clock alone gives +5.9%), sequential 5.194 to 5.440 mW (+4.7%), combinational 4.574 to
+4.943 mW (+8.1%). The clock tree was built anew on the new placement with the same settings and
+came out with half the buffers: 142 clock buffers and 101 leaves, most of which drive 40 to 46
+registers, against 268 and 194 leaves of mostly 19 to 21 (the builder's log gives the same leaf
+aim in both, 37.5 ps at the registers and 64 pins at most). That saved some 0.55 mW against the
+clock ratio, and the combinational cells rose more than the clock, with 3.8% more placed cells
+from repair at the shorter period. Why the builder chose larger leaves on this placement was not
+found. ``make lane-power-breakdown`` on the new run passed (groups within 2% of sign-off).
 
 Whole sign-off at 853.3 ps (working build of commit 2d51f37, recorded in commit 7c8c109)
 ----------------------------------------------------------------------------------------
@@ -180,9 +186,59 @@ Layouts (sha256, working build, and the same in a clean clone of 7c8c109 rebuilt
 - lane final.gds ``b862f511b575c09f6252a82e3a176f3bc9b0ac49ef9e07bd2668972309450b33``
 - top final.def ``8ecb28efbac1df1f7b7b8a37956b3def39f6d7118aab19ef961ac9e385b3d700``
 - top final.gds ``ea60ee095217a0dc7274c5f4e8a88cc82f3f32c3610c2c32e45fd658f4d418db`` (working
-  build; the clean clone was stopped before its top GDS)
+  build; that clean clone was stopped before its top GDS, and the release build of dba4cea below
+  gave all four the same)
 
 Pictures of both routed layouts (doc/images, ``make pictures``) are of this build.
+
+Release runs (release commit dba4cea)
+-------------------------------------
+
+The release commit is dba4cea. The commits after 7c8c109 changed no RTL, constraint or layout step:
+d080286, 0f8ed0d and 50755da are records, pictures and the own reports' library loading; 0ed0ebf
+lets the top's base-grade run take the lanes' power from the lane's run at that grade (the grade's
+goal moved into signoff/dpd_top.grade.toml, which signoff/dpd_top.toml includes by the variable
+``grade``; flow/grade_lane_power.py); dba4cea has ``make ir-levels`` read the top configuration's
+includes through its variables (it had stopped on a missing input ``$grade`` on the working build,
+seen).
+
+- A clean clone of dba4cea with an empty build folder: ``make signoff`` from 15:26 to 16:13 UTC,
+  exit 0. Its whole runs: dpd_lane SIGNOFF PASS (29 passed, record among them), dpd_top SIGNOFF
+  PASS (30 passed). Every own check and its bad cases passed in it: lane-check (17 bad cases),
+  both scan shift simulations and their bad cases, reset-x-check, flat-timing (func +39.9 ps,
+  shift +30.4 ps, hold +10.1 ps, insertion 450.9 ps, SLVT 593 of 111,412), ir-levels (summed
+  0.663% / 0.700%, top worst 1.553% / 1.539%) and its four bad cases, handoff and handoff-check
+  with bad cases, spare-list-check, spare-spread, spare-nearest, decap-cells, lane-swap-check,
+  lane-power-breakdown, and the long bench runs (``window_limit`` pass in 147.1 s,
+  ``window_wrap`` pass in 1182.2 s).
+- Both layouts of the clean clone are byte for byte those above: lane final.def ``b36fd3dd...``,
+  final.gds ``b862f511...``, top final.def ``8ecb28ef...``, final.gds ``ea60ee09...`` (sha256).
+- ``signoff run -j 8 --release signoff/dpd_lane.toml --out build/signoff/release_lane``: SIGNOFF
+  PASS, 29 passed, lock compared (0 of 5 locked files missing or changed), record 18 of 18.
+- ``signoff run -j 8 --release signoff/dpd_top.toml --out build/signoff/release_top``: SIGNOFF
+  PASS, 30 passed, lock compared, record 18 of 18, levels on the clone's whole lane run.
+
+Excerpt of the two release runs (the logs' lines, with the items of levels and goals from report.json)::
+
+    PASS  goals        3 of 3 items passed
+        die_area_um2 13098 (at most 13098)
+        lane_cell_power_mw 12.056 (at most 13.5)
+        period_clk_ns 0.8533 (at most 0.8533)
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS dpd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  levels       1 of 1 items passed
+        dpd_lane build/signoff/dpd_lane/report.json says PASS
+    PASS  goals        5 of 5 items passed
+        bench_lane_symbols_per_cycle 48 (at least 48)
+        bench_latency_cycles 6 (at most 7)
+        bench_latency_spread_cycles 0 (at most 0)
+        die_area_um2 1.1777e+05 (at most 1.1777e+05)
+        period_phy_refclk_ns 0.8533 (at most 0.8533)
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The surviving mutants are release 1.4's: lane #11 and #95, top #8 and #92 (README).
 
 Figures beside release 1.4
 --------------------------
@@ -247,33 +303,82 @@ Figures beside release 1.4
      - 97/95%, 97/95%
      - 97/95%, 97/95%
      -
+   * - Lane clock tree: buffers, leaves
+     - 268, 194
+     - 142, 101
+     - -47% / -48% (leaves of about 43 registers, was 20; see above)
+   * - Clock transition at registers (TT), lane / top
+     - 25.7 / 34.9 ps
+     - 36.8 / 37.8 ps
+     - lane +43% (larger leaves; limit 60 ps), top +8% (its tree built anew)
+   * - Lane clock skew / port register skew (SS)
+     - 17.9 / 13.9 ps
+     - 18.7 / 10.4 ps
+     - +4.5% / -26% (trees built anew; limits 20 ps for the tree, 42.7 ps)
+   * - Lane clock latency (SS)
+     - 229.1 ps
+     - 248.9 ps
+     - +8.6% (larger leaves, each with more load; depth 5 to 7 against 6 to 7)
+   * - Top port register skew (dsp_clk, SS)
+     - 18.8 ps
+     - 19.5 ps
+     - +3.7%, limit 42.7 ps
+   * - Wire length, lane / top
+     - 213,674 / 213,311 um
+     - 220,265 / 213,728 um
+     - +3.1% (more cells) / +0.2%
+   * - IR drop, lane own (VDD / VSS)
+     - 0.247% / 0.219%
+     - 0.259% / 0.291%
+     - +5% / +33%: the lane draws 2.2% more, and the worst VSS point, a logic cell in both, moved
+       from (78.9, 111.0) to (79.0, 105.6) on the new placement; not split further; limit 1%
+   * - IR drop, top (sign-off, VDD / VSS)
+     - 1.500% / 1.489%
+     - 1.555% / 1.534%
+     - +3.7% / +3.0%: the top's own cells draw 9.1% more and each lane 2.2% more, on the same
+       grid; limit 2%
+   * - IR drop summed (make ir-levels, VDD / VSS)
+     - 0.643% / 0.621%
+     - 0.663% / 0.700%
+     - +3.1% / +12.7%, the lane's own share; limit 3%
 
 Base grade: the same layouts at 903.3 ps
 ----------------------------------------
 
-``make signoff-base-grade`` in the working build of commit 7c8c109 (layouts as above), never
-recorded: each level ``--only bench,timing,power,ir`` with ``-D design=`` a copy of its design file
-at 0.9033 ns (``flow/grade_design.py``) and ``-D dsp_period_ps=903.3``; the bench's workload log
-reads "dsp clock period 0.9033 ns" and the effective constraints ``create_clock ... -period
-0.903300``.
+``make signoff-base-grade`` in the release build (the clean clone of dba4cea, after its ``make
+signoff`` and both ``--release`` runs), never recorded. Each level ran ``--only
+bench,timing,power,ir``, own output folders, with ``-D design=`` a copy of its design file at
+0.9033 ns (``flow/grade_design.py``) and ``-D dsp_period_ps=903.3``: the bench's logs read "dsp
+clock period 0.9033 ns", sign-off's effective constraints ``create_clock -name dsp_clk -period
+0.903300`` (lane) and ``create_clock -name phy_refclk -period 0.903300`` (top), and the power check
+"the workload test=workload runs clk at 0.904 ns, and the mode func signs it off at 0.9033 ns".
+Between the two, ``flow/grade_lane_power.py`` wrote the top's grade file from the lane's run: that
+run is of the release's lane (final.def ``b36fd3dd...``), at 0.9033 ns, and passed its bench, power
+and slack; the file gives the lane macro's power as that run's 23.7407 mW and the grade's period
+as the top's goal. The top's run took it by ``-D grade=``.
 
 - Lane: SIGNOFF PARTIAL (11 passed, none failed). Setup +58.8 ps, hold +6.6 ps, latency 6 and 48
-  symbols a cycle, power_mw 23.741 mW, cells 11.548 mW, IR 0.275%. PHY ports (``flow/phy_margins.sh``):
-  drive codes setup +245.0 / hold +36.5 ps, photodiode samples +464.2 / +27.7 ps (at 853.3 ps:
-  +195.0 / +36.5 and +414.2 / +27.7).
+  symbols a cycle, power_mw 23.741 mW, cells 11.548 mW, IR 0.245% / 0.275%. PHY ports
+  (``flow/phy_margins.sh``, working build of the same layouts): drive codes setup +245.0 / hold
+  +36.5 ps, photodiode samples +464.2 / +27.7 ps (at 853.3 ps: +195.0 / +36.5 and +414.2 / +27.7).
 - Top: SIGNOFF PARTIAL (11 passed, none failed). Setup +102.6 ps, hold +8.2 ps, latency 6 (spread
-  0), top's own cells 3.854 mW, IR 1.471%. Its power_mw of 94.3 mW counts the lanes by their Liberty
-  alone: with ``--only`` and no levels check, the top did not take the lanes' power from the lane's
-  run named by ``-D lane_report=``, so the block's power at 903.3 ps is open. The lane's run at that
-  grade cannot be whole with SIGNOFF PASS, since the grade's goal (period at most 0.8533 ns) fails
-  there by design.
+  0), top's own cells 3.854 mW, block power 189.28 mW with each lane at 23.741 mW from the lane's
+  run above, IR 1.503% / 1.488% (worst at the sample-buffer SRAM).
+
+That the grade file counts the lanes as the whole run does was shown at 853.3 ps on the working
+build: the top's ``--only power`` with a grade file written from the lane's whole run (24.5936 mW)
+gave 193.77 mW, the figure of the whole run, in which sign-off took each lane from its own run. At
+903.3 ps without the file, the top's ``--only`` run had counted the lanes at nothing (their timing
+views hold no power): 94.32 mW.
+
+Not judged at 903.3 ps: flat timing, insertion and the own checks (the same tree and layouts, timed
+by sign-off at each level), and every check outside the four groups above. Energy a cycle at
+903.3 ps: lane cells 10.43 pJ, block 171.0 pJ (release 1.4, its own layout: 10.72 pJ and 172.0 pJ).
 
 Not run
 -------
 
-- The clean ``make signoff`` of the release commit and ``signoff run --release`` of both levels with
-  the lock compared: a clean clone of 7c8c109 had rebuilt both levels (lane DEF and GDS and top DEF
-  equal to the working build's) and begun the lane's sign-off when it was stopped, to keep the
-  session's landing time. Until those runs pass, release 1.5 is not signed off.
-- The block's power at 903.3 ps from the lane's run at that grade (above).
-- The long bench runs at 853.3 ps (they run in ``make signoff``).
+- The flat timing, insertion, SLVT and own checks at 903.3 ps (above).
+- Measures 2 and 3 of the plan, which were not needed.
+- A rebuild of the layouts at 903.3 ps: the base grade is the layout built at 853.3 ps, timed at
+  903.3 ps.
