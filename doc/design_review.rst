@@ -341,7 +341,8 @@ not exist yet is marked as not yet run.
      - high
      - The entry is 50% of the period (``input_pct``, ``output_pct``), which holds at both
        grades and in shift; the partition budgets document says how far each budget moved.
-     - lane sign-off's sdc check at 853.3 ps and at 903.3 ps
+     - lane sign-off's sdc check at 853.3 ps (release run of dba4cea) and at 903.3 ps
+       (``make signoff-base-grade`` of dba4cea), 20 of 20 items each
    * - G3
      - A first look that runs ``make flat-timing`` after the period edit lays both levels out
        again, since the stage stamps hash the constraints, and reports on new layouts instead of
