@@ -267,20 +267,21 @@ signoff:
 # the top takes the lanes' power from the lane's run at that grade (flow/grade_lane_power.py stops unless
 # that run is of this layout and grade and passed). Never recorded: the records keep the signed-off grade.
 BASE_GRADE_PS := 903.3
+BASE_GRADE_NS := $(shell python3 -c "print($(BASE_GRADE_PS) / 1000)")
 BASE_GRADE_DIR := build/grade_base
 BASE_GRADE_CHECKS := bench,timing,power,ir
 .PHONY: signoff-base-grade
 $(BASE_GRADE_DIR)/dpd_lane.json: designs/dpd_lane.json flow/grade_design.py
 	mkdir -p $(@D)
-	python3 flow/grade_design.py $< $@ clk $(shell python3 -c "print($(BASE_GRADE_PS) / 1000)")
+	python3 flow/grade_design.py $< $@ clk $(BASE_GRADE_NS)
 $(BASE_GRADE_DIR)/design.json: design.json flow/grade_design.py
 	mkdir -p $(@D)
-	python3 flow/grade_design.py $< $@ phy_refclk $(shell python3 -c "print($(BASE_GRADE_PS) / 1000)")
+	python3 flow/grade_design.py $< $@ phy_refclk $(BASE_GRADE_NS)
 signoff-base-grade: $(BASE_GRADE_DIR)/dpd_lane.json $(BASE_GRADE_DIR)/design.json flow/grade_lane_power.py
 	signoff run -j 8 $(LANE_SIGNOFF) --only $(BASE_GRADE_CHECKS) -D design=$(BASE_GRADE_DIR)/dpd_lane.json \
 		-D dsp_period_ps=$(BASE_GRADE_PS) --out build/signoff/dpd_lane_base_grade
 	python3 flow/grade_lane_power.py build/signoff/dpd_lane_base_grade/report.json build/dpd_lane/final.def \
-		$(shell python3 -c "print($(BASE_GRADE_PS) / 1000)") $(BASE_GRADE_DIR)/dpd_top.grade.toml
+		$(BASE_GRADE_NS) $(BASE_GRADE_DIR)/dpd_top.grade.toml
 	signoff run -j 8 signoff/dpd_top.toml --only $(BASE_GRADE_CHECKS) -D design=$(BASE_GRADE_DIR)/design.json \
 		-D dsp_period_ps=$(BASE_GRADE_PS) -D grade=$(BASE_GRADE_DIR)/dpd_top.grade.toml \
 		--out build/signoff/dpd_top_base_grade
