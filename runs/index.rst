@@ -239,6 +239,10 @@ Runs that decided something:
      - lane and top PARTIAL with none failed; setup +58.8 / +102.6 ps; the top counted the lanes at
        nothing (94.3 mW)
      - runs/release-1.5.rst
+   * - Top --only power,levels at 903.3 ps on the lane's base-grade report (working build)
+     - FAIL levels: no whole lane run has judged this GDS; lanes still counted at nothing (94.32 mW),
+       so the lanes' power goes through the grade file
+     - runs/release-1.5.rst
    * - Clean make signoff of dba4cea, then --release of both levels
      - exit 0; lane SIGNOFF PASS (29), top SIGNOFF PASS (30), lock compared, records within 2%;
        layouts byte for byte those of 7c8c109's build

@@ -371,6 +371,16 @@ gave 193.77 mW, the figure of the whole run, in which sign-off took each lane fr
 903.3 ps without the file, the top's ``--only`` run had counted the lanes at nothing (their timing
 views hold no power): 94.32 mW.
 
+A first try (working build, not kept) was to let the levels check feed the lanes: the top's
+``--only power,levels`` at 903.3 ps, with the macro's report set to the lane's base-grade run. It
+failed levels ("dpd_lane: no run of its own has judged this GDS", since that run is not whole) and
+still gave 94.32 mW. A whole lane run at 903.3 ps cannot pass, because the grade's goal and the
+records are those of 853.3 ps, so the lanes' power is given through the grade file instead.
+
+``flow/phy_margins.sh`` fails on a negative margin as well as on a missing input: at
+``DSP_PERIOD_PS`` = 500 on the release lane run it printed "MISS drive codes to the PHY setup: worst
+-158.3 ps" and exited 1; at 853.3 ps it exits 0 with the figures above.
+
 Not judged at 903.3 ps: flat timing, insertion and the own checks (the same tree and layouts, timed
 by sign-off at each level), and every check outside the four groups above. Energy a cycle at
 903.3 ps: lane cells 10.43 pJ, block 171.0 pJ (release 1.4, its own layout: 10.72 pJ and 172.0 pJ).
