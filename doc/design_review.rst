@@ -11,7 +11,9 @@ against the sign-off command's own description and the project's scripts, before
 make targets that cover them are those of its release commit a9afd08. Rows P1 to P9 come from the
 release 1.4 change (revision 2 in the sources and the lane's power recovery, plan, Power recovery
 of release 1.4). Rows G1 to G5 come from a reading of the release 1.5 change (the 1.171875 GHz
-speed grade, plan, Speed grade of release 1.5) before that work.
+speed grade, plan, Speed grade of release 1.5) before that work. Rows R29 to R33 come from a reading of
+the derivative with 256 map sets a lane (plan, Derivative with 256 map sets a lane) before its
+RTL, and rows D1 onwards from a second reading of its plan by a reviewer who had no part in it.
 
 Bench runs are named as in the testbench (workload, swap, delays, calibration,
 conflicts, saturation, ahb_errors, dsp_reset, dsp_pulse and hclk_reset). The CI
@@ -369,3 +371,84 @@ not exist yet is marked as not yet run.
      - The setting is the PHY's latency in edges plus the optics delay divided by the period,
        rounded to an edge; the PHY's latency in edges is an assumption for the analog team.
      - integration notes, CAL_DELAY at each speed grade; PHY views, assumptions
+   * - R29
+     - The lane's floorplan script places the west scan pins at fixed heights up to 73.45 um. In a
+       lane about 155 um tall the 84 um map SRAM snaps down to y = 69.12 um, so ``scan_out[3]``
+       lies 4.3 um under the SRAM's M4 obstruction, chain 3 is open in every lane and the
+       floorplan check fails.
+     - high
+     - The floorplan script and the floorplan check derive the west pin rows from the map SRAM's
+       place, the last pin at least 2 um below it.
+     - not yet run: the derivative's floorplan check and its lane scan shift simulation
+   * - R30
+     - A hardened block is instantiated with no parameter override, and a design file can set
+       only defines. With ``MAP_SETS`` set by a define alone, both designs keep the cell names
+       ``dpd_lane`` and ``dpd_top``, the derivative top's macro entry ``dpd_lane_m256`` matches
+       no instance, and the two lane cells cannot sit in one library.
+     - medium
+     - ``dpd_lane_m256`` and ``dpd_top_m256`` are one-module files that set ``MAP_SETS`` to 256
+       inside themselves, and the derivative's top instantiates ``dpd_lane_m256`` with no
+       override.
+     - not yet run: the derivative top's levels check and the hand-off cell names
+   * - R31
+     - CI runs only lock, design, bench and early checks of the derivative. The 17-bit decode,
+       the old window's ERROR, the capture entry's new fields and the 256x256 wrapper are switched
+       off in the base, so no landing counts their coverage or mutants.
+     - medium
+     - Once the derivative's bench passes, CI runs its coverage and mutants with an output
+       folder of their own, and the README gives CI's time.
+     - not yet run: CI
+   * - R32
+     - Sets n and n + 64 catch a lost bit 6 of the set number but not a lost bit 7: with bit 7
+       lost, set 255 becomes 127, which is self-consistent, and no n / n + 64 pair collides.
+     - medium
+     - Sets n, n + 64, n + 128 and n + 192 (63, 127, 191 and 255) are each written with their
+       own contents before any of them is read back or swapped in.
+     - not yet run: the derivative bench's directed case
+   * - R33
+     - The specification's lock gains the derivative's two limits files and loses the bench.
+       Release 1.4 or 1.5 checked out from its commit then fails the lock check against today's
+       lock, as release 1.3 already does, so rebuilding those releases from their commits is not
+       possible as the README states it.
+     - medium
+     - The README's release table names the lock of each release's day: for 1.4 and 1.5, the
+       two base limits files and tb/.
+     - not yet run: README
+   * - D1
+     - The workload swaps over all 256 sets, each committed first since contents are undefined
+       at power-up. With 8 writes a set that is 8,192 writes, about 360 us of simulated time at
+       44 ns an access, some 65 s of simulation against the bench's limit of 40 s for all runs.
+     - high
+     - Words 0 to 6 are staged once a lane, and word 7 alone commits each set with contents
+       of its own (1,024 writes). The directed cases share runs within the limit on runs.
+     - not yet run: the derivative's bench in sign-off
+   * - D2
+     - The added hierarchy level breaks every lookup by a bare name: ``u_phy/dsp_clk`` in the
+       top's constraints matches nothing, so ``dsp_clk`` is never defined, the PHY's supply pins
+       are left unconnected by ``-inst_pattern {^u_phy$}``, and the crossings, spare lists,
+       clock-tree script and the bench's lane instance name nothing.
+     - medium
+     - Scripts, constraints and configurations find objects by master or through a hierarchy
+       prefix that is empty in the base; placement fails on a constraint that matches nothing.
+     - not yet run: the derivative's placement in CI and its sign-off sdc and crossings checks
+   * - D3
+     - The floorplan check's band (49.9 to 50.9% routed) rejects the plan's own outline (52.0%
+       routed, about 51.3% placed), and it looks for the map SRAM by the base's master.
+     - medium
+     - The derivative has its own band around 52%, set with its outline, and the SRAM is found
+       by its role.
+     - not yet run: the derivative's floorplan check
+   * - D4
+     - Only the layout folders are apart: flat timing, the summed IR drop and the scan shift read
+       the base's parasitics and reports and write the base's folders, so a run for the
+       derivative would time the base and pass.
+     - medium
+     - Each own check takes the design, which sets its inputs and its output folder; CI adds the
+       derivative's early runs, lane placement and floorplan check.
+     - not yet run: ``make signoff-m256`` and CI
+   * - D5
+     - The derivative's unmapped list read "as in the base, and also ...", but the base's list
+       includes everything from 0xA400 up, which covers the new map sets at 0x10000.
+     - low
+     - The interface specification lists the derivative's unmapped ranges in full.
+     - interface specification, Derivative with 256 map sets

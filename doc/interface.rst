@@ -684,3 +684,63 @@ Revisions
      - 0x4450_0002
      - ``CAL_SAT[7:4]`` report capture entries without valid (see Capture without
        valid), made in metal only on the layout of revision 1
+
+Derivative with 256 map sets
+----------------------------
+
+The derivative ``dpd_top_m256`` holds 256 map sets in each lane and is otherwise the
+block above: the same ports, clocks, modes, PHY, pipeline, latency, throughput,
+calibration and resets. Only the differences below apply to it. Every rule above that
+names a set number holds for sets 0 to 255.
+
+One RTL serves both designs. ``dpd_lane`` and ``dpd_top`` take the parameter
+``MAP_SETS``, 64 in the base and 256 in the derivative, and a set number is 6 or 8 bits
+wide. ``MAP_ENTRIES`` stays 16. A hardened block is instantiated with no parameter
+override, so the derivative has cells of its own, ``dpd_lane_m256`` and
+``dpd_top_m256``, each of which sets ``MAP_SETS`` to 256 inside itself. The derivative's
+top instantiates ``dpd_lane_m256`` four times. Both lane cells can therefore sit in one
+library.
+
+.. list-table:: Differences of the derivative
+   :header-rows: 1
+   :widths: 26 32 42
+
+   * - Item
+     - Base
+     - Derivative
+   * - ``haddr``
+     - [15:0]
+     - [16:0]
+   * - lane ``cfg_addr`` (inside the block)
+     - [11:0]
+     - [12:0]
+   * - ``ID``
+     - 0x4450_0002
+     - 0x4450_0102
+   * - ``MAP_NEXT``
+     - [5:0] map set
+     - [7:0] map set
+   * - ``MAP_ACTIVE``
+     - [5:0] active set, [8] default map, [9] swap armed
+     - [7:0] active set, [8] default map, [9] swap armed
+   * - capture entry, set
+     - [119:114]
+     - [121:114]
+   * - capture entry, default map
+     - [120]
+     - [122]
+   * - capture entry, window number
+     - [127:121], low 7 bits
+     - [127:123], low 5 bits
+   * - map sets
+     - 0x1000 + 0x800 l + 32 n + 4 w, n 0 to 63
+     - 0x10000 + 0x2000 l + 32 n + 4 w, n 0 to 255, up to 0x17FFF
+   * - unmapped
+     - as listed under Address map
+     - 0x0020 to 0x00F8, lane register indexes 5 to 15, 0x0200 to 0x3FFF, 0xA400 to
+       0xFFFF and 0x18000 to 0x1FFFF
+
+All other regions, registers and fields are the base's, at the same addresses below
+0x10000. An unmapped address gets an ERROR decided in the slave at once, as in the base.
+The map-set words keep their layout and their staging, commit and swap rules. The
+capture entry has no spare bit, so the window number that it keeps is 2 bits shorter.

@@ -1342,3 +1342,138 @@ interface revision 2, as a fix in metal only on release 1.2's routed top: 51 fre
 rewired and 96 nets routed again on M2 to M5, and no cell was added, removed, moved or resized.
 Its plan, its patch of the sources and the stages that made it are those of its release commit
 a9afd08. From release 1.4 on, revision 2 is in rtl/ and tb/, and both levels are built from them.
+
+Derivative with 256 map sets a lane
+-----------------------------------
+
+Some transmitters keep a map set for every temperature and bias point, so we derive a
+block that holds 256 map sets in each lane (``dpd_top_m256`` with ``dpd_lane_m256``).
+In every other way it is the block of release 1.5: the PHY and its views, clocks, modes,
+pipeline, latency 6 in every lane, 48 symbols a lane a cycle, calibration and port names.
+Its function is in the interface specification (Derivative with 256 map sets). The base
+stays in the repository, built and signed off as before, and its function does not
+change.
+
+.. list-table:: Levels of the derivative
+   :header-rows: 1
+   :widths: 14 26 18 42
+
+   * - Level
+     - Configuration
+     - Cell
+     - Macros
+   * - partition
+     - ``signoff/dpd_lane_m256.toml``
+     - ``dpd_lane_m256``
+     - ``fakeram7_256x256`` (map sets, 33.25 x 84 um), ``fakeram_256x128`` (capture)
+   * - top
+     - ``signoff/dpd_top_m256.toml``
+     - ``dpd_top_m256``
+     - four ``fakeram_256x64``, ``fakeram7_256x32``, ``dpd_txphy``, as the base
+
+There are still 13 SRAMs. Each configuration includes the specification's limits file of
+its own name, which holds the base's limits with the new SRAM's 3 mW and, until the
+derivative's RTL freeze, no outline.
+
+What changes
+~~~~~~~~~~~~
+
+- ``dpd_lane`` and ``dpd_top`` take the parameter ``MAP_SETS`` (64 or 256), and every
+  field that holds a set number is 6 or 8 bits wide. ``MAP_ENTRIES`` stays 16.
+- A hardened block is instantiated with no parameter override, and a design file can set
+  only defines. ``dpd_lane_m256`` and ``dpd_top_m256`` are therefore modules of their own,
+  one a file, each one instance of the base module with ``MAP_SETS`` at 256. Their
+  hierarchy adds one level (``u_lane`` and ``u_top``) to every name inside them.
+- The modules that differ between the designs, the lane cell in the top and the map
+  SRAM's wrapper in the map store, are chosen by the define ``DPD_M256``, which every
+  build of the derivative sets. A generate on ``MAP_SETS`` would rename the base's
+  instances (``u_lane0`` to a generate scope) and change its netlist and layouts. Both
+  modules check at elaboration that the define and ``MAP_SETS`` agree.
+- The map store keeps one 256-bit word a set, read ahead into the shadow and swapped at
+  a frame boundary as in the base. Only its address is wider (8 bits).
+- ``haddr`` widens to [16:0] and the lane's ``cfg_addr`` to [12:0], one more pin each.
+- The derivative is built in folders of its own (``build/dpd_lane_m256``,
+  ``build/dpd_top_m256``), so that no stage of one design reuses the other's outputs. The
+  project's own checks (floorplan check, scan shift, flat timing, summed IR drop) take the
+  design as a setting that names both their inputs and their output folder.
+- The constraints, layout scripts and sign-off configurations find the PHY, the lanes, the
+  SRAMs and the ingress registers by their master or by a hierarchy prefix (empty in the
+  base, ``u_top/`` or ``u_lane/`` in the derivative), never by a bare base name, and the
+  derivative's placement fails on a constraint that matches nothing, as the base's does.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die stays 440 um wide. The PHY, its place and halo, the partitions' x origins and
+98 um width, their south-face pins over the PHY, the pre-tree strip below them and the
+channels are the base's. Only heights change.
+
+- In a lane the map SRAM stays in the north-west corner (MY, pins towards the centre)
+  and the capture SRAM in the north-east. Both now take the top 84 um of the lane. The
+  column of about 44 um between them and the full 98 um below them hold the datapath,
+  which runs north to south as in the base, with the drive registers in the bottom rows.
+- ``cfg_addr[12]`` joins the north row after the other ``cfg_addr`` pins.
+- The map SRAM now reaches down to about 69 um, below the base's west scan pins (up to
+  73.45 um). The floorplan script and the floorplan check therefore derive the west pin
+  rows from the map SRAM's place, the last pin at least 2 um below it. In the base the
+  rule gives the rows of release 1.5.
+- At the top, the SRAM row stands 8.24 um above the lanes' north edge on the M4 pitch, as
+  in the base, and the 6 um pin band above it. ``haddr[16]`` joins the AHB-Lite inputs.
+  The bump lattices keep their 43.2 um pitch over the new height, so VDD gains a seventh
+  row of sites (j = 6, y = 270.0 um) and VSS keeps six.
+
+First outline estimate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's height follows the base's rule, 52% utilization of its core by cells,
+taps and SRAMs, and is set at the derivative's RTL freeze. Until then we lay it out at an
+estimate from release 1.5's routed lane, whose cells and taps took 3,618 um2
+(floorplan check of release 1.5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Estimate
+   * - cells and taps (release 1.5's lane)
+     - 3,618 um2
+   * - ``fakeram7_256x256``, 33.25 x 84 um
+     - 2,793 um2
+   * - ``fakeram_256x128``, 16.72 x 84 um
+     - 1,404 um2
+   * - core at 52%
+     - 7,816 / 0.52 = 15,031 um2
+   * - rows over the core's 97.86 um width
+     - 153.6 um, 569 rows of 0.27 um
+   * - lane, with 3 rows south and 2 north
+     - 574 rows, 154.98 um
+   * - map SRAM origin (core top less 84 um, down to 8.64 um)
+     - y = 69.12 um
+   * - die height (lanes from 77.76 um, channel, SRAM row, pin band)
+     - 77.76 + 154.98 = 232.74, SRAM row at 240.96, die 288.96 um
+   * - die area
+     - 440 x 288.96 = 127,142 um2
+
+The extra set bits add a few tens of flops a lane, too few to move the estimate. The RTL
+freeze replaces these figures with the first full pass's.
+
+Verification and timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The reference model and the bench take ``MAP_SETS`` from the design. The base's bench
+  keeps every run, check and seed of release 1.5's. The derivative adds directed cases
+  for set numbers 63, 64 and 255, for sets n, n + 64, n + 128 and n + 192 each written
+  with its own contents before any is read, for ``MAP_NEXT`` and ``MAP_ACTIVE`` at set 255
+  across a swap, for the capture entry's new fields, for an ERROR in the old map window and
+  in every new unmapped range, and for a reset in the middle of a commit to a high set.
+  Its workload spreads swaps over all 256 sets. Since a set's contents are undefined at
+  power-up, every set is committed before it is swapped in: words 0 to 6 are staged once a
+  lane, then word 7 alone commits each set with a value of its own, 1,024 writes in all
+  instead of 8,192, which keeps the run inside the bench's time limit. The directed cases
+  share as few runs as the design file's limit on runs leaves.
+- The floorplan check holds the derivative to a utilization band of its own around 52%,
+  set with its outline, and finds the map SRAM by its role rather than by its master.
+- The derivative is timed at release 1.5's grade (853.3 ps) from its first run. Its
+  configurations hold the grade as a goal on the period, and the lane's cell power goal
+  (13.5 mW), as the base's do.
