@@ -2,7 +2,7 @@
 set -euo pipefail
 
 top="" work="" netlist="" stages=""
-macro_libs=() rtl=()
+macro_libs=() rtl=() ref_options=() clocks=()
 for word in "$@"; do
     case "$word" in
         top=*) top=${word#top=} ;;
@@ -10,6 +10,9 @@ for word in "$@"; do
         netlist=*) netlist=${word#netlist=} ;;
         stages=*) stages=${word#stages=} ;;
         lib=*) macro_libs+=("$(realpath "${word#lib=}")") ;;
+        define=*) ref_options+=(-D "${word#define=}") ;;
+        blackbox=*) ref_options+=(--blackbox "${word#blackbox=}") ;;
+        clock=*) clocks+=("${word#clock=}") ;;
         *=*) echo "equiv.sh: unknown word $word" >&2; exit 2 ;;
         *) rtl+=("$(realpath "$word")") ;;
     esac
@@ -31,7 +34,7 @@ lib_words=()
 for lib in "${macro_libs[@]}"; do
     lib_words+=(--lib "$lib")
 done
-gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out --threads 4 \
+gatesyn ref --top "$top" "${lib_words[@]}" "${ref_options[@]}" --remove-port scan_out --threads 4 \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]}" > "$work/ref.log" 2>&1
 
 # LIBRARIES
@@ -46,6 +49,10 @@ done
 libs+=("${macro_libs[@]}")
 lib_list=$(printf "'%s', " "${libs[@]}")
 
+# A lane has clk alone
+[ ${#clocks[@]} -gt 0 ] || clocks=(clk)
+clock_list=$(printf "'%s', " "${clocks[@]}")
+
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -56,7 +63,7 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
 constants: {scan_en: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_R']
 hints: ['in/stages']
@@ -65,6 +72,11 @@ budget_wall_s: 3600
 report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
+
+# With several clocks the pulse guard is off, so glitches and crossings are not checked here
+if [ ${#clocks[@]} -gt 1 ]; then
+    echo "control_rule: off" >> "$work/job.yaml"
+fi
 
 cd "$work"
 ${EQUIV:-eqcheck} --config job.yaml

@@ -2,6 +2,7 @@ set top ""
 set out ""
 set sdc ""
 set boxes {}
+set defines {}
 set resets {}
 set extra_libs {}
 set vts {LVT RVT}
@@ -17,6 +18,7 @@ foreach word $argv {
             out      { set out $value }
             sdc      { set sdc $value }
             blackbox { lappend boxes $value }
+            define   { lappend defines $value }
             reset    { lappend resets $value }
             lib      { lappend extra_libs $value }
             vt       { set vts [split $value ,] }
@@ -61,6 +63,7 @@ read_liberty -dont_use $barred {*}$libs
 # DESIGN
 set rtl_options [list -top $top]
 foreach box $boxes { lappend rtl_options -blackbox $box }
+foreach define $defines { lappend rtl_options -define $define }
 read_rtl {*}$rtl_options {*}$files
 if {[llength $resets]} {
     set_reset_inputs $resets
