@@ -1,5 +1,8 @@
 // AHB-Lite slave that carries register transfers to the dsp_clk engine.
-module dpd_ahb_slave (
+module dpd_ahb_slave #(
+  parameter int MAP_SETS = 64,
+  localparam int ADDR_BITS = (MAP_SETS > 64) ? 17 : 16
+) (
   input  logic        clk,
   input  logic        rst_n,          // synchronous, from the hclk reset synchronizer
   input  logic        test_mode,
@@ -7,7 +10,7 @@ module dpd_ahb_slave (
 
   // AHB-LITE
   input  logic        hsel,
-  input  logic [15:0] haddr,
+  input  logic [ADDR_BITS-1:0] haddr,
   input  logic [1:0]  htrans,
   input  logic        hwrite,
   input  logic [2:0]  hsize,
@@ -22,7 +25,7 @@ module dpd_ahb_slave (
 
   // HANDSHAKE TO THE ENGINE
   output logic        req,
-  output logic [15:2] held_addr,
+  output logic [ADDR_BITS-1:2] held_addr,
   output logic        held_write,
   output logic [31:0] held_wdata,
   input  logic        ack,
@@ -49,9 +52,10 @@ module dpd_ahb_slave (
   logic [1:0]  hold_grace;
   logic        rst_n_previous;   // reset as seen at the last edge
 
-  logic [15:2] pending_addr;
+  logic [ADDR_BITS-1:2] pending_addr;
   logic        pending_write;
 
+  logic [16:0] address;   // haddr, bit 16 low in the base
   logic transfer;
   logic size_error;
   logic is_status;
@@ -113,15 +117,22 @@ module dpd_ahb_slave (
   // ADDRESS PHASE DECODE
   assign transfer = hsel && hready && htrans[1];
   assign size_error = (hsize > 3'd2) || (hwrite && (hsize != 3'd2));
-  assign is_status = (haddr[15:8] == 8'h00) && (haddr[7:2] == 6'h3F);
-  assign global_mapped = (haddr[15:8] == 8'h00) && (haddr[7:5] == 3'd0);
-  assign global_read_only = (haddr[4:2] == REG_ID) || (haddr[4:2] == REG_CAL_STATUS);
-  assign lane_mapped = (haddr[15:8] == 8'h01) && (haddr[5:2] <= LANE_REG_LAST);
-  assign lane_read_only = (haddr[5:2] == LANE_REG_MAP_ACTIVE) || (haddr[5:2] == LANE_REG_STATUS);
-  assign map_region = (haddr[15:12] == 4'h1) || (haddr[15:12] == 4'h2);
-  assign capture_region = (haddr[15:14] == 2'b01);
-  assign accum_region = (haddr[15:13] == 3'b100);
-  assign buffer_region = (haddr[15:10] == 6'b101000);
+  assign address = 17'(haddr);
+  assign is_status = (address[16:8] == 9'h000) && (address[7:2] == 6'h3F);
+  assign global_mapped = (address[16:8] == 9'h000) && (address[7:5] == 3'd0);
+  assign global_read_only = (address[4:2] == REG_ID) || (address[4:2] == REG_CAL_STATUS);
+  assign lane_mapped = (address[16:8] == 9'h001) && (address[5:2] <= LANE_REG_LAST);
+  assign lane_read_only = (address[5:2] == LANE_REG_MAP_ACTIVE) || (address[5:2] == LANE_REG_STATUS);
+  assign capture_region = (address[16:14] == 3'b001);
+  assign accum_region = (address[16:13] == 4'b0100);
+  assign buffer_region = (address[16:10] == 7'b0101000);
+
+  // The derivative moves the map sets to 0x10000 to 0x17FFF and leaves the base's window unmapped
+  if (MAP_SETS > 64) begin : g_map_high
+    assign map_region = (address[16:15] == 2'b10);
+  end else begin : g_map_low
+    assign map_region = (address[16:12] == 5'h01) || (address[16:12] == 5'h02);
+  end
   assign mapped = is_status || global_mapped || lane_mapped || map_region
                || capture_region || accum_region || buffer_region;
   assign read_only = is_status || (global_mapped && global_read_only) || (lane_mapped && lane_read_only)
@@ -218,7 +229,7 @@ module dpd_ahb_slave (
   // PENDING TRANSFER
   always_ff @(posedge clk) begin
     if ((state != S_WAIT) && transfer) begin
-      pending_addr <= haddr[15:2];
+      pending_addr <= haddr[ADDR_BITS-1:2];
       pending_write <= hwrite;
     end
   end

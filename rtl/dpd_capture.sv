@@ -1,13 +1,17 @@
 // Capture of 256 lane input cycles and the context answers read from them.
 module dpd_capture
   import dpd_pkg::*;
-(
+#(
+  parameter int MAP_SETS = 64,
+  localparam int SET_BITS = $clog2(MAP_SETS),
+  localparam int WINDOW_BITS = CAPTURE_BITS - LANE_DATA_BITS - TAIL_BITS - SET_BITS - 3   // window number bits in an entry
+) (
   input  logic                         clk,
   input  logic                         rst_n,
 
   // WINDOW CONTROL
   input  logic                         cap_start,
-  input  logic [6:0]                   cap_window,
+  input  logic [WINDOW_BITS-1:0]       cap_window,
   output logic                         active,
 
   // LANE INPUT CYCLE
@@ -35,8 +39,8 @@ module dpd_capture
   localparam int SYMBOL_WINDOW = TAIL_SYMBOLS + SYMBOLS;
 
   logic start;
-  logic [6:0] start_window;
-  logic [6:0] window_number;
+  logic [WINDOW_BITS-1:0] start_window;
+  logic [WINDOW_BITS-1:0] window_number;
   logic [CYCLE_BITS-1:0] window_cycle;
   logic window_last;
   logic context_start;

@@ -1,7 +1,12 @@
 // Lane partition of the predistorter.
 module dpd_lane
   import dpd_pkg::*;
-(
+#(
+  parameter int MAP_SETS = 64,                      // 64 in the base, 256 in dpd_lane_m256
+  localparam int SET_BITS = $clog2(MAP_SETS),
+  // Region in the top two bits, then set x 8 + word or entry x 4 + word
+  localparam int CFG_ADDR_BITS = 2 + ((SET_BITS + 3 > 10) ? SET_BITS + 3 : 10)
+) (
   input  logic                        clk,
   input  logic                        rst_n,
 
@@ -21,7 +26,7 @@ module dpd_lane
   // CALIBRATION
   input  logic                        cap_start,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]                  cap_window,     // low 7 bits are stored
+  input  logic [7:0]                  cap_window,     // low bits are stored
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                        ctx_req,
   input  logic [7:0]                  ctx_addr,
@@ -46,6 +51,8 @@ module dpd_lane
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]                  scan_out
 );
+
+  localparam int WINDOW_BITS = CAPTURE_BITS - LANE_DATA_BITS - TAIL_BITS - SET_BITS - 3;
 
   logic [LANE_DATA_BITS-1:0] input_data;
   logic input_valid;
@@ -144,7 +151,9 @@ module dpd_lane
   end
 
   // MAP STORE
-  dpd_map_store u_map_store (
+  dpd_map_store #(
+    .MAP_SETS (MAP_SETS)
+  ) u_map_store (
     .clk             (clk),
     .rst_n           (rst_n),
     .word_write      (map_word_write),
@@ -168,11 +177,13 @@ module dpd_lane
   );
 
   // CAPTURE AND CONTEXT
-  dpd_capture u_capture (
+  dpd_capture #(
+    .MAP_SETS (MAP_SETS)
+  ) u_capture (
     .clk           (clk),
     .rst_n         (rst_n),
     .cap_start     (cap_start),
-    .cap_window    (cap_window[6:0]),
+    .cap_window    (cap_window[WINDOW_BITS-1:0]),
     .active        (capture_active),
     .data          (input_data),
     .valid         (input_valid),
@@ -186,13 +197,15 @@ module dpd_lane
     .ctx_valid     (ctx_valid),
     .ctx_data      (ctx_data),
     .read_start    (capture_read),
-    .read_address  (request_address),
+    .read_address  (request_address[9:0]),
     .read_done     (capture_read_done),
     .read_data     (capture_read_data)
   );
 
   // LANE REGISTERS
-  dpd_lane_regs u_regs (
+  dpd_lane_regs #(
+    .MAP_SETS (MAP_SETS)
+  ) u_regs (
     .clk               (clk),
     .rst_n             (rst_n),
     .cfg_req           (cfg_req),
@@ -235,5 +248,17 @@ module dpd_lane
   end
 
   assign scan_out = '0;
+
+  // CELL CHECK
+  // The map SRAM's wrapper is chosen by DPD_M256, so the define must agree with MAP_SETS.
+`ifdef DPD_M256
+  localparam int CELL_MAP_SETS = 256;
+`else
+  localparam int CELL_MAP_SETS = 64;
+`endif
+
+  if (MAP_SETS != CELL_MAP_SETS) begin : g_cell_check
+    $error("dpd_lane: MAP_SETS is %0d but the map SRAM holds %0d sets (DPD_M256)", MAP_SETS, CELL_MAP_SETS);
+  end
 
 endmodule

@@ -1,7 +1,11 @@
 // Lane register bus: request register, lane registers and the answer.
 module dpd_lane_regs
   import dpd_pkg::*;
-(
+#(
+  parameter int MAP_SETS = 64,
+  localparam int SET_BITS = $clog2(MAP_SETS),
+  localparam int CFG_ADDR_BITS = 2 + ((SET_BITS + 3 > 10) ? SET_BITS + 3 : 10)
+) (
   input  logic                              clk,
   input  logic                              rst_n,
 
@@ -120,7 +124,7 @@ module dpd_lane_regs
         end
       end
       REG_MAP_NEXT: register_data[SET_BITS-1:0] = next_set;
-      REG_MAP_ACTIVE: register_data[9:0] = {armed, default_active, 2'b00, active_set};
+      REG_MAP_ACTIVE: register_data[9:0] = {armed, default_active, 8'(active_set)};
       REG_PHY_TRIM: register_data[SEGMENTS*TRIM_BITS-1:0] = phy_trim;
       REG_LANE_STATUS: register_data[1:0] = {last_valid, capture_active};
       default: register_data = '0;

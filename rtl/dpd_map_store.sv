@@ -1,7 +1,10 @@
 // Map-set store with its staging, shadow and swap control.
 module dpd_map_store
   import dpd_pkg::*;
-(
+#(
+  parameter int MAP_SETS = 64,
+  localparam int SET_BITS = $clog2(MAP_SETS)
+) (
   input  logic                     clk,
   input  logic                     rst_n,
 
@@ -65,7 +68,11 @@ module dpd_map_store
   assign sram_enable = commit || word_read || next_write;
   assign sram_address = register_select ? write_data[SET_BITS-1:0] : word_address[SET_BITS+2:3];
 
+`ifdef DPD_M256
+  dpd_sram_256x256 u_sram (
+`else
   dpd_sram_64x256 u_sram (
+`endif
     .clk   (clk),
     .ce    (sram_enable),
     .we    (commit),

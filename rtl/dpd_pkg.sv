@@ -20,8 +20,6 @@ package dpd_pkg;
   parameter int COPY_SYMBOLS = SYMBOLS / MAP_COPIES;
 
   // MAP STORE
-  parameter int MAP_SETS = 64;
-  parameter int SET_BITS = $clog2(MAP_SETS);
   parameter int MAP_WORD_BITS = 256;  // one set: 4 segments x 16 entries x 4 bits
   parameter int SEGMENT_MAP_BITS = MAP_WORD_BITS / SEGMENTS;
   parameter int MAP_WORDS = MAP_WORD_BITS / 32;
@@ -41,7 +39,6 @@ package dpd_pkg;
   parameter int COUNT_BITS = 24;
 
   // LANE REGISTER BUS
-  parameter int CFG_ADDR_BITS = 12;
   parameter int TRIM_BITS = 6;
   parameter logic [3:0] REG_SEG_DELAY = 4'd0;
   parameter logic [3:0] REG_MAP_NEXT = 4'd1;

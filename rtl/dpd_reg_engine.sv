@@ -1,12 +1,17 @@
 // Register engine on dsp_clk that serves transfers from the AHB slave.
-module dpd_reg_engine (
+module dpd_reg_engine #(
+  parameter int MAP_SETS = 64,
+  localparam int ADDR_BITS = (MAP_SETS > 64) ? 17 : 16,
+  localparam int SET_BITS = $clog2(MAP_SETS),
+  localparam int CFG_ADDR_BITS = 2 + ((SET_BITS + 3 > 10) ? SET_BITS + 3 : 10)
+) (
   input  logic              clk,
   input  logic              rst_n,          // synchronous, top_rst_n
   input  logic              bus_rst_n,      // hresetn synchronized into dsp_clk
 
   // HANDSHAKE FROM THE SLAVE
   input  logic              req,
-  input  logic [15:2]       held_addr,
+  input  logic [ADDR_BITS-1:2] held_addr,
   input  logic              held_write,
   input  logic [31:0]       held_wdata,
   output logic              ack,
@@ -17,7 +22,7 @@ module dpd_reg_engine (
   // LANE REGISTER BUSES
   output logic [3:0]        cfg_req,
   output logic [3:0]        cfg_write,
-  output logic [3:0][11:0]  cfg_addr,
+  output logic [3:0][CFG_ADDR_BITS-1:0] cfg_addr,
   output logic [3:0][31:0]  cfg_wdata,
   input  logic [3:0]        cfg_ack,
   input  logic [3:0][31:0]  cfg_rdata,
@@ -60,6 +65,9 @@ module dpd_reg_engine (
 
   import dpd_top_pkg::*;
 
+  // The derivative has an ID of its own
+  localparam logic [31:0] BLOCK_ID = (MAP_SETS > 64) ? 32'h4450_0102 : 32'h4450_0002;
+
   typedef enum logic [2:0] {
     E_IDLE,
     E_DECODE,
@@ -90,7 +98,7 @@ module dpd_reg_engine (
   logic        issue_accum_stage;
   logic        issue_buffer;
 
-  logic [15:2] op_addr;
+  logic [ADDR_BITS-1:2] op_addr;
   logic        op_write;
   logic [31:0] op_wdata;
 
@@ -99,8 +107,9 @@ module dpd_reg_engine (
   logic        op_accum;
   logic        op_error;
   logic [1:0]  op_lane_index;
-  logic [11:0] op_cfg_addr;
+  logic [CFG_ADDR_BITS-1:0] op_cfg_addr;
 
+  logic [16:2] decode_addr;           // op_addr, bit 16 low in the base
   logic        decode_global;
   logic        decode_lane_reg;
   logic        decode_map;
@@ -109,7 +118,8 @@ module dpd_reg_engine (
   logic        decode_buffer;
   logic        decode_unmapped;
   logic [1:0]  decode_lane_index;
-  logic [11:0] decode_cfg_addr;
+  logic [1:0]  map_lane_index;
+  logic [CFG_ADDR_BITS-1:0] decode_cfg_addr;
   logic        decode_error;
 
   logic        capture_read_pending;
@@ -178,24 +188,34 @@ module dpd_reg_engine (
   end
 
   // ADDRESS DECODE
-  assign decode_global = (op_addr[15:8] == 8'h00);
-  assign decode_lane_reg = (op_addr[15:8] == 8'h01);
-  assign decode_map = (op_addr[15:12] == 4'h1) || (op_addr[15:12] == 4'h2);
-  assign decode_capture = (op_addr[15:14] == 2'b01);
-  assign decode_accum = (op_addr[15:13] == 3'b100);
-  assign decode_buffer = (op_addr[15:13] == 3'b101);
+  assign decode_addr = 15'(op_addr);
+  assign decode_global = (decode_addr[16:8] == 9'h000);
+  assign decode_lane_reg = (decode_addr[16:8] == 9'h001);
+  assign decode_capture = (decode_addr[16:14] == 3'b001);
+  assign decode_accum = (decode_addr[16:13] == 4'b0100);
+  assign decode_buffer = (decode_addr[16:13] == 4'b0101);
+
+  // Map sets: 0x10000 + 0x2000 l in the derivative, 0x1000 + 0x800 l in the base
+  if (MAP_SETS > 64) begin : g_map_high
+    assign decode_map = (decode_addr[16:15] == 2'b10);
+    assign map_lane_index = decode_addr[14:13];
+  end else begin : g_map_low
+    assign decode_map = (decode_addr[16:12] == 5'h01) || (decode_addr[16:12] == 5'h02);
+    assign map_lane_index = {decode_addr[13], decode_addr[11]};
+  end
+
   assign decode_unmapped = !(decode_global || decode_lane_reg || decode_map || decode_capture
                              || decode_accum || decode_buffer);
 
   always_comb begin
     decode_lane_index = op_addr[7:6];
-    decode_cfg_addr = {8'd0, op_addr[5:2]};
+    decode_cfg_addr = CFG_ADDR_BITS'(op_addr[5:2]);
     if (decode_map) begin
-      decode_lane_index = {op_addr[13], op_addr[11]};
-      decode_cfg_addr = {3'b010, op_addr[10:2]};
+      decode_lane_index = map_lane_index;
+      decode_cfg_addr = {2'b01, (CFG_ADDR_BITS-2)'(op_addr[SET_BITS+4:2])};
     end else if (decode_capture) begin
       decode_lane_index = op_addr[13:12];
-      decode_cfg_addr = {2'b10, op_addr[11:2]};
+      decode_cfg_addr = {2'b10, (CFG_ADDR_BITS-2)'(op_addr[11:2])};
     end else if (decode_accum) begin
       decode_lane_index = op_addr[12:11];
     end

@@ -1,5 +1,10 @@
 // Four-lane transmit predistorter with its PHY, register access and calibration.
-module dpd_top (
+module dpd_top #(
+  parameter int MAP_SETS = 64,                      // 64 in the base, 256 in dpd_top_m256
+  localparam int ADDR_BITS = (MAP_SETS > 64) ? 17 : 16,   // the derivative's map sets lie from 0x10000
+  localparam int SET_BITS = $clog2(MAP_SETS),
+  localparam int CFG_ADDR_BITS = 2 + ((SET_BITS + 3 > 10) ? SET_BITS + 3 : 10)
+) (
   // PHY CLOCK AND RESET
   input  logic        phy_refclk,
   input  logic        dsp_rst_n,
@@ -20,7 +25,7 @@ module dpd_top (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        hsel,
-  input  logic [15:0] haddr,
+  input  logic [ADDR_BITS-1:0] haddr,
   input  logic [1:0]  htrans,
   input  logic        hwrite,
   input  logic [2:0]  hsize,
@@ -64,7 +69,7 @@ module dpd_top (
   // LANE REGISTER BUSES
   logic [3:0]        cfg_req;
   logic [3:0]        cfg_write;
-  logic [3:0][11:0]  cfg_addr;
+  logic [3:0][CFG_ADDR_BITS-1:0] cfg_addr;
   logic [3:0][31:0]  cfg_wdata;
   logic [3:0]        cfg_ack;
   logic [3:0][31:0]  cfg_rdata;
@@ -82,7 +87,7 @@ module dpd_top (
 
   // HANDSHAKE
   logic              bus_req;
-  logic [15:2]       held_addr;
+  logic [ADDR_BITS-1:2] held_addr;
   logic              held_write;
   logic [31:0]       held_wdata;
   logic              bus_ack;
@@ -242,7 +247,11 @@ module dpd_top (
   );
 
   // LANES
+`ifdef DPD_M256
+  dpd_lane_m256 u_lane0 (
+`else
   dpd_lane u_lane0 (
+`endif
     .clk          (dsp_clk),
     .rst_n        (lane_rst_n[0]),
     .sym_data     (sym_data[0]),
@@ -273,7 +282,11 @@ module dpd_top (
     .scan_out     (lane_scan_out[0])
   );
 
+`ifdef DPD_M256
+  dpd_lane_m256 u_lane1 (
+`else
   dpd_lane u_lane1 (
+`endif
     .clk          (dsp_clk),
     .rst_n        (lane_rst_n[1]),
     .sym_data     (sym_data[1]),
@@ -304,7 +317,11 @@ module dpd_top (
     .scan_out     (lane_scan_out[1])
   );
 
+`ifdef DPD_M256
+  dpd_lane_m256 u_lane2 (
+`else
   dpd_lane u_lane2 (
+`endif
     .clk          (dsp_clk),
     .rst_n        (lane_rst_n[2]),
     .sym_data     (sym_data[2]),
@@ -335,7 +352,11 @@ module dpd_top (
     .scan_out     (lane_scan_out[2])
   );
 
+`ifdef DPD_M256
+  dpd_lane_m256 u_lane3 (
+`else
   dpd_lane u_lane3 (
+`endif
     .clk          (dsp_clk),
     .rst_n        (lane_rst_n[3]),
     .sym_data     (sym_data[3]),
@@ -370,7 +391,9 @@ module dpd_top (
   assign scan_out = {4'd0, lane_scan_out[3], lane_scan_out[2], lane_scan_out[1], lane_scan_out[0]};
 
   // AHB-LITE SLAVE
-  dpd_ahb_slave u_ahb_slave (
+  dpd_ahb_slave #(
+    .MAP_SETS (MAP_SETS)
+  ) u_ahb_slave (
     .clk             (bus_clk),
     .rst_n           (bus_rst_n),
     .test_mode       (test_mode),
@@ -399,7 +422,9 @@ module dpd_top (
   );
 
   // REGISTER ENGINE
-  dpd_reg_engine u_reg_engine (
+  dpd_reg_engine #(
+    .MAP_SETS (MAP_SETS)
+  ) u_reg_engine (
     .clk                 (dsp_clk),
     .rst_n               (top_rst_n),
     .bus_rst_n           (bus_rst_dsp_n),
@@ -506,5 +531,17 @@ module dpd_top (
     .buffer_done      (buffer_done),
     .buffer_rdata     (buffer_rdata)
   );
+
+  // CELL CHECK
+  // The lane cells are chosen by DPD_M256, so the define must agree with MAP_SETS.
+`ifdef DPD_M256
+  localparam int LANE_MAP_SETS = 256;
+`else
+  localparam int LANE_MAP_SETS = 64;
+`endif
+
+  if (MAP_SETS != LANE_MAP_SETS) begin : g_cell_check
+    $error("dpd_top: MAP_SETS is %0d but the lane cells hold %0d sets (DPD_M256)", MAP_SETS, LANE_MAP_SETS);
+  end
 
 endmodule

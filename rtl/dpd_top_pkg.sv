@@ -1,9 +1,6 @@
 // Address map and calibration constants of the top level.
 package dpd_top_pkg;
 
-  // IDENTIFICATION
-  localparam logic [31:0] BLOCK_ID = 32'h4450_0002;
-
   // GLOBAL REGISTER WORD OFFSETS
   localparam logic [2:0] REG_ID = 3'd0;
   localparam logic [2:0] REG_CAL_CTRL = 3'd1;
