@@ -21,6 +21,7 @@ FORCE:
 
 -include tb/bench.mk
 -include flow/top.mk
+-include flow/top_m256.mk
 -include flow/handoff.mk
 -include flow/spares.mk
 -include flow/lane_tests.mk
@@ -28,6 +29,101 @@ FORCE:
 -include flow/power.mk
 
 # LANE PARTITION
+# Both lane cells, dpd_lane and the derivative dpd_lane_m256, go through the same stages, each in a folder of
+# its own. A cell's settings are its variables: CELL, DIR, SDC, SIGNOFF, RTL, SRAMS (map, then capture),
+# HEIGHT, LAYOUT_ENV, SYNTH_WORDS and SYNTH_INPUTS, EQUIV_WORDS, GDS_WORDS and EARLY_OUT.
+# $(call lane_flow,TARGET_PREFIX,VARIABLE_PREFIX)
+define lane_flow
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-groute $(1)-cts $(1)-route $(1)-eco $(1)-gds \
+	$(1)-abstract $(1)-views $(1)-equiv $(1)-early $(1)-signoff-timing $(1)-signoff $(1)-clean
+$(1): $(1)-gds $(1)-views
+$(1)-synth: $($(2)_DIR)/synth.v
+$(1)-floorplan: $($(2)_DIR)/1_floorplan.odb
+$(1)-pdn: $($(2)_DIR)/2_pdn.odb
+$(1)-place: $($(2)_DIR)/3_place.odb
+$(1)-groute: $($(2)_DIR)/groute.rpt
+$(1)-cts: $($(2)_DIR)/4_cts.odb
+$(1)-route: $($(2)_DIR)/5_route.odb
+$(1)-eco: $($(2)_DIR)/6_eco.odb
+$(1)-gds: $($(2)_DIR)/final.gds
+$(1)-abstract: $($(2)_DIR)/$($(2)_CELL).lef
+$(1)-views: $($(2)_VIEWS)
+$(1)-equiv: $($(2)_DIR)/equiv/report.json
+
+$(call content_stamp,$($(2)_DIR)/synth.stamp,$($(2)_SYNTH_INPUTS),$($(2)_SYNTH_WORDS))
+$($(2)_DIR)/synth.v: $($(2)_DIR)/synth.stamp
+	$(call synthesize,$($(2)_CELL),$($(2)_DIR),$($(2)_SDC),$($(2)_SYNTH_WORDS))
+
+$(call content_stamp,$($(2)_DIR)/floorplan.stamp,$($(2)_DIR)/synth.v flow/lane_floorplan.tcl flow/lane_scan_pins.tcl flow/scan_swap.tcl $($(2)_COMMON),$($(2)_LAYOUT_ENV))
+$($(2)_DIR)/1_floorplan.odb: $($(2)_DIR)/floorplan.stamp
+	$($(2)_LAYOUT_ENV) $(call layout,flow/lane_floorplan.tcl,$($(2)_DIR)/1_floorplan.log)
+
+$(call content_stamp,$($(2)_DIR)/pdn.stamp,$($(2)_DIR)/1_floorplan.odb flow/lane_pdn.tcl $($(2)_COMMON),$($(2)_LAYOUT_ENV))
+$($(2)_DIR)/2_pdn.odb: $($(2)_DIR)/pdn.stamp
+	$($(2)_LAYOUT_ENV) $(call layout,flow/lane_pdn.tcl,$($(2)_DIR)/2_pdn.log)
+
+$(call content_stamp,$($(2)_DIR)/place.stamp,$($(2)_DIR)/2_pdn.odb flow/lane_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spares.txt $($(2)_COMMON),$($(2)_LAYOUT_ENV))
+$($(2)_DIR)/3_place.odb $($(2)_DIR)/placed.def $($(2)_DIR)/placed.v &: $($(2)_DIR)/place.stamp
+	$($(2)_LAYOUT_ENV) $(call layout,flow/lane_place.tcl,$($(2)_DIR)/3_place.log)
+
+$(call content_stamp,$($(2)_DIR)/groute.stamp,$($(2)_DIR)/3_place.odb flow/lane_groute.tcl $($(2)_COMMON),$($(2)_LAYOUT_ENV))
+$($(2)_DIR)/groute.rpt: $($(2)_DIR)/groute.stamp
+	$($(2)_LAYOUT_ENV) $(call layout,flow/lane_groute.tcl,$($(2)_DIR)/groute.log)
+
+$(call content_stamp,$($(2)_DIR)/cts.stamp,$($(2)_DIR)/3_place.odb flow/lane_cts.tcl flow/spare_clocks.tcl flow/lane_reports.tcl $($(2)_COMMON),$($(2)_LAYOUT_ENV))
+$($(2)_DIR)/4_cts.odb: $($(2)_DIR)/cts.stamp
+	$($(2)_LAYOUT_ENV) $(call layout,flow/lane_cts.tcl,$($(2)_DIR)/4_cts.log)
+
+$(call content_stamp,$($(2)_DIR)/route.stamp,$($(2)_DIR)/4_cts.odb flow/lane_route.tcl flow/route_checks.tcl flow/decap.tcl flow/decap_cells.tcl flow/decap_cells.csv flow/lane_reports.tcl $($(2)_COMMON),$($(2)_LAYOUT_ENV))
+$($(2)_DIR)/5_route.odb: $($(2)_DIR)/route.stamp
+	$($(2)_LAYOUT_ENV) $(call layout,flow/lane_route.tcl,$($(2)_DIR)/5_route.log)
+
+# The last timing fixes on extracted wires, fill and the routed outputs.
+$(call content_stamp,$($(2)_DIR)/eco.stamp,$($(2)_DIR)/5_route.odb flow/lane_eco.tcl flow/route_checks.tcl flow/decap_report.tcl flow/decap_cells.tcl flow/decap_cells.csv tools/eco_repair.tcl flow/lane_reports.tcl $($(2)_COMMON),$($(2)_LAYOUT_ENV))
+$($(2)_ROUTED) &: $($(2)_DIR)/eco.stamp
+	$($(2)_LAYOUT_ENV) $(call layout,flow/lane_eco.tcl,$($(2)_DIR)/6_eco.log)
+
+# GDS of the routed lane, the kit's cells streamed as instances. KLayout is an open tool, so it is run here.
+$(call content_stamp,$($(2)_DIR)/gds.stamp,$($(2)_DIR)/final.def flow/gds_merge.py,$($(2)_GDS_WORDS))
+$($(2)_DIR)/final.gds: $($(2)_DIR)/gds.stamp
+	$(LANE_PYTHON) flow/gds_merge.py $($(2)_GDS_WORDS) > $($(2)_DIR)/gds.log 2>&1 || { tail -30 $($(2)_DIR)/gds.log; exit 1; }
+
+# Abstract of the routed lane for the top.
+$(call content_stamp,$($(2)_DIR)/abstract.stamp,$($(2)_DIR)/6_eco.odb flow/lane_abstract.tcl flow/lane_abstract_pins.py,$($(2)_LAYOUT_ENV))
+$($(2)_DIR)/$($(2)_CELL).lef: $($(2)_DIR)/abstract.stamp
+	$($(2)_LAYOUT_ENV) $(call layout,flow/lane_abstract.tcl,$($(2)_DIR)/abstract.log)
+	$(LANE_PYTHON) flow/lane_abstract_pins.py $$@ >> $($(2)_DIR)/abstract.log
+
+# Timing views, one session a corner, from the constraints without driving cells.
+$(foreach view,ss tt ff,$(eval $(call content_stamp,$($(2)_DIR)/views_$(view).stamp,$($(2)_DIR)/6_eco.odb $($(2)_DIR)/final.spef flow/lane_views.tcl $($(2)_COMMON),$($(2)_LAYOUT_ENV) $(view))))
+$($(2)_DIR)/$($(2)_CELL)_%.lib: $($(2)_DIR)/views_%.stamp
+	$($(2)_LAYOUT_ENV) LANE_VIEW_CORNER=$$* SDC_NO_DRIVERS=1 $(call layout,flow/lane_views.tcl,$($(2)_DIR)/views_$$*.log)
+
+# The placed netlist, scan and repairs included, against the RTL.
+$(call content_stamp,$($(2)_DIR)/equiv.stamp,$($(2)_DIR)/placed.v $($(2)_RTL) tools/equiv.sh tools/tools.mk,$($(2)_EQUIV_WORDS))
+$($(2)_DIR)/equiv/report.json: $($(2)_DIR)/equiv.stamp
+	$(call prove,$($(2)_EQUIV_WORDS))
+
+# Constraints and taps of the placed lane, before routing.
+$(1)-early: $($(2)_DIR)/placed.def
+	signoff run -j 4 $($(2)_SIGNOFF) --early $($(2)_DIR)/placed.def$(if $($(2)_EARLY_OUT), --out $($(2)_EARLY_OUT))
+
+# Slack, limits and clock trees of the routed lane, in a few minutes, between layouts.
+$(1)-signoff-timing: $($(2)_DIR)/final.gds $($(2)_DIR)/final.def
+	signoff run -j 4 $($(2)_SIGNOFF) --only slack,electrical,clocks --out $($(2)_DIR)/signoff_timing
+
+# Every check of sign-off on the routed lane; one such run at a time, since it takes much memory.
+$(1)-signoff: $($(2)_DIR)/final.gds $($(2)_DIR)/final.def
+	signoff run -j 4 $($(2)_SIGNOFF)
+
+$(1)-clean:
+	rm -rf $($(2)_DIR)
+endef
+
+LANE_PYTHON := $(or $(PYTHON_EXE),python3)
+
+# BASE LANE
+LANE_CELL := dpd_lane
 LANE_DIR := build/dpd_lane
 LANE_SDC := constraints/dpd_lane.sdc
 LANE_SIGNOFF ?= signoff/dpd_lane.toml
@@ -42,107 +138,59 @@ LANE_RTL := rtl/dpd_pkg.sv \
 	rtl/dpd_capture.sv \
 	rtl/dpd_lane_regs.sv \
 	rtl/dpd_lane.sv
-LANE_LAYOUT_ENV := RESULTS_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC)
+LANE_SRAMS := fakeram7_64x256 fakeram_256x128
+LANE_HEIGHT := 133.65
+LANE_LAYOUT_ENV := RESULTS_DIR=$(LANE_DIR) SDC_FILE=$(LANE_SDC) LANE_CELL=$(LANE_CELL) \
+	LANE_SRAMS=fakeram7_64x256,fakeram_256x128 LANE_HEIGHT=$(LANE_HEIGHT)
 LANE_COMMON := tools/tools.mk flow/lane_libraries.tcl $(LANE_SDC)
-
 LANE_VIEWS := $(LANE_DIR)/dpd_lane.lef $(LANE_DIR)/dpd_lane_ss.lib $(LANE_DIR)/dpd_lane_tt.lib $(LANE_DIR)/dpd_lane_ff.lib
-
-.PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-groute lane-cts lane-route lane-eco lane-gds lane-abstract \
-	lane-views lane-equiv lane-early lane-signoff-timing lane-signoff lane-clean
-lane: lane-gds lane-views
-lane-synth: $(LANE_DIR)/synth.v
-lane-floorplan: $(LANE_DIR)/1_floorplan.odb
-lane-pdn: $(LANE_DIR)/2_pdn.odb
-lane-place: $(LANE_DIR)/3_place.odb
-lane-groute: $(LANE_DIR)/groute.rpt
-lane-cts: $(LANE_DIR)/4_cts.odb
-lane-route: $(LANE_DIR)/5_route.odb
-lane-eco: $(LANE_DIR)/6_eco.odb
-lane-gds: $(LANE_DIR)/final.gds
-lane-abstract: $(LANE_DIR)/dpd_lane.lef
-lane-views: $(LANE_VIEWS)
-lane-equiv: $(LANE_DIR)/equiv/report.json
+LANE_ROUTED := $(LANE_DIR)/6_eco.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.sdc $(LANE_DIR)/final.spef
 
 # Clock gates take up to 24 registers with a tree behind them, and switching is priced by the workload's
 # activity at the lane's ports (Power recovery of release 1.4).
 LANE_SYNTH_WORDS := reset=rst_n gate_bits=24 activity=$(LANE_ACTIVITY) scope=$(LANE_ACTIVITY_SCOPE) power=1 \
 	$(LANE_RTL)
-$(eval $(call content_stamp,$(LANE_DIR)/synth.stamp,$(LANE_RTL) $(LANE_ACTIVITY) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(LANE_SYNTH_WORDS)))
-$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
-	$(call synthesize,dpd_lane,$(LANE_DIR),$(LANE_SDC),$(LANE_SYNTH_WORDS))
-
-$(eval $(call content_stamp,$(LANE_DIR)/floorplan.stamp,$(LANE_DIR)/synth.v flow/lane_floorplan.tcl flow/scan_swap.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
-$(LANE_DIR)/1_floorplan.odb: $(LANE_DIR)/floorplan.stamp
-	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_floorplan.tcl,$(LANE_DIR)/1_floorplan.log)
-
-$(eval $(call content_stamp,$(LANE_DIR)/pdn.stamp,$(LANE_DIR)/1_floorplan.odb flow/lane_pdn.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
-$(LANE_DIR)/2_pdn.odb: $(LANE_DIR)/pdn.stamp
-	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_pdn.tcl,$(LANE_DIR)/2_pdn.log)
-
-$(eval $(call content_stamp,$(LANE_DIR)/place.stamp,$(LANE_DIR)/2_pdn.odb flow/lane_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spares.txt $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
-$(LANE_DIR)/3_place.odb $(LANE_DIR)/placed.def $(LANE_DIR)/placed.v &: $(LANE_DIR)/place.stamp
-	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_place.tcl,$(LANE_DIR)/3_place.log)
-
-$(eval $(call content_stamp,$(LANE_DIR)/groute.stamp,$(LANE_DIR)/3_place.odb flow/lane_groute.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
-$(LANE_DIR)/groute.rpt: $(LANE_DIR)/groute.stamp
-	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_groute.tcl,$(LANE_DIR)/groute.log)
-
-$(eval $(call content_stamp,$(LANE_DIR)/cts.stamp,$(LANE_DIR)/3_place.odb flow/lane_cts.tcl flow/spare_clocks.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
-$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/cts.stamp
-	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_cts.tcl,$(LANE_DIR)/4_cts.log)
-
-$(eval $(call content_stamp,$(LANE_DIR)/route.stamp,$(LANE_DIR)/4_cts.odb flow/lane_route.tcl flow/route_checks.tcl flow/decap.tcl flow/decap_cells.tcl flow/decap_cells.csv flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
-$(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.stamp
-	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_route.tcl,$(LANE_DIR)/5_route.log)
-
-# The last timing fixes on extracted wires, fill and the routed outputs.
-LANE_ROUTED := $(LANE_DIR)/6_eco.odb $(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final.sdc $(LANE_DIR)/final.spef
-$(eval $(call content_stamp,$(LANE_DIR)/eco.stamp,$(LANE_DIR)/5_route.odb flow/lane_eco.tcl flow/route_checks.tcl flow/decap_report.tcl flow/decap_cells.tcl flow/decap_cells.csv tools/eco_repair.tcl flow/lane_reports.tcl $(LANE_COMMON),$(LANE_LAYOUT_ENV)))
-$(LANE_ROUTED) &: $(LANE_DIR)/eco.stamp
-	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_eco.tcl,$(LANE_DIR)/6_eco.log)
-
-# GDS of the routed lane, the kit's cells streamed as instances. KLayout is an open tool, so it is run here.
-LANE_PYTHON := $(or $(PYTHON_EXE),python3)
-LANE_SRAMS := fakeram7_64x256 fakeram_256x128
+LANE_SYNTH_INPUTS := $(LANE_RTL) $(LANE_ACTIVITY) $(LANE_SDC) tools/synth.tcl tools/tools.mk
 LANE_GDS_WORDS := $(LANE_DIR)/final.def $(LANE_DIR)/final.gds --flavors R L \
 	--lef $(foreach sram,$(LANE_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) --no-layout $(LANE_SRAMS)
-$(eval $(call content_stamp,$(LANE_DIR)/gds.stamp,$(LANE_DIR)/final.def flow/gds_merge.py,$(LANE_GDS_WORDS)))
-$(LANE_DIR)/final.gds: $(LANE_DIR)/gds.stamp
-	$(LANE_PYTHON) flow/gds_merge.py $(LANE_GDS_WORDS) > $(LANE_DIR)/gds.log 2>&1 || { tail -30 $(LANE_DIR)/gds.log; exit 1; }
-
-# Abstract of the routed lane for the top.
-$(eval $(call content_stamp,$(LANE_DIR)/abstract.stamp,$(LANE_DIR)/6_eco.odb flow/lane_abstract.tcl flow/lane_abstract_pins.py,$(LANE_LAYOUT_ENV)))
-$(LANE_DIR)/dpd_lane.lef: $(LANE_DIR)/abstract.stamp
-	$(LANE_LAYOUT_ENV) $(call layout,flow/lane_abstract.tcl,$(LANE_DIR)/abstract.log)
-	$(LANE_PYTHON) flow/lane_abstract_pins.py $@ >> $(LANE_DIR)/abstract.log
-
-# Timing views, one session a corner, from the constraints without driving cells.
-LANE_VIEW_INPUTS := $(LANE_DIR)/6_eco.odb $(LANE_DIR)/final.spef flow/lane_views.tcl $(LANE_COMMON)
-$(foreach view,ss tt ff,$(eval $(call content_stamp,$(LANE_DIR)/views_$(view).stamp,$(LANE_VIEW_INPUTS),$(LANE_LAYOUT_ENV) $(view))))
-$(LANE_DIR)/dpd_lane_%.lib: $(LANE_DIR)/views_%.stamp
-	$(LANE_LAYOUT_ENV) LANE_VIEW_CORNER=$* SDC_NO_DRIVERS=1 $(call layout,flow/lane_views.tcl,$(LANE_DIR)/views_$*.log)
-
-# The placed netlist, scan and repairs included, against the RTL.
 LANE_EQUIV_WORDS := top=dpd_lane work=$(LANE_DIR)/equiv netlist=$(LANE_DIR)/placed.v stages=$(LANE_DIR)/stages \
 	lib=$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib lib=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_RTL)
-$(eval $(call content_stamp,$(LANE_DIR)/equiv.stamp,$(LANE_DIR)/placed.v $(LANE_RTL) tools/equiv.sh tools/tools.mk,$(LANE_EQUIV_WORDS)))
-$(LANE_DIR)/equiv/report.json: $(LANE_DIR)/equiv.stamp
-	$(call prove,$(LANE_EQUIV_WORDS))
+LANE_EARLY_OUT :=
 
-# Constraints and taps of the placed lane, before routing.
-lane-early: $(LANE_DIR)/placed.def
-	signoff run -j 4 $(LANE_SIGNOFF) --early $(LANE_DIR)/placed.def
+$(eval $(call lane_flow,lane,LANE))
 
-# Slack, limits and clock trees of the routed lane, in a few minutes, between layouts.
-lane-signoff-timing: $(LANE_DIR)/final.gds $(LANE_DIR)/final.def
-	signoff run -j 4 $(LANE_SIGNOFF) --only slack,electrical,clocks --out $(LANE_DIR)/signoff_timing
+# DERIVATIVE LANE
+# dpd_lane_m256 holds dpd_lane with 256 map sets (instance u_lane), so every flattened name starts with
+# u_lane. Its map SRAM is fakeram7_256x256, 84 um tall like the capture SRAM. The height is the first
+# estimate at 52% utilization: release 1.5's cells and taps with both SRAMs, 7,816 um2 over 0.52, give 569
+# rows of the 97.86 um core, and the 3 rows south and 2 north make 574 rows (plan, derivative floorplan).
+# The workload dump that prices the base lane's switching is of a base lane in the base top, so the
+# derivative is synthesized without one.
+LANE_M256_CELL := dpd_lane_m256
+LANE_M256_DIR := build/dpd_lane_m256
+LANE_M256_SDC := $(LANE_SDC)
+LANE_M256_SIGNOFF ?= signoff/dpd_lane_m256.toml
+LANE_M256_RTL := $(LANE_RTL) rtl/dpd_sram_256x256.sv rtl/dpd_lane_m256.sv
+LANE_M256_SRAMS := fakeram7_256x256 fakeram_256x128
+LANE_M256_HEIGHT := 154.98
+LANE_M256_LAYOUT_ENV := RESULTS_DIR=$(LANE_M256_DIR) SDC_FILE=$(LANE_M256_SDC) LANE_CELL=$(LANE_M256_CELL) \
+	LANE_SRAMS=fakeram7_256x256,fakeram_256x128 LANE_HEIGHT=$(LANE_M256_HEIGHT) LANE_CLUSTERS=stated
+LANE_M256_COMMON := $(LANE_COMMON)
+LANE_M256_VIEWS := $(foreach view,lef _ss.lib _tt.lib _ff.lib,$(LANE_M256_DIR)/$(LANE_M256_CELL)$(subst lef,.lef,$(view)))
+LANE_M256_ROUTED := $(foreach file,6_eco.odb final.def final.v final.sdc final.spef,$(LANE_M256_DIR)/$(file))
+# Synthesis reads the base's SRAM views of its own accord, so the derivative's map SRAM view is given to it.
+LANE_M256_SYNTH_WORDS := reset=rst_n gate_bits=24 define=DPD_M256 lib=$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+	$(LANE_M256_RTL)
+LANE_M256_SYNTH_INPUTS := $(LANE_M256_RTL) $(LANE_M256_SDC) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib tools/synth.tcl \
+	tools/tools.mk
+LANE_M256_GDS_WORDS := $(LANE_M256_DIR)/final.def $(LANE_M256_DIR)/final.gds --flavors R L \
+	--lef $(foreach sram,$(LANE_M256_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) --no-layout $(LANE_M256_SRAMS)
+LANE_M256_EQUIV_WORDS := top=$(LANE_M256_CELL) work=$(LANE_M256_DIR)/equiv netlist=$(LANE_M256_DIR)/placed.v \
+	stages=$(LANE_M256_DIR)/stages $(foreach sram,$(LANE_M256_SRAMS),lib=$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) \
+	define=DPD_M256 $(LANE_M256_RTL)
+LANE_M256_EARLY_OUT := build/signoff/dpd_lane_m256.early
 
-# Every check of sign-off on the routed lane; one such run at a time, since it takes much memory.
-lane-signoff: $(LANE_DIR)/final.gds $(LANE_DIR)/final.def
-	signoff run -j 4 $(LANE_SIGNOFF)
-
-lane-clean:
-	rm -rf $(LANE_DIR)
+$(eval $(call lane_flow,lane-m256,LANE_M256))
 
 # PICTURES
 # The README's pictures of the routed top and lane, drawn from their GDS with the macros' outlines from
@@ -165,23 +213,37 @@ decap-cells:
 # FLOORPLAN CHECK
 # The placed and the routed lane against the floorplan and scan targets, then bad copies of the placed lane,
 # each of which the check must fail for its own reason.
-CHECK_DIR := build/check
 CHECK_PNR := openroad -no_init -threads 2 -exit
+
+# $(call lane_check,TARGET_PREFIX,VARIABLE_PREFIX): the lane's CHECK_DIR, CHECK_ENV and CHECK_CASES
+define lane_check
+.PHONY: $(1)-check $(1)-check-bad
+$(1)-check: $($(2)_DIR)/placed.def $($(2)_DIR)/final.def $($(2)_DIR)/$($(2)_CELL).lef views/dpd_txphy.lef
+	@mkdir -p $($(2)_CHECK_DIR)
+	@status=0; for stage in placed final; do \
+		echo "$($(2)_DIR)/$$$$stage.def"; \
+		LANE_DEF=$($(2)_DIR)/$$$$stage.def $($(2)_CHECK_ENV) $(CHECK_PNR) flow/check_floorplan.tcl \
+			> $($(2)_CHECK_DIR)/$$$$stage.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL) ' $($(2)_CHECK_DIR)/$$$$stage.log || { tail -5 $($(2)_CHECK_DIR)/$$$$stage.log; status=1; }; \
+	done; exit $$$$status
+
+$(1)-check-bad: $($(2)_DIR)/placed.def $($(2)_DIR)/$($(2)_CELL).lef views/dpd_txphy.lef
+	$($(2)_CHECK_CASES)tests/lane_check_bad.sh $($(2)_DIR)/placed.def $($(2)_DIR)/$($(2)_CELL).lef $($(2)_CHECK_DIR)/bad $(CHECK_PNR)
+endef
+
+CHECK_DIR := build/check
+LANE_CHECK_DIR := $(CHECK_DIR)
 LANE_CHECK_ENV := LANE_ABSTRACT=$(LANE_DIR)/dpd_lane.lef PHY_LEF=views/dpd_txphy.lef \
 	LANE_FLOW_SCRIPTS="$(wildcard flow/lane_*.tcl)"
+LANE_CHECK_CASES :=
+$(eval $(call lane_check,lane,LANE))
 
-.PHONY: lane-check lane-check-bad
-lane-check: $(LANE_DIR)/placed.def $(LANE_DIR)/final.def $(LANE_DIR)/dpd_lane.lef views/dpd_txphy.lef
-	@mkdir -p $(CHECK_DIR)
-	@status=0; for stage in placed final; do \
-		echo "$(LANE_DIR)/$$stage.def"; \
-		LANE_DEF=$(LANE_DIR)/$$stage.def $(LANE_CHECK_ENV) $(CHECK_PNR) flow/check_floorplan.tcl \
-			> $(CHECK_DIR)/$$stage.log 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL) ' $(CHECK_DIR)/$$stage.log || { tail -5 $(CHECK_DIR)/$$stage.log; status=1; }; \
-	done; exit $$status
-
-lane-check-bad: $(LANE_DIR)/placed.def $(LANE_DIR)/dpd_lane.lef views/dpd_txphy.lef
-	tests/lane_check_bad.sh $(LANE_DIR)/placed.def $(LANE_DIR)/dpd_lane.lef $(CHECK_DIR)/bad $(CHECK_PNR)
+# The derivative's bad copies are its own cases, with a scan pin under and near the map SRAM among them.
+LANE_M256_CHECK_DIR := build/check_m256
+LANE_M256_CHECK_ENV := LANE_ABSTRACT=$(LANE_M256_DIR)/$(LANE_M256_CELL).lef PHY_LEF=views/dpd_txphy.lef \
+	LANE_SRAMS=fakeram7_256x256,fakeram_256x128 LANE_FLOW_SCRIPTS="$(wildcard flow/lane_*.tcl)"
+LANE_M256_CHECK_CASES := LANE_SRAMS=fakeram7_256x256,fakeram_256x128 LANE_CHECK_CASES=tests/cases/lane_m256_check_bad.txt 
+$(eval $(call lane_check,lane-m256,LANE_M256))
 
 # SCAN SHIFT AND RESET SIMULATIONS
 # The scan shift runs every chain of a routed netlist, as traced from that netlist. The reset check runs the
@@ -198,6 +260,18 @@ lane-scan-sim: $(LANE_DIR)/final.v
 
 lane-scan-sim-bad: $(LANE_DIR)/final.v
 	SCAN_MODELS="$(LANE_SCAN_MODELS)" tests/scan_shift_bad.sh $(SIM_DIR)/lane_scan_bad dpd_lane 0-3 $< -- $(SIMULATE)
+
+# The derivative lane's chains, with its own map SRAM's model.
+LANE_M256_SCAN_MODELS := $(SCAN_CELLS) models/fakeram7_256x256.sv models/fakeram_256x128.sv
+
+.PHONY: lane-m256-scan-sim lane-m256-scan-sim-bad
+lane-m256-scan-sim: $(LANE_M256_DIR)/final.v
+	SCAN_MODELS="$(LANE_M256_SCAN_MODELS)" tests/scan_shift.sh $(SIM_DIR)/lane_m256_scan $(LANE_M256_CELL) 0-3 $< \
+		-- $(SIMULATE)
+
+lane-m256-scan-sim-bad: $(LANE_M256_DIR)/final.v
+	SCAN_MODELS="$(LANE_M256_SCAN_MODELS)" tests/scan_shift_bad.sh $(SIM_DIR)/lane_m256_scan_bad $(LANE_M256_CELL) 0-3 \
+		$< -- $(SIMULATE)
 
 top-scan-sim: build/dpd_top/final.v $(LANE_DIR)/final.v
 	SCAN_MODELS="$(TOP_SCAN_MODELS)" tests/scan_shift.sh $(SIM_DIR)/top_scan dpd_top 0-19 $^ -- $(SIMULATE)
@@ -262,6 +336,19 @@ signoff:
 	cat $(BENCH_LONG_DIR).log; \
 	exit $$status
 
+# The derivative in the same way: its lane with views, then its top, the whole sign-off of each, and the
+# project's own checks on the derivative's layouts. The top's checks are those that flow/top_m256.mk lists.
+M256_OWN_CHECKS = lane-m256-check lane-m256-check-bad lane-m256-scan-sim lane-m256-scan-sim-bad $(M256_TOP_CHECKS)
+.PHONY: signoff-m256
+signoff-m256:
+	$(MAKE) lane-m256-views
+	$(MAKE) lane-m256 top-m256
+	status=0; \
+	signoff run -j 8 $(LANE_M256_SIGNOFF) || status=1; \
+	signoff run -j 8 signoff/dpd_top_m256.toml || status=1; \
+	for check in $(M256_OWN_CHECKS); do $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; done; \
+	exit $$status
+
 # The 1.107 GHz grade on the same layouts, after make signoff: timing, the bench and the power at its
 # workload, and drop, each level at dsp_clk 903.3 ps. The design files' copies give the bench its clock;
 # the top takes the lanes' power from the lane's run at that grade (flow/grade_lane_power.py stops unless
@@ -286,6 +373,9 @@ signoff-base-grade: $(BASE_GRADE_DIR)/dpd_lane.json $(BASE_GRADE_DIR)/design.jso
 		-D dsp_period_ps=$(BASE_GRADE_PS) -D grade=$(BASE_GRADE_DIR)/dpd_top.grade.toml \
 		--out build/signoff/dpd_top_base_grade
 
+# BASE EQUIVALENCE WITH RELEASE 1.5
+-include flow/base_equiv.mk
+
 # CONTINUOUS INTEGRATION
 # Included makefiles add their own targets to CI_TARGETS.
 # The bench, its coverage and its mutants are judged by sign-off on the RTL alone.
@@ -300,8 +390,19 @@ top-early-synth: build/dpd_top/synth.v
 
 CI_TARGETS += function-check lane-place lane-equiv lane-early lane-check lane-check-bad top-early-synth \
 	reset-x-check reset-x-check-bad lane-scan-sim lane-scan-sim-bad
+CI_TARGETS += lane-m256-place lane-m256-equiv lane-m256-early lane-m256-check
+
+# The derivative's bench, coverage and mutants, which count the logic that only MAP_SETS = 256 turns on.
+.PHONY: function-check-m256
+function-check-m256:
+	signoff run -j 4 signoff/dpd_top_m256.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/function_m256
+
+CI_TARGETS += function-check-m256
 .PHONY: ci
-# The top's synthesis reads the lane's timing view by its absolute path, so the lane is built first.
+# Each top's synthesis reads its lane's timing view by its absolute path, so both lanes are built first.
+# Three targets run side by side, each with 4 threads, so that both designs fit in CI's time.
 ci:
 	$(MAKE) lane-views
-	$(MAKE) $(CI_TARGETS)
+	$(MAKE) lane-m256-views
+	$(MAKE) -j 3 $(CI_TARGETS)

@@ -47,11 +47,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views have a typical corner only, so their arcs get 10%.
-foreach ram {fakeram7_64x256 fakeram_256x128} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$ram]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$ram]
-}
+# The SRAM views have a typical corner only, so their arcs get 10%. The pattern takes the map SRAM of
+# either lane cell (fakeram7_64x256 or fakeram7_256x256).
+set sram_cells [get_lib_cells */fakeram*]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # PORT ELECTRICAL
 # Top registers and buffers drive the lane, and its outputs see a short top wire and one pin. Views for the

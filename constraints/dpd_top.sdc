@@ -18,6 +18,10 @@ if {[info exists ::env(DSP_PERIOD_PS)]} {
     set dsp_period $::env(DSP_PERIOD_PS)
 }
 
+# HIERARCHY
+# The derivative with 256 map sets (dpd_top_m256) holds this top as the instance u_top, so its flat names
+# carry the prefix u_top. in front of the base's. The patterns below start with * to match both.
+
 # CLOCKS
 # The PHY makes dsp_clk from its ref_clk and drives the tree from its dsp_clk pin. The port's clock
 # times the PHY's own checks, which its views give against ref_clk. dsp_clk is generated at the PHY's
@@ -26,7 +30,7 @@ if {[info exists ::env(DSP_PERIOD_PS)]} {
 # of tree below it. Both run in shift too, where they clock the PHY alone.
 create_clock -name phy_refclk -period $dsp_period [get_ports phy_refclk]
 create_generated_clock -name dsp_clk -source [get_ports phy_refclk] -master_clock phy_refclk -divide_by 1 \
-    [get_pins u_phy/dsp_clk]
+    [get_pins *u_phy/dsp_clk]
 
 if {$functional} {
     create_clock -name hclk -period 2500 [get_ports hclk]
@@ -40,7 +44,7 @@ if {$scan} {
 if {$mode eq "shift"} {
     create_generated_clock -name enc_clk -source [get_ports scan_clk] -divide_by 1 [get_ports enc_clk]
 } else {
-    create_generated_clock -name enc_clk -source [get_pins u_phy/dsp_clk] -master_clock dsp_clk -divide_by 1 \
+    create_generated_clock -name enc_clk -source [get_pins *u_phy/dsp_clk] -master_clock dsp_clk -divide_by 1 \
         [get_ports enc_clk]
 }
 
@@ -71,7 +75,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAMs have a typical view only, so they take 10% each way.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256 */fakeram_256x128}]
+set sram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
@@ -112,7 +116,7 @@ if {$functional} {
 # two share are allowed on top of that. With ideal clocks the comparison means nothing, and the port is left
 # unconstrained.
 if {$functional && [info exists ::clock_tree_built] && $::clock_tree_built} {
-    set ingress_clock [get_pins {u_ingress1.sym_valid*/CLK}]
+    set ingress_clock [get_pins {*u_ingress1.sym_valid*/CLK}]
     set shared_derate 45
     set_output_delay -clock dsp_clk -reference_pin $ingress_clock -rise \
         -max [expr {$dsp_period - 30 - 30 - $shared_derate}] [get_ports enc_clk]

@@ -1,10 +1,16 @@
 # SETTINGS
-# The outline was set at RTL freeze from 52% utilization (cells, taps and macros over the core). Release
-# 1.4's narrower pipeline fills 50.4% of the same core when routed, and the routed lane must hold that
-# within half a point. Placement ends with 1.4 to 2.0% less cell area than routing, so the placed lane's
-# band is the routed one less that growth (plan, Sizes and origins).
-set routed_band {0.499 0.509}
-set placed_band {0.489 0.502}
+# Each outline was set at RTL freeze from 52% utilization (cells, taps and macros over the core).
+# dpd_lane: release 1.4's narrower pipeline fills 50.4% of the same core when routed, and the routed lane
+# must hold that within half a point.
+# dpd_lane_m256: its height comes from release 1.5's cells and taps with the derivative's SRAMs, so the
+# routed lane must come to 52% within 0.8 of a point, which the wider set numbers and address decode of the
+# derivative may take.
+# Placement ends with 1.4 to 2.0% less cell area than routing, so the placed lane's band is the routed one
+# less that growth (plan, Sizes and origins).
+set bands {
+    dpd_lane      {routed {0.499 0.509} placed {0.489 0.502}}
+    dpd_lane_m256 {routed {0.512 0.528} placed {0.502 0.521}}
+}
 
 # Standard cells keep 2 um from the SRAMs, where the power grid stage cuts the rows.
 set sram_halo 2.0
@@ -16,8 +22,11 @@ set chain_spread 2
 
 set max_routing_layer M6
 
-# Scan pins stand on the west edge from 10 um up to the map SRAM.
+# Scan pins stand on the west edge from 10 um up to 2 um below the map SRAM, on the rows that the
+# floorplan derives from the SRAM's place.
 set west_pin_floor 10.0
+set west_pin_clearance 2.0
+source flow/lane_scan_pins.tcl
 
 # Lane and PHY origins in the die, as the top's floorplan snaps them to 0.432 um.
 set grid_x 0.432
@@ -35,6 +44,13 @@ set lane_def $::env(LANE_DEF)
 set lane_abstract $::env(LANE_ABSTRACT)
 set phy_lef $::env(PHY_LEF)
 set flow_scripts $::env(LANE_FLOW_SCRIPTS)
+
+# The lane's SRAMs, map then capture; the base lane's unless LANE_SRAMS names others.
+set lane_srams {fakeram7_64x256 fakeram_256x128}
+if {[info exists ::env(LANE_SRAMS)]} {
+    set lane_srams [split $::env(LANE_SRAMS) ,]
+}
+lassign $lane_srams map_sram capture_sram
 
 set failures 0
 
@@ -60,8 +76,8 @@ if {[catch {
     foreach vt {R L SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeram7_64x256.lef
-    read_lef $platform/lef/fakeram_256x128.lef
+    read_lef $platform/lef/$map_sram.lef
+    read_lef $platform/lef/$capture_sram.lef
     read_lef $phy_lef
     read_lef $lane_abstract
     read_def $lane_def
@@ -100,8 +116,11 @@ proc macros_of {master_name} {
     return $found
 }
 
-set map_rams [macros_of fakeram7_64x256]
-set capture_rams [macros_of fakeram_256x128]
+set map_rams [macros_of $map_sram]
+set capture_rams [macros_of $capture_sram]
+
+# The design is the DEF's: its cell name picks the utilization bands and the abstract.
+set cell [$block getName]
 
 # UTILIZATION
 # Fill and decap cells, which the kit makes spacers, are left out, and so are the spare cells, which
@@ -128,7 +147,10 @@ check utilization {
             break
         }
     }
-    lassign [set ${stage}_band] low high
+    if {![dict exists $bands $cell]} {
+        error "no utilization band for $cell"
+    }
+    lassign [dict get $bands $cell $stage] low high
     list [expr {$utilization >= $low && $utilization <= $high}] \
         [format "%.1f%% (%d instances, %.0f um2 over a core of %.0f um2), %s band %.1f to %.1f%%" \
             [expr {100 * $utilization}] $counted [expr {$area / $units / $units}] \
@@ -233,6 +255,7 @@ check pins {
     }
     set map_box [[lindex $map_rams 0] getBBox]
     set capture_box [[lindex $capture_rams 0] getBBox]
+    set west_rows [scan_pin_rows [um [$map_box yMin]]]
     set tracks [dict create]
     set misplaced {}
     set off_track {}
@@ -271,7 +294,8 @@ check pins {
         if {$side eq "north"} {
             set place_ok [expr {[$box xMin] >= [$map_box xMax] && [$box xMax] <= [$capture_box xMin]}]
         } elseif {$side eq "west"} {
-            set place_ok [expr {[$box yMin] >= [dbu $west_pin_floor] && [$box yMax] <= [$map_box yMin]}]
+            set place_ok [expr {[dict exists $west_rows $name] && $y == [dbu [dict get $west_rows $name]]
+                && [$box yMin] >= [dbu $west_pin_floor] && [$box yMax] <= [$map_box yMin] - [dbu $west_pin_clearance]}]
         }
         if {!$edge_ok || !$place_ok || [$layer getName] ne $layer_name} {
             lappend misplaced "$name ([$layer getName] at [um $x], [um $y])"
@@ -680,9 +704,9 @@ check free-m6-tracks {
     set m6 [$tech findLayer M6]
     set half_width [expr {[$m6 getWidth] / 2}]
     set spacing [$m6 getSpacing]
-    set lane [$db findMaster dpd_lane]
+    set lane [$db findMaster $cell]
     if {$lane eq "NULL"} {
-        error "no dpd_lane in $lane_abstract"
+        error "no $cell in $lane_abstract"
     }
     if {[$lane getHeight] != $height || [$lane getWidth] != $width} {
         error "the abstract is [um [$lane getWidth]] x [um [$lane getHeight]], the DEF [um $width] x [um $height]"

@@ -53,4 +53,4 @@ for {set free 144} {$free < $height} {incr free 192} {
     }
 }
 
-write_abstract_lef -bloat_factor 0 $results/dpd_lane.lef
+write_abstract_lef -bloat_factor 0 $results/$::env(LANE_CELL).lef

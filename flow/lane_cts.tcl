@@ -34,7 +34,34 @@ set spare_flops [spare_flops_detach]
 # Skew is bounded, or the builder spends it on data paths and moves the port registers off the mean arrival.
 set_wire_rc -clock -layer M5
 set_cts_config -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R
-clock_tree_synthesis -max_skew 20 -apply_ndr none
+
+# CLUSTERS
+# A leaf's M5 wire may spend half the skew limit across its cluster (Elmore, r c D^2 / 2), which sets the
+# diameter. The lane's registers spread evenly over its rows then give the count that such a cluster holds,
+# up to the 64 pins that a leaf drives at the libraries' slew aim. The base lane (LANE_CLUSTERS unset) keeps
+# the clusters that the builder chose for release 1.5, because any stated setting builds it another tree.
+set max_skew 20
+set m5_rc [expr {0.0193 * 0.1716}]             ;# kohm and fF per um, as the platform's RC settings give M5
+set cluster_diameter [expr {sqrt($max_skew / $m5_rc)}]
+set registers 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        incr registers
+    }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set cluster_size [expr {min(64, int($registers / $row_area * $cluster_diameter * $cluster_diameter / 2))}]
+set cluster_options {}
+if {[info exists ::env(LANE_CLUSTERS)]} {
+    set cluster_options [list -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter]
+}
+puts [format "clock tree: %d registers over %.0f um2 of rows, clusters of %d sinks across %.1f um at most (%s)" \
+    $registers $row_area $cluster_size $cluster_diameter [expr {[llength $cluster_options] ? "stated" : "not stated"}]]
+clock_tree_synthesis -max_skew $max_skew -apply_ndr none {*}$cluster_options
 report_cts -out_file $results/4_cts_tree.rpt
 
 # SPARE FLOPS ON THE LEAVES

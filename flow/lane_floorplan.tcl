@@ -1,28 +1,30 @@
 set results $::env(RESULTS_DIR)
 set platform $::env(PLATFORM_DIR)
+set cell $::env(LANE_CELL)
+lassign [split $::env(LANE_SRAMS) ,] map_sram capture_sram
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$map_sram.lef
+read_lef $platform/lef/$capture_sram.lef
 source flow/lane_libraries.tcl
 
 read_verilog $results/synth.v
-link_design dpd_lane
+link_design $cell
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # OUTLINE
-# The lane is 98 um wide and 133.65 um tall, the outline that 52% utilization gives at RTL freeze (plan,
-# Sizes and origins). Its origin sits on the die's 0.432 x 8.64 um grid,
-# so its tracks and sites coincide with the top's. The M5 straps end at the first and last rails, so the rows
+# The lane is 98 um wide. Its height (LANE_HEIGHT) is the one that 52% utilization gives at RTL freeze: 133.65
+# um for dpd_lane and 154.98 um for dpd_lane_m256 (plan, Sizes and origins). Its origin sits on the die's
+# 0.432 x 8.64 um grid, so its tracks and sites coincide with the top's. The M5 straps end at the first and last rails, so the rows
 # keep clear of the pins on both edges: with one row between, a strap end stood 0.056 um from the pins,
 # closer than M5 spacing allows. The rows start three row heights above the south edge, where the wires of
 # the phy_drv pins also need room on M4 to step around the straps, and end two below the north edge.
 set width 98.0
-set height 133.65
+set height $::env(LANE_HEIGHT)
 set row_height 0.27
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list 0 [expr {3 * $row_height}] $width [expr {$height - 2 * $row_height}]] -site asap7sc7p5t
@@ -54,14 +56,14 @@ proc snap_down {value step} {
 }
 
 # Map SRAM in the north-west corner, mirrored so that its pins on the M4 edge face the centre column.
-set map_ram [find_macro fakeram7_64x256]
+set map_ram [find_macro $map_sram]
 set map_master [$map_ram getMaster]
 set map_height [ord::dbu_to_microns [$map_master getHeight]]
 set map_y [snap_down [expr {$core_top - $map_height}] 8.64]
 place_macro -macro_name [$map_ram getName] -location [list 0 $map_y] -orientation MY -exact
 
 # Capture SRAM in the north-east corner, over its full height; its pins face the centre unmirrored.
-set capture_ram [find_macro fakeram_256x128]
+set capture_ram [find_macro $capture_sram]
 set capture_master [$capture_ram getMaster]
 set capture_width [ord::dbu_to_microns [$capture_master getWidth]]
 set capture_height [ord::dbu_to_microns [$capture_master getHeight]]
@@ -138,14 +140,11 @@ place_pin_row $north M5 $m5_pin $north_start [expr {$height - 0.096}] $north_pit
 
 # West edge, on M4, below the map SRAM: one scan_in and scan_out pair for each chain, from south to north,
 # with the test controls in the middle.
+source flow/lane_scan_pins.tcl
 set m4_pin {0.192 0.024}
-set chains {}
-foreach index {0 1 2 3} {
-    lappend chains "scan_in\[$index\]" "scan_out\[$index\]"
+foreach {port y} [scan_pin_rows [ord::dbu_to_microns [$map_box yMin]]] {
+    place_pin -pin_name $port -layer M4 -pin_size $m4_pin -location [list 0.096 $y]
 }
-place_pin_row [lrange $chains 0 3] M4 $m4_pin 0.096 10.092 0 8.64
-place_pin_row {test_mode scan_en} M4 $m4_pin 0.096 38.892 0 1.92
-place_pin_row [lrange $chains 4 7] M4 $m4_pin 0.096 47.532 0 8.64
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

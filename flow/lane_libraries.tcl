@@ -6,6 +6,12 @@ if {![info exists lane_corners]} {
     set lane_corners {slow}
 }
 set libdir $::env(PLATFORM_DIR)/lib/NLDM
+
+# The lane's SRAMs, map then capture, as the flow gives them in LANE_SRAMS; the base lane's where it does not.
+set lane_srams {fakeram7_64x256 fakeram_256x128}
+if {[info exists ::env(LANE_SRAMS)]} {
+    set lane_srams [split $::env(LANE_SRAMS) ,]
+}
 set corner_tags {slow SS typical TT fast FF}
 if {[llength $lane_corners] > 1} {
     define_corners {*}$lane_corners
@@ -22,8 +28,9 @@ foreach corner $lane_corners {
         }
         read_liberty {*}$options $libdir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    read_liberty {*}$options $libdir/fakeram7_64x256.lib
-    read_liberty {*}$options $libdir/fakeram_256x128.lib
+    foreach sram $lane_srams {
+        read_liberty {*}$options $libdir/$sram.lib
+    }
 }
 
 # The small xp cells are barred as in synthesis, and DFFHQx4 because it has no scan twin.

@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM GRID
 # The SRAMs' supply pins are M4 rows across the macro; M5 straps over each SRAM join them and reach the M6
 # straps.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x128} -halo {0 0 0 0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $lane_srams -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -49,7 +49,7 @@ improve_placement
 check_placement
 
 # SPARE CELLS
-set spare_level dpd_lane
+set spare_level $::env(LANE_CELL)
 source flow/spares.tcl
 check_placement
 

@@ -17,4 +17,5 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $results/final.spef
 
-write_timing_model -library_name dpd_lane_$view -cell_name dpd_lane $results/dpd_lane_$view.lib
+set cell $::env(LANE_CELL)
+write_timing_model -library_name ${cell}_$view -cell_name $cell $results/${cell}_$view.lib

@@ -49,7 +49,7 @@ set spare_flops [spare_flops_detach]
 # DSP CLOCK SINKS
 # The mux behind the PHY's dsp_clk pin drives every dsp_clk sink. The lanes, the SRAMs and the enc_clk port
 # come off its net, so that the tree builder sees the top's own registers and clock gates alone.
-set phy [$block findInst u_phy]
+set phy [phy_instance]
 set phy_pin [$phy findITerm dsp_clk]
 foreach iterm [[$phy_pin getNet] getITerms] {
     if {[$iterm getInst] ne $phy} {
@@ -66,7 +66,7 @@ foreach iterm [$dsp_net getITerms] {
     set master [$inst getMaster]
     if {$inst eq $mux} {
         continue
-    } elseif {[$master getName] eq "dpd_lane"} {
+    } elseif {[$master getName] eq $lane_cell} {
         lappend lane_pins $iterm
     } elseif {[$master isBlock]} {
         lappend sram_pins $iterm
@@ -100,14 +100,15 @@ foreach iterm $lane_pins {
     lassign [$iterm getAvgXY] found x y
     dict set lane_x [[$iterm getInst] getName] [ord::dbu_to_microns $x]
 }
+set lanes [lsort -dictionary [dict keys $lane_x]]
 set root_net [clock_buffer clkpre_root $pretree_cell $dsp_net [expr {$pin_x - 0.4}] [row_y 68.6]]
 
-set west_x [expr {([dict get $lane_x u_lane0] + [dict get $lane_x u_lane1]) / 2}]
-set east_x [expr {([dict get $lane_x u_lane2] + [dict get $lane_x u_lane3]) / 2}]
+set west_x [expr {([dict get $lane_x [lindex $lanes 0]] + [dict get $lane_x [lindex $lanes 1]]) / 2}]
+set east_x [expr {([dict get $lane_x [lindex $lanes 2]] + [dict get $lane_x [lindex $lanes 3]]) / 2}]
 set west_net [clock_buffer clkpre_west $pretree_cell $root_net [expr {$west_x - 0.4}] [row_y 76.0]]
 set east_net [clock_buffer clkpre_east $pretree_cell $root_net [expr {$east_x - 0.4}] [row_y 76.0]]
 foreach iterm $lane_pins {
-    if {[[$iterm getInst] getName] in {u_lane0 u_lane1}} {
+    if {[[$iterm getInst] getName] in [lrange $lanes 0 1]} {
         $iterm connect $west_net
     } else {
         $iterm connect $east_net
@@ -116,8 +117,8 @@ foreach iterm $lane_pins {
 
 # The trunk's middle and head stand in the channel. The head sits in the 8 um band between the lanes
 # and the SRAM row, under the sample buffer, and drives the top's own tree.
-set channel_x [expr {([dict get $lane_x u_lane1] + [dict get $lane_x u_lane2]) / 2}]
-set lane_box [[$block findInst u_lane1] getBBox]
+set channel_x [expr {([dict get $lane_x [lindex $lanes 1]] + [dict get $lane_x [lindex $lanes 2]]) / 2}]
+set lane_box [[$block findInst [lindex $lanes 1]] getBBox]
 set lane_bottom [ord::dbu_to_microns [$lane_box yMin]]
 set lane_top [ord::dbu_to_microns [$lane_box yMax]]
 set sram_bottom 1e9
@@ -215,13 +216,14 @@ foreach iterm $sram_pins {
 # top's registers, most of which stand behind gates, and sign-off holds port registers to 5% of the period
 # from that mean. On each leaf net a buffer in front of them brings them later. It drives up to 50
 # registers, so it is a BUFx8 to keep their clock transition under 60 ps at TT.
+set ingress_pattern [top_prefix]u_ingress*
 set ingress_leaves {}
 foreach leaf $leaves {
     set pins {}
     set x 0
     set y 0
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-        if {[string match u_ingress* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {[string match $ingress_pattern [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
             lappend pins $iterm
             lassign [[$iterm getInst] getLocation] pin_x pin_y
             set x [expr {$x + $pin_x}]

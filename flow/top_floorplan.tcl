@@ -2,7 +2,7 @@ source flow/top_libraries.tcl
 
 set build $::env(TOP_BUILD)
 read_verilog $::env(TOP_NETLIST)
-link_design dpd_top
+link_design $::env(TOP_CELL)
 read_sdc $::env(TOP_SDC)
 
 set block [ord::get_db_block]
@@ -34,7 +34,7 @@ proc master_height {master_name} {
     ord::dbu_to_microns [[[ord::get_db] findMaster $master_name] getHeight]
 }
 set lane_y 77.76
-set lane_top [expr {$lane_y + [master_height dpd_lane]}]
+set lane_top [expr {$lane_y + [master_height $lane_cell]}]
 set sram_y [snap [expr {$lane_top + 8.24}] 0.048]
 set die_height [expr {$sram_y + [master_height fakeram_256x64] + 6.0}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 440 $die_height] \
@@ -86,7 +86,7 @@ place_fixed $buffer [snap [expr {220.0 - $buffer_width / 2}] 0.432] $sram_y R0
 cut_rows -halo_width_x 2.16 -halo_width_y 2.16
 
 # Partitions go in after that cut, so that the channels between them keep their rows.
-foreach name [instances_of dpd_lane] x $lane_x {
+foreach name [instances_of $lane_cell] x $lane_x {
     place_fixed $name $x $lane_y R0
 }
 
@@ -121,9 +121,10 @@ set clock_pin [[[$block findInst $phy] findITerm dsp_clk] getBBox]
 set middle [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $units}]
 place_pin -pin_name enc_clk -layer M5 -pin_size $north_size -location [list $middle $north_y]
 
+# Bus widths are read from the netlist, since haddr is one bit wider in the derivative.
 set ahb_inputs {hclk hresetn hsel hwrite hmastlock hready}
-foreach {bus width} {haddr 16 htrans 2 hsize 3 hburst 3 hprot 4 hwdata 32} {
-    for {set bit 0} {$bit < $width} {incr bit} {
+foreach bus {haddr htrans hsize hburst hprot hwdata} {
+    for {set bit 0} {[$block findBTerm "$bus\[$bit\]"] ne "NULL"} {incr bit} {
         lappend ahb_inputs "$bus\[$bit\]"
     }
 }

@@ -4,12 +4,18 @@ set build $::env(TOP_BUILD)
 read_db $build/floorplan.odb
 
 set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dpd_txphy"} {
+        set phy $inst
+    }
+}
 
 # SUPPLY NETS
+set phy_pattern "^[string map {. \\.} [$phy getName]]\$"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern {^u_phy$} -pin_pattern {^VDD_L[0-3]_S[0-3]$} -power
-add_global_connection -net VSS -inst_pattern {^u_phy$} -pin_pattern {^VSS_L[0-3]_S[0-3]$} -ground
+add_global_connection -net VDD -inst_pattern $phy_pattern -pin_pattern {^VDD_L[0-3]_S[0-3]$} -power
+add_global_connection -net VSS -inst_pattern $phy_pattern -pin_pattern {^VSS_L[0-3]_S[0-3]$} -ground
 add_global_connection -net AVDD -pin_pattern {^AVDD$} -power
 add_global_connection -net AVSS -pin_pattern {^AVSS$} -ground
 global_connect
@@ -44,7 +50,7 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
 # PARTITIONS
 # Their supply pins are M6 straps, which the M7 straps cross.
-define_pdn_grid -name lane -macro -cells dpd_lane -voltage_domains CORE
+define_pdn_grid -name lane -macro -cells $lane_cell -voltage_domains CORE
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 
 # PHY
@@ -56,11 +62,6 @@ pdngen
 # PHY SUPPLY ON M8
 # The grid stops its M8 straps short of the PHY. Each strap is carried on across the PHY at the height of
 # its own net's bar pieces, which joins every segment driver's supply pin to the grid on M8.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "dpd_txphy"} {
-        set phy $inst
-    }
-}
 lassign [$phy getLocation] phy_x phy_y
 set core [$block getCoreArea]
 

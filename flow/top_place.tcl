@@ -75,7 +75,7 @@ optimize_mirroring
 check_placement -verbose
 
 # SPARE CELLS
-set spare_level dpd_top
+set spare_level $::env(TOP_CELL)
 source flow/spares.tcl
 check_placement
 

@@ -1,3 +1,19 @@
+# The PHY instance, found by its master. Its name also shows the hierarchy above the top's own instances
+# (u_top. in the derivative, whose dpd_top is one instance inside dpd_top_m256).
+proc phy_instance {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "dpd_txphy"} {
+            return $inst
+        }
+    }
+    error "no dpd_txphy instance"
+}
+
+proc top_prefix {} {
+    regexp {^(.*\.)?[^.]*$} [[phy_instance] getName] -> prefix
+    return $prefix
+}
+
 # Appends lines to a stage report and prints them.
 proc report_lines {report lines} {
     set file [open $report a]
@@ -130,7 +146,7 @@ proc find_insertion_sinks {} {
     set lane_pins {}
     set encoder_pins {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "dpd_lane"} {
+        if {[[$inst getMaster] getName] eq $::lane_cell} {
             lappend lane_pins [$inst findITerm clk]
         }
     }
@@ -150,9 +166,11 @@ proc report_insertion {stage report} {
     global lane_pins encoder_pins
     set lines {}
     set encoder_driver [get_pins [[[lindex $encoder_pins 0] getInst] getName]/Y]
+    set phy_name [[phy_instance] getName]
+    set ingress_pattern [top_prefix]u_ingress*
     foreach corner {slow fast} {
         set side [expr {$corner eq "slow" ? "late" : "early"}]
-        set phy_pin [get_pins u_phy/dsp_clk]
+        set phy_pin [get_pins $phy_name/dsp_clk]
         set phy [pin_arrival $phy_pin $corner]
         set phy_side [pin_arrival_side $phy_pin $corner $side]
         set lanes {}
@@ -171,7 +189,7 @@ proc report_insertion {stage report} {
             set time [expr {[pin_arrival_side $pin $corner late] - $phy_side}]
             set latest [expr {max($latest, $time)}]
             lappend registers [expr {[pin_arrival $pin $corner] - $phy}]
-            if {[string match u_ingress* [get_full_name $inst]]} {
+            if {[string match $ingress_pattern [get_full_name $inst]]} {
                 lappend ingress [expr {[pin_arrival $pin $corner] - $phy}]
             }
         }

@@ -1,11 +1,15 @@
 #!/bin/bash
 # Usage: tests/flat_timing.sh [OUTPUT_DIR]
+# TOP_DIR, LANE_DIR, TOP_CELL, LANE_CELL and TOP_SDC name the design, the base's by default.
 set -u
 cd "$(dirname "$0")/.."
 
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 export TOP_DIR=${TOP_DIR:-build/dpd_top}
 export LANE_DIR=${LANE_DIR:-build/dpd_lane}
+export TOP_CELL=${TOP_CELL:-dpd_top}
+export LANE_CELL=${LANE_CELL:-dpd_lane}
+export TOP_SDC=${TOP_SDC:-constraints/dpd_top.sdc}
 output=${1:-build/own_flat}
 mkdir -p "$output"
 

@@ -3,6 +3,9 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(SIGNOFF_MODE)
 set top_dir $::env(TOP_DIR)
 set lane_dir $::env(LANE_DIR)
+set top_cell $::env(TOP_CELL)
+set lane_cell $::env(LANE_CELL)
+set top_sdc $::env(TOP_SDC)
 set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$top_dir/final.spef"}]
 set lane_spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : "$lane_dir/final.spef"}]
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 600}]
@@ -19,7 +22,7 @@ proc verdict {ok text} {
 }
 
 # INPUTS
-foreach file [list $top_dir/final.v $lane_dir/final.v $top_spef $lane_spef] {
+foreach file [list $top_dir/final.v $lane_dir/final.v $top_spef $lane_spef $top_sdc] {
     if {![file readable $file]} {
         verdict 0 "missing input $file"
         exit 1
@@ -39,7 +42,7 @@ foreach flavor {RVT LVT SLVT} {
     read_liberty $libdir/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
     read_liberty $libdir/asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz
 }
-foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram_256x128} {
+foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_256x256 fakeram_256x128} {
     read_liberty $libdir/$sram.lib
 }
 read_liberty $phy_view
@@ -49,10 +52,10 @@ read_liberty $phy_view
 # than from their timing views.
 read_verilog $lane_dir/final.v
 read_verilog $top_dir/final.v
-link_design dpd_top
-set lanes [lsort [lmap cell [get_cells -filter "ref_name == dpd_lane" *] {get_full_name $cell}]]
+link_design $top_cell
+set lanes [lsort [lmap cell [get_cells -filter "ref_name == $lane_cell" *] {get_full_name $cell}]]
 if {[llength $lanes] != 4} {
-    verdict 0 "found [llength $lanes] dpd_lane instances instead of 4"
+    verdict 0 "found [llength $lanes] $lane_cell instances instead of 4"
     exit 1
 }
 read_spef $top_spef
@@ -62,7 +65,7 @@ foreach lane $lanes {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-source constraints/dpd_top.sdc
+source $top_sdc
 
 # In shift the clock gates' test enables are held at 1, and the timer then passes no edge through the
 # gates, so their registers go untimed. Holding the enables at 0 instead times the same clock path,
@@ -161,7 +164,7 @@ proc arrival {pin} {
 
 # INSERTION FROM THE PHY PIN
 # Every flop of both levels on the rising edge counts. Macros and clock gates are no registers here.
-set phy_pin [get_pins u_phy/dsp_clk]
+set phy_pin [get_pins [get_full_name [get_cells -filter "ref_name == dpd_txphy" *]]/dsp_clk]
 lassign [arrival $phy_pin] phy_late phy_mean
 set latest -1e9
 set latest_pin ""

@@ -1,11 +1,15 @@
 #!/bin/bash
 # Usage: tests/flat_timing_bad.sh [OUTPUT_DIR]
+# TOP_DIR, LANE_DIR, TOP_CELL, LANE_CELL and TOP_SDC name the design, the base's by default.
 set -u
 cd "$(dirname "$0")/.."
 
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 export TOP_DIR=${TOP_DIR:-build/dpd_top}
 export LANE_DIR=${LANE_DIR:-build/dpd_lane}
+export TOP_CELL=${TOP_CELL:-dpd_top}
+export LANE_CELL=${LANE_CELL:-dpd_lane}
+export TOP_SDC=${TOP_SDC:-constraints/dpd_top.sdc}
 output=${1:-build/own_flat/bad}
 mkdir -p "$output"
 
@@ -21,9 +25,10 @@ awk '
 ' "$LANE_DIR/final.spef" >"$scaled" || exit 1
 
 # UNCLOCKED REGISTER
-# One register's clock pin is held at 0, so its input must be counted as unconstrained.
+# One register's clock pin is held at 0, so its input must be counted as unconstrained. The leading * takes
+# the derivative's u_top. and matches no lane's register, since it stops at the hierarchy divider.
 extra=$output/extra.sdc
-echo 'set_case_analysis 0 [get_pins {u_correlator.accum_port_wdata[39]$_DFFE_PP_/CLK}]' >"$extra"
+echo 'set_case_analysis 0 [get_pins {*u_correlator.accum_port_wdata[39]$_DFFE_PP_/CLK}]' >"$extra"
 
 # HOLD UNCERTAINTY
 # A hold uncertainty of 40 ps in place of 10 takes 30 ps from every hold check, more than the margin.

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: tests/ir_levels.sh [OUTPUT_DIR]
 # With IR_INPUTS_ONLY=1 it only writes OUTPUT_DIR/inputs.txt for the Tcl session.
+# The design's files and limits are the variables of tests/ir_levels_inputs.sh, the base's by default.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -61,8 +62,8 @@ for net in ("VDD", "VSS"):
     if net not in drops:
         missing(f"no ir drop/{net} figure in {report_path}")
 
-lane_limits = read_toml("signoff/dpd_lane.limits.toml")
-top_limits = read_toml("signoff/dpd_top.limits.toml")
+lane_limits = read_toml(os.environ["LANE_LIMITS"])
+top_limits = read_toml(os.environ["TOP_LIMITS"])
 # The bumps may stand in a file that the configuration includes, whose path may name its [vars]
 def config_sources(path):
     config = read_toml(path)
@@ -79,14 +80,26 @@ top_config_path = os.environ["TOP_CONFIG"]
 top_sources = config_sources(top_config_path)
 macro_mw = top_limits.get("power", {}).get("macro_mw", {})
 if "dpd_txphy" not in macro_mw:
-    missing("no PHY power in signoff/dpd_top.limits.toml")
+    missing("no PHY power in " + os.environ["TOP_LIMITS"])
 
-# Bump sites 43.2 um apart on each rail, each a 16 um pad fed at 2 um steps along its M9 strap.
+# Bump sites 43.2 um apart on each rail, each a 16 um pad fed at 2 um steps along its M9 strap. The rows
+# go up as far as a whole pad fits on the die.
+top_def = os.environ["TOP_DEF"]
+if not os.path.exists(top_def):
+    missing(top_def)
+with open(top_def) as file:
+    text = file.read(100000)
+units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+if not units or not die:
+    missing(f"no units or die area in {top_def}")
+die_height = int(die.group(2)) / int(units.group(1))
 lattice = {"VDD": (27.0, 10.8), "VSS": (16.2, 32.4)}
 sources = {}
 for net, (x0, y0) in lattice.items():
+    rows = [j for j in range(20) if y0 + 43.2 * j + 8.0 <= die_height]
     sources[net] = [("M9", round(x0 + 43.2 * i, 3), round(y0 + 43.2 * j + 2.0 * k, 3))
-                    for i in range(10) for j in range(6) for k in range(-4, 5)]
+                    for i in range(10) for j in rows for k in range(-4, 5)]
     listed = top_sources.get(net, [])
     listed = [(layer, round(x, 3), round(y, 3)) for layer, x, y in listed]
     verdict(sorted(listed) == sorted(sources[net]),
@@ -125,7 +138,7 @@ echo "session took $(($(date +%s) - start)) s, exit $status"
 # RESULTS
 # A session that stops early, or reports no summed drop for a rail, fails even without a FAIL line.
 grep -E '^(PASS|FAIL) ' "$log"
-grep -E '^power: |^(VDD|VSS) (u_lane[0-3] pins|PHY pins) ' "$log"
+grep -E '^power: |^(VDD|VSS) (\S*u_lane[0-3] pins|PHY pins) ' "$log"
 grep -E '^(Error|\[ERROR)' "$log"
 failed=0
 if [ $status -ne 0 ] || [ $inputs_status -ne 0 ]; then

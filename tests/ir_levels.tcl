@@ -62,7 +62,7 @@ source flow/top_lefs.tcl
 # Masters made in the database alone crashed the analysis, so the cells come from a LEF of their own.
 set segments 4
 set phy_master [[ord::get_db] findMaster dpd_txphy]
-set lane_master [[ord::get_db] findMaster dpd_lane]
+set lane_master [[ord::get_db] findMaster $lane_cell]
 set lef [open $output/ir_loads.lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
 foreach net_name {VDD VSS} {
@@ -176,7 +176,7 @@ foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     set master [[$inst getMaster] getName]
     set watts 0.0
-    if {$master eq "dpd_lane"} {
+    if {$master eq $lane_cell} {
         lappend lanes $inst
     } elseif {$master eq "dpd_txphy"} {
         set phy $inst
@@ -214,7 +214,7 @@ verdict [expr {[llength $missing] == 0 && $stale == 0}] [format \
     "power table: %d instances matched, %d logic cells without a row (%s), %d rows with %.3f mW for no instance" \
     $matched [llength $missing] [lrange $missing 0 2] $stale [expr {$stale_watts * 1e3}]]
 if {[llength $lanes] != 4 || ![info exists phy]} {
-    verdict 0 "found [llength $lanes] dpd_lane instances and [expr {[info exists phy] ? 1 : 0}] PHY instead of 4 and 1"
+    verdict 0 "found [llength $lanes] $lane_cell instances and [expr {[info exists phy] ? 1 : 0}] PHY instead of 4 and 1"
     exit 1
 }
 foreach inst [concat $lanes $phy] {

@@ -6,3 +6,5 @@ export TOP_DEF=${TOP_DEF:-$TOP_DIR/final.def}
 export TOP_CONFIG=${TOP_CONFIG:-signoff/dpd_top.toml}
 export POWER_TABLE=${POWER_TABLE:-build/signoff/dpd_top/power/instances.tsv}
 export LANE_REPORT=${LANE_REPORT:-build/signoff/dpd_lane/report.json}
+export LANE_LIMITS=${LANE_LIMITS:-signoff/dpd_lane.limits.toml}
+export TOP_LIMITS=${TOP_LIMITS:-signoff/dpd_top.limits.toml}

@@ -56,6 +56,6 @@ while read -r name check pattern; do
         echo "FAIL $name: $verdict: ${line:-no line for $check}"
         failed=$((failed + 1))
     fi
-done < tests/cases/lane_check_bad.txt
+done < "${LANE_CHECK_CASES:-tests/cases/lane_check_bad.txt}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]

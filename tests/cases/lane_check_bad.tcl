@@ -6,8 +6,14 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeram_256x128.lef
+# The lane's SRAMs, map then capture; the base lane's unless LANE_SRAMS names others.
+set lane_srams {fakeram7_64x256 fakeram_256x128}
+if {[info exists ::env(LANE_SRAMS)]} {
+    set lane_srams [split $::env(LANE_SRAMS) ,]
+}
+lassign $lane_srams map_sram capture_sram
+read_lef $platform/lef/$map_sram.lef
+read_lef $platform/lef/$capture_sram.lef
 read_def $::env(LANE_DEF)
 
 set db [ord::get_db]
@@ -100,13 +106,13 @@ switch -- $bad_case {
     none {
     }
     capture-moved {
-        set ram [instance_of fakeram_256x128]
+        set ram [instance_of $capture_sram]
         lassign [$ram getLocation] x y
         $ram setPlacementStatus PLACED
         $ram setLocation $x [expr {$y - [dbu 8.64]}]
     }
     map-r0 {
-        set ram [instance_of fakeram7_64x256]
+        set ram [instance_of $map_sram]
         lassign [$ram getLocation] x y
         $ram setPlacementStatus PLACED
         $ram setOrient R0
@@ -114,6 +120,14 @@ switch -- $bad_case {
     }
     pin-west {
         move_pin {phy_drv[5]} M4 0 [expr {12 + 48 * 417}]
+    }
+    scan-pin-under-sram -
+    scan-pin-near-sram {
+        # scan_out[3] moves up the west edge to 1 um above or below the map SRAM's bottom edge.
+        set ram [instance_of $map_sram]
+        set step [expr {$bad_case eq "scan-pin-under-sram" ? 1000 : -1000}]
+        set y [expr {[[$ram getBBox] yMin] + $step}]
+        move_pin {scan_out[3]} M4 0 [expr {12 + 48 * (($y - 12) / 48)}]
     }
     pin-shifted {
         set bterm [$block findBTerm {phy_drv[100]}]
@@ -153,7 +167,7 @@ switch -- $bad_case {
         $clock_pin connect $net
     }
     cell-in-halo {
-        set ram [instance_of fakeram7_64x256]
+        set ram [instance_of $map_sram]
         [plain_cell] setLocation [dbu 10.0] [expr {[[$ram getBBox] yMin] - [dbu 1.08]}]
     }
     cell-outside {
