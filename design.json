@@ -77,7 +77,8 @@
    "+test=dsp_reset",
    "+test=dsp_pulse",
    "+test=hclk_reset",
-   "+test=capture_invalid"
+   "+test=capture_invalid",
+   "+test=map_sets"
   ]
  },
  "spec": "doc/interface.rst",

@@ -60,7 +60,8 @@
    "+test=dsp_reset",
    "+test=dsp_pulse",
    "+test=hclk_reset",
-   "+test=capture_invalid"
+   "+test=capture_invalid",
+   "+test=map_sets"
   ]
  },
  "spec": "doc/plan.rst",

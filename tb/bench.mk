@@ -1,13 +1,16 @@
 # TESTBENCH
-# The design's files, the runs and the clock period come from design.json, as sign-off reads them.
+# The design's files, defines, SRAM models, runs and clock period come from its design file, as sign-off
+# reads them. The derivative's bench is built with BENCH_DESIGN=designs/dpd_top_m256.json and a
+# BENCH_DIR of its own.
+BENCH_DESIGN := design.json
 BENCH_DIR := build/bench
-BENCH_TOP := $(shell jq -r '.bench.top' design.json)
-BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
-BENCH_RTL := $(filter-out rtl/dpd_txphy.sv,$(shell jq -r '.files[]' design.json))
-BENCH_RUNS := $(shell jq -r '.bench.plusargs[]' design.json | sed -n 's/^+test=\([A-Za-z0-9_]*\)$$/\1/p')
-BENCH_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
-BENCH_MODELS := models/fakeram7_64x256.sv models/fakeram_256x128.sv models/fakeram_256x64.sv \
-	models/fakeram7_256x32.sv models/dpd_txphy_model.sv
+BENCH_TOP := $(shell jq -r '.bench.top' $(BENCH_DESIGN))
+BENCH_FILES := $(shell jq -r '.bench.files[]' $(BENCH_DESIGN))
+BENCH_RTL := $(filter-out rtl/dpd_txphy.sv,$(shell jq -r '.files[]' $(BENCH_DESIGN)))
+BENCH_RUNS := $(shell jq -r '.bench.plusargs[]' $(BENCH_DESIGN) | sed -n 's/^+test=\([A-Za-z0-9_]*\)$$/\1/p')
+BENCH_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' $(BENCH_DESIGN))
+BENCH_DEFINES := $(addprefix -D,$(shell jq -r '(.defines // [])[], (.bench.defines // [])[]' $(BENCH_DESIGN)))
+BENCH_MODELS := $(wildcard $(patsubst %,models/%.sv,$(shell jq -r '.macros[]' $(BENCH_DESIGN)))) models/dpd_txphy_model.sv
 # Library cells that the RTL instantiates (clock muxes) have models of their own
 BENCH_CELLS := $(wildcard models/*_ASAP7_75t_*.sv)
 
@@ -18,9 +21,9 @@ BENCH_SOURCES := $(BENCH_RTL) tb/dpd_phy_pkg.sv $(BENCH_MODELS) $(BENCH_CELLS) $
 bench-build: $(BENCH_DIR)/obj/$(BENCH_TOP)
 
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	--x-initial unique --x-assign unique -j 4
+	--x-initial unique --x-assign unique -j 4 $(BENCH_DEFINES)
 
-$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) design.json tb/bench.mk
+$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_DESIGN) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_VERILATOR) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
 		--Mdir $(BENCH_DIR)/obj --top-module $(BENCH_TOP) -o $(BENCH_TOP) $(BENCH_SOURCES) \
@@ -62,7 +65,7 @@ BENCH_LONG_SOURCES := $(patsubst rtl/%,$(BENCH_LONG_RTL_DIR)/%,$(BENCH_SOURCES))
 bench-long: $(BENCH_LONG_DIR)/obj/$(BENCH_TOP)
 	$(call bench_runs,$(BENCH_LONG_DIR),$(BENCH_LONG_RUNS))
 
-$(BENCH_LONG_DIR)/obj/$(BENCH_TOP): $(BENCH_LONG_SOURCES) design.json tb/bench.mk
+$(BENCH_LONG_DIR)/obj/$(BENCH_TOP): $(BENCH_LONG_SOURCES) $(BENCH_DESIGN) tb/bench.mk
 	@mkdir -p $(BENCH_LONG_DIR)
 	$(BENCH_VERILATOR) --threads 4 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O2" \
 		--Mdir $(BENCH_LONG_DIR)/obj --top-module $(BENCH_TOP) -o $(BENCH_TOP) $(BENCH_LONG_SOURCES) \

@@ -6,18 +6,40 @@ package dpd_ref_pkg;
   localparam int SEGMENT_COUNT = 4;
   localparam int ENTRIES = dpd_pkg::MAP_ENTRIES;
   localparam int CLASSES = ENTRIES / 4;
-  localparam logic [31:0] ID_VALUE = 32'h4450_0002;
+
+  // MAP SETS OF THE DESIGN
+  // The derivative is built with DPD_M256, which also gives it its own top, dpd_top_m256.
+`ifdef DPD_M256
+  localparam int MAP_SETS = 256;
+`else
+  localparam int MAP_SETS = 64;
+`endif
+  localparam int SET_BITS = $clog2(MAP_SETS);
+  localparam logic [31:0] SET_MASK = 32'(MAP_SETS - 1);
+  localparam logic [31:0] ID_VALUE = (MAP_SETS > 64) ? 32'h4450_0102 : 32'h4450_0002;
+
+  // Capture entry: the set, then the default-map flag, then the low bits of the window number
+  localparam int CAPTURE_SET_LOW = 114;
+  localparam int CAPTURE_DEFAULT_BIT = CAPTURE_SET_LOW + SET_BITS;
+  localparam int CAPTURE_WINDOW_LOW = CAPTURE_DEFAULT_BIT + 1;
+  localparam int CAPTURE_WINDOW_BITS = 128 - CAPTURE_WINDOW_LOW;
 
   // ADDRESS MAP
-  localparam logic [15:0] ADDR_ID = 16'h0000;
-  localparam logic [15:0] ADDR_CAL_CTRL = 16'h0004;
-  localparam logic [15:0] ADDR_CAL_WINDOWS = 16'h0008;
-  localparam logic [15:0] ADDR_CAL_DELAY = 16'h000C;
-  localparam logic [15:0] ADDR_CAL_POS = 16'h0010;
-  localparam logic [15:0] ADDR_CAL_STATUS = 16'h0014;
-  localparam logic [15:0] ADDR_CAL_HOLD = 16'h0018;
-  localparam logic [15:0] ADDR_CAL_SAT = 16'h001C;
-  localparam logic [15:0] ADDR_SLAVE_STATUS = 16'h00FC;
+  localparam int ADDRESS_BITS = (MAP_SETS > 64) ? 17 : 16;
+  typedef logic [ADDRESS_BITS-1:0] address_t;
+
+  localparam address_t ADDR_ID = 'h0000;
+  localparam address_t ADDR_CAL_CTRL = 'h0004;
+  localparam address_t ADDR_CAL_WINDOWS = 'h0008;
+  localparam address_t ADDR_CAL_DELAY = 'h000C;
+  localparam address_t ADDR_CAL_POS = 'h0010;
+  localparam address_t ADDR_CAL_STATUS = 'h0014;
+  localparam address_t ADDR_CAL_HOLD = 'h0018;
+  localparam address_t ADDR_CAL_SAT = 'h001C;
+  localparam address_t ADDR_SLAVE_STATUS = 'h00FC;
+  localparam address_t MAP_BASE = (MAP_SETS > 64) ? 'h10000 : 'h1000;
+  localparam int MAP_LANE_BYTES = 32 * MAP_SETS;
+  localparam address_t MAP_END = address_t'(MAP_BASE + 4 * MAP_LANE_BYTES);   // first address above the map sets
 
   localparam int REG_SEG_DELAY = 0;
   localparam int REG_MAP_NEXT = 1;
@@ -25,24 +47,24 @@ package dpd_ref_pkg;
   localparam int REG_PHY_TRIM = 3;
   localparam int REG_LANE_STATUS = 4;
 
-  function automatic logic [15:0] lane_register(int lane, int index);
-    return 16'(16'h0100 + 16'h40 * lane + 4 * index);
+  function automatic address_t lane_register(int lane, int index);
+    return address_t'(16'h0100 + 16'h40 * lane + 4 * index);
   endfunction
 
-  function automatic logic [15:0] map_address(int lane, int set, int word);
-    return 16'(16'h1000 + 16'h800 * lane + 32 * set + 4 * word);
+  function automatic address_t map_address(int lane, int set, int word);
+    return address_t'(MAP_BASE + MAP_LANE_BYTES * lane + 32 * set + 4 * word);
   endfunction
 
-  function automatic logic [15:0] capture_address(int lane, int entry, int word);
-    return 16'(16'h4000 + 16'h1000 * lane + 16 * entry + 4 * word);
+  function automatic address_t capture_address(int lane, int entry, int word);
+    return address_t'(16'h4000 + 16'h1000 * lane + 16 * entry + 4 * word);
   endfunction
 
-  function automatic logic [15:0] accumulator_address(int lane, int entry, bit high);
-    return 16'(16'h8000 + 16'h800 * lane + 8 * entry + (high ? 4 : 0));
+  function automatic address_t accumulator_address(int lane, int entry, bit high);
+    return address_t'(16'h8000 + 16'h800 * lane + 8 * entry + (high ? 4 : 0));
   endfunction
 
-  function automatic logic [15:0] sample_address(int word);
-    return 16'(16'hA000 + 4 * word);
+  function automatic address_t sample_address(int word);
+    return address_t'(16'hA000 + 4 * word);
   endfunction
 
   typedef enum int {
@@ -63,10 +85,10 @@ package dpd_ref_pkg;
     bit writable;
   } decode_t;
 
-  function automatic decode_t decode(logic [15:0] address);
+  function automatic decode_t decode(address_t address);
     decode_t result;
-    logic [15:0] word;
-    word = {address[15:2], 2'b00};
+    address_t word;
+    word = {address[ADDRESS_BITS-1:2], 2'b00};
     result.region = REGION_UNMAPPED;
     result.lane = 0;
     result.index = 0;
@@ -84,10 +106,10 @@ package dpd_ref_pkg;
         result.region = REGION_LANE;
         result.writable = !(result.index inside {REG_MAP_ACTIVE, REG_LANE_STATUS});
       end
-    end else if (word >= 16'h1000 && word < 16'h3000) begin
+    end else if (word >= MAP_BASE && word < MAP_END) begin
       result.region = REGION_MAP;
-      result.lane = (word - 16'h1000) / 16'h800;
-      result.index = (word % 16'h800) / 4;
+      result.lane = int'((word - MAP_BASE) / MAP_LANE_BYTES);
+      result.index = int'(((word - MAP_BASE) % MAP_LANE_BYTES) / 4);
       result.writable = 1;
     end else if (word >= 16'h4000 && word < 16'h8000) begin
       result.region = REGION_CAPTURE;
@@ -106,7 +128,7 @@ package dpd_ref_pkg;
   endfunction
 
   // Response decided without the register's contents: 1 for ERROR
-  function automatic bit expect_error(bit write, logic [2:0] size, logic [15:0] address, logic [31:0] wdata,
+  function automatic bit expect_error(bit write, logic [2:0] size, address_t address, logic [31:0] wdata,
                                       bit dsp_ready, bit capture_active);
     decode_t place;
     place = decode(address);
@@ -116,7 +138,7 @@ package dpd_ref_pkg;
     if (place.region == REGION_SLAVE_STATUS) return write;
     if (!dsp_ready) return 1;
     if (write && !place.writable) return 1;
-    if (write && {address[15:2], 2'b00} == ADDR_CAL_POS && wdata[5:0] > 6'd47) return 1;
+    if (write && {address[ADDRESS_BITS-1:2], 2'b00} == ADDR_CAL_POS && wdata[5:0] > 6'd47) return 1;
     if (!write && place.region == REGION_CAPTURE && capture_active) return 1;
     return 0;
   endfunction
@@ -180,8 +202,8 @@ package dpd_ref_pkg;
 
   class lane_model;
     int lane;
-    logic [255:0] store [64];          // committed map sets
-    bit store_known [64];
+    logic [255:0] store [MAP_SETS];    // committed map sets
+    bit store_known [MAP_SETS];
     logic [31:0] staging [8];
     logic [255:0] active;
     bit default_active;
@@ -191,7 +213,7 @@ package dpd_ref_pkg;
     int armed_set;
     logic [15:0] seg_delay;            // SEG_DELAY register
     int delay [SEGMENT_COUNT];         // delays in force
-    logic [5:0] map_next;
+    logic [SET_BITS-1:0] map_next;
     logic [23:0] trim;
     logic [1:0] last_symbol;
     logic [15:0] last_tail;            // positions 40..47 of the previous lane input cycle
@@ -199,17 +221,18 @@ package dpd_ref_pkg;
 
     function new(int number);
       lane = number;
-      for (int set = 0; set < 64; set++) begin
+      for (int set = 0; set < MAP_SETS; set++) begin
         store[set] = '0;
         store_known[set] = 0;
-      end
-      for (int word = 0; word < 8; word++) begin
-        staging[word] = '0;
       end
       reset();
     endfunction
 
+    // Map sets keep their contents over a reset, and the staged words clear
     function void reset();
+      for (int word = 0; word < 8; word++) begin
+        staging[word] = '0;
+      end
       active = default_map();
       default_active = 1;
       active_set = 0;
@@ -241,7 +264,7 @@ package dpd_ref_pkg;
     endfunction
 
     function void arm(int set);
-      map_next = 6'(set);
+      map_next = SET_BITS'(set);
       shadow = store[set];
       armed_set = set;
       armed = 1;

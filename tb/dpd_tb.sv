@@ -18,7 +18,7 @@ module dpd_tb;
 
   // AHB-LITE
   logic hsel;
-  logic [15:0] haddr;
+  address_t haddr;
   logic [1:0] htrans;
   logic hwrite;
   logic [2:0] hsize;
@@ -40,7 +40,11 @@ module dpd_tb;
 
   assign hready = hreadyout;
 
+`ifdef DPD_M256
+  dpd_top_m256 dut (
+`else
   dpd_top dut (
+`endif
     .phy_refclk  (phy_refclk),
     .dsp_rst_n   (dsp_rst_n),
     .enc_clk     (enc_clk),
@@ -510,11 +514,11 @@ module dpd_tb;
     hsel = 1'($urandom_range(1));
     htrans = IDLE;
     hwrite = 1'($urandom_range(1));
-    haddr = 16'($urandom);
+    haddr = address_t'($urandom);
     hsize = 3'd2;
   endtask
 
-  task automatic bus_address(bit write, logic [15:0] address, logic [2:0] size);
+  task automatic bus_address(bit write, address_t address, logic [2:0] size);
     // A master held in reset starts nothing, and the caller sees the transfer aborted
     if (!hresetn) begin
       bus_idle();
@@ -547,7 +551,7 @@ module dpd_tb;
   bit bus_request;
   bit bus_request_pair;
   bit bus_request_write;
-  logic [15:0] bus_request_address;
+  address_t bus_request_address;
   logic [2:0] bus_request_size;
   logic [31:0] bus_request_data;
   bit bus_request_aligned;
@@ -559,7 +563,7 @@ module dpd_tb;
   end
 
   // One transfer; with aligned set the caller stands just after a rising edge
-  task automatic bus_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
+  task automatic bus_transfer(input bit write, input address_t address, input logic [2:0] size,
                               input logic [31:0] wdata, output bus_result_t result, input bit aligned = 0);
     bus_request_pair = 0;
     bus_request_write = write;
@@ -573,7 +577,7 @@ module dpd_tb;
   endtask
 
   // A write with its read-back in the next address phase
-  task automatic bus_write_read(input logic [15:0] address, input logic [31:0] wdata,
+  task automatic bus_write_read(input address_t address, input logic [31:0] wdata,
                                 output bus_result_t write_result, output bus_result_t read_result, input bit aligned = 0);
     bus_request_pair = 1;
     bus_request_write = 1;
@@ -587,7 +591,7 @@ module dpd_tb;
     read_result = bus_reply_second;
   endtask
 
-  task automatic serve_single(input bit write, input logic [15:0] address, input logic [2:0] size,
+  task automatic serve_single(input bit write, input address_t address, input logic [2:0] size,
                               input logic [31:0] wdata, output bus_result_t result, input bit aligned);
     bit ready;
     bit response;
@@ -657,7 +661,7 @@ module dpd_tb;
                          $sformatf("%s %h", write ? "write" : "read", address));
   endtask
 
-  task automatic serve_pair(input logic [15:0] address, input logic [31:0] wdata,
+  task automatic serve_pair(input address_t address, input logic [31:0] wdata,
                             output bus_result_t write_result, output bus_result_t read_result, input bit aligned);
     bit ready;
     bit response;
@@ -815,14 +819,14 @@ module dpd_tb;
     end
   endtask
 
-  task automatic serve_read(input logic [15:0] address, output logic [31:0] data, input logic [2:0] size);
+  task automatic serve_read(input address_t address, output logic [31:0] data, input logic [2:0] size);
     bus_result_t result;
     bus_transfer(1'b0, address, size, '0, result);
     expect_result(result, 1'b0, $sformatf("read %h size %0d", address, size));
     data = result.data;
   endtask
 
-  task automatic serve_check(input logic [15:0] address, input logic [31:0] wanted, input logic [31:0] mask, input string what);
+  task automatic serve_check(input address_t address, input logic [31:0] wanted, input logic [31:0] mask, input string what);
     logic [31:0] data;
     serve_read(address, data, 3'd2);
     if ((data & mask) !== (wanted & mask)) begin
@@ -831,7 +835,7 @@ module dpd_tb;
   endtask
 
   // Model side of a write that the design took
-  function automatic void model_write(logic [15:0] address, logic [31:0] data);
+  function automatic void model_write(address_t address, logic [31:0] data);
     decode_t place;
     place = decode(address);
     case (place.region)
@@ -839,7 +843,7 @@ module dpd_tb;
         if (place.index < 8) begin
           shadow_global[place.index] = data;
         end
-        if ({address[15:2], 2'b00} == ADDR_CAL_SAT) begin
+        if ({address[ADDRESS_BITS-1:2], 2'b00} == ADDR_CAL_SAT) begin
           accumulators.saturated &= ~data[3:0];
           capture_flags.write(data[7:4]);
         end
@@ -847,7 +851,7 @@ module dpd_tb;
       REGION_LANE: begin
         case (place.index)
           REG_SEG_DELAY: lanes[place.lane].seg_delay = data[15:0] & 16'h7777;
-          REG_MAP_NEXT: lanes[place.lane].arm(int'(data[5:0]));
+          REG_MAP_NEXT: lanes[place.lane].arm(int'(data[SET_BITS-1:0]));
           REG_PHY_TRIM: lanes[place.lane].trim = data[23:0];
           default: ;
         endcase
@@ -870,13 +874,13 @@ module dpd_tb;
   endfunction
 
   // Segment delays and swaps act at a frame boundary, so frame starts are held off around their writes
-  function automatic bit needs_frame_gap(logic [15:0] address);
+  function automatic bit needs_frame_gap(address_t address);
     decode_t place;
     place = decode(address);
     return place.region == REGION_LANE && (place.index == REG_SEG_DELAY || place.index == REG_MAP_NEXT);
   endfunction
 
-  task automatic serve_write(input logic [15:0] address, input logic [31:0] data);
+  task automatic serve_write(input address_t address, input logic [31:0] data);
     bus_result_t result;
     bit gap;
     gap = needs_frame_gap(address);
@@ -899,7 +903,7 @@ module dpd_tb;
   typedef enum int {OPERATION_READ, OPERATION_CHECK, OPERATION_WRITE} operation_t;
   bit operation_request;
   operation_t operation_kind;
-  logic [15:0] operation_address;
+  address_t operation_address;
   logic [31:0] operation_data;
   logic [31:0] operation_mask;
   logic [2:0] operation_size;
@@ -919,7 +923,7 @@ module dpd_tb;
     operation_request = 0;
   end
 
-  task automatic read_word(input logic [15:0] address, output logic [31:0] data, input logic [2:0] size = 3'd2);
+  task automatic read_word(input address_t address, output logic [31:0] data, input logic [2:0] size = 3'd2);
     operation_kind = OPERATION_READ;
     operation_address = address;
     operation_size = size;
@@ -928,7 +932,7 @@ module dpd_tb;
     data = operation_data;
   endtask
 
-  task automatic check_read(input logic [15:0] address, input logic [31:0] wanted, input logic [31:0] mask, input string what);
+  task automatic check_read(input address_t address, input logic [31:0] wanted, input logic [31:0] mask, input string what);
     operation_kind = OPERATION_CHECK;
     operation_address = address;
     operation_data = wanted;
@@ -938,7 +942,7 @@ module dpd_tb;
     wait (operation_request == 0);
   endtask
 
-  task automatic write_word(input logic [15:0] address, input logic [31:0] data);
+  task automatic write_word(input address_t address, input logic [31:0] data);
     operation_kind = OPERATION_WRITE;
     operation_address = address;
     operation_data = data;
@@ -1009,7 +1013,7 @@ module dpd_tb;
           bus_transfer(1'b1, lane_register(lane, REG_MAP_NEXT), 3'd2, 32'(swap_first_set), result);
           expect_result(result, 1'b0, $sformatf("first MAP_NEXT lane %0d", lane));
           model_write(lane_register(lane, REG_MAP_NEXT), 32'(swap_first_set));
-          check_read(lane_register(lane, REG_MAP_NEXT), 32'(swap_first_set), 32'h3F, "MAP_NEXT read-back");
+          check_read(lane_register(lane, REG_MAP_NEXT), 32'(swap_first_set), SET_MASK, "MAP_NEXT read-back");
         end
         bus_transfer(1'b1, lane_register(lane, REG_MAP_NEXT), 3'd2, 32'(set), result);
         expect_result(result, 1'b0, $sformatf("MAP_NEXT lane %0d", lane));
@@ -1022,7 +1026,7 @@ module dpd_tb;
     for (int lane = 0; lane < 4; lane++) begin
       if (mask[lane]) begin
         check_read(lane_register(lane, REG_MAP_ACTIVE), 32'h200 | (lanes[lane].default_active ? 32'h100 : 32'(lanes[lane].active_set)),
-                   lanes[lane].default_active ? 32'h300 : 32'h33F, $sformatf("MAP_ACTIVE lane %0d with a swap armed", lane));
+                   lanes[lane].default_active ? 32'h300 : 32'h300 | SET_MASK, $sformatf("MAP_ACTIVE lane %0d with a swap armed", lane));
       end
     end
     dsp_edges(2);
@@ -1033,7 +1037,7 @@ module dpd_tb;
     /* verilator unroll_disable */
     for (int lane = 0; lane < 4; lane++) begin
       if (mask[lane]) begin
-        check_read(lane_register(lane, REG_MAP_ACTIVE), 32'(set), 32'h33F, $sformatf("MAP_ACTIVE lane %0d after the swap", lane));
+        check_read(lane_register(lane, REG_MAP_ACTIVE), 32'(set), 32'h300 | SET_MASK, $sformatf("MAP_ACTIVE lane %0d after the swap", lane));
       end
     end
   endtask
@@ -1186,7 +1190,7 @@ module dpd_tb;
     check_read(ADDR_CAL_WINDOWS, 32'(windows), 32'hFFFF, "CAL_WINDOWS");
   endtask
 
-  task automatic poll(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] wanted,
+  task automatic poll(input address_t address, input logic [31:0] mask, input logic [31:0] wanted,
                       input int limit, input string what, output logic [31:0] last);
     int reads;
     reads = 0;
@@ -1348,16 +1352,16 @@ module dpd_tb;
     wanted[111:96] = history_tail[slot][lane];
     wanted[112] = history_valid[slot][lane];
     wanted[113] = history_sof[slot];
-    wanted[119:114] = 6'(history_set[slot][lane]);
-    wanted[120] = history_default[slot][lane];
-    wanted[127:121] = 7'(window);
+    wanted[CAPTURE_SET_LOW +: SET_BITS] = SET_BITS'(history_set[slot][lane]);
+    wanted[CAPTURE_DEFAULT_BIT] = history_default[slot][lane];
+    wanted[CAPTURE_WINDOW_LOW +: CAPTURE_WINDOW_BITS] = CAPTURE_WINDOW_BITS'(window);
     mask = '1;
     if (history_default[slot][lane]) begin
-      mask[119:114] = '0;
+      mask[CAPTURE_SET_LOW +: SET_BITS] = '0;
     end
     // The set recorded in the cycles around a swap may be either one
     if (tag >= swap_tag[lane] && tag < swap_tag[lane] + 4) begin
-      mask[120:114] = '0;
+      mask[CAPTURE_SET_LOW +: SET_BITS + 1] = '0;
     end
     if ((entry & mask) !== (wanted & mask)) begin
       fail($sformatf("capture lane %0d cycle %0d: %h, expected %h (mask %h)", lane, cycle, entry, wanted, mask));
@@ -1491,6 +1495,26 @@ module dpd_tb;
   endtask
 
   // WORKLOAD
+  // With more than 64 sets each swap goes to the next set of a stride prime to the set count, from the top
+  // set on, so that the swaps of a run are spread over the whole range. Each set is committed anew first.
+  localparam int SPREAD_STRIDE = 97;
+
+  int spread_count;
+  int spread_sets [4];                       // set of each lane's last spread swap
+
+  initial begin
+    spread_count = 0;
+  end
+
+  task automatic swap_spread(int lane);
+    int set;
+    set = (MAP_SETS - 1 + SPREAD_STRIDE * spread_count) % MAP_SETS;
+    spread_count++;
+    commit_set(lane, set, random_map());
+    swap_lanes(4'(1 << lane), set);
+    spread_sets[lane] = set;
+  endtask
+
   task automatic test_workload();
     int sets [2];
     int ops;
@@ -1511,6 +1535,7 @@ module dpd_tb;
     for (int lane = 0; lane < 4; lane++) begin
       commit_set(lane, sets[0], random_map());
       commit_set(lane, sets[1], random_map());
+      spread_sets[lane] = sets[lane % 2];
     end
     configure_calibration(21, 17, 0);
     write_word(ADDR_CAL_CTRL, CTRL_START);
@@ -1544,8 +1569,20 @@ module dpd_tb;
           read_accumulator(lane, $urandom_range(255), value);
         end
         6: set_delays(lane, 16'($urandom) & 16'h7777);
-        7: swap_lanes(4'(1 << lane), sets[$urandom_range(1)]);
-        8: check_set(lane, sets[$urandom_range(1)], "map set read-back");
+        7: begin
+          if (MAP_SETS > 64) begin
+            swap_spread(lane);
+          end else begin
+            swap_lanes(4'(1 << lane), sets[$urandom_range(1)]);
+          end
+        end
+        8: begin
+          if (MAP_SETS > 64) begin
+            check_set(lane, spread_sets[lane], "map set read-back");
+          end else begin
+            check_set(lane, sets[$urandom_range(1)], "map set read-back");
+          end
+        end
         9: check_read(lane_register(lane, REG_LANE_STATUS), 32'h2, 32'h2, "LANE_STATUS last cycle valid");
         10: check_read(lane_register(lane, REG_SEG_DELAY), {16'h0, lanes[lane].seg_delay}, 32'h7777, "SEG_DELAY");
         default: check_read(ADDR_CAL_WINDOWS, 32'h0, 32'hFFFF, "CAL_WINDOWS");
@@ -1560,6 +1597,10 @@ module dpd_tb;
     poll(ADDR_CAL_STATUS, 32'h1, 32'h0, 2000, "run ends after STOP", status);
     windows_seen = int'(status[15:8]);
     note($sformatf("%0d bus operations, %0d windows completed during the workload", ops, windows_seen));
+    if (MAP_SETS > 64) begin
+      note($sformatf("%0d swaps over the sets, the last at set %0d", spread_count,
+                     (MAP_SETS - 1 + SPREAD_STRIDE * (spread_count - 1)) % MAP_SETS));
+    end
     if (windows_seen < 2) begin
       fail($sformatf("only %0d calibration windows completed during the workload", windows_seen));
     end
@@ -2088,7 +2129,7 @@ module dpd_tb;
 
   // AHB ERRORS FOR EVERY SIZE AND REGION
   task automatic test_ahb_errors();
-    logic [15:0] addresses [$];
+    address_t addresses [$];
     logic [31:0] values [$];
     logic [255:0] contents;
     bus_result_t result;
@@ -2115,7 +2156,7 @@ module dpd_tb;
                   accumulator_address(2, 17, 1), sample_address(0), sample_address(255), 16'hA400, 16'hC000, 16'hFFFC};
     transfers = 0;
     foreach (addresses[index]) begin
-      logic [15:0] address;
+      address_t address;
       decode_t place;
       address = addresses[index];
       place = decode(address);
@@ -2125,7 +2166,7 @@ module dpd_tb;
         for (int write = 0; write < 2; write++) begin
           bit wanted_error;
           logic [31:0] data;
-          logic [15:0] byte_address;
+          address_t byte_address;
           // Writes of 32 bits that would change state are made through the model further down
           if (write && size == 2 && !expect_error(1'b1, 3'd2, address, '0, 1'b1, 1'b0)) begin
             continue;
@@ -3100,7 +3141,7 @@ module dpd_tb;
     frame_max = 60;
     dpd_phy_pkg::samples_enabled = 0;
     configure_calibration(0, 20, 1);
-    check_read(ADDR_ID, 32'h4450_0002, '1, "ID of revision 2");
+    check_read(ADDR_ID, ID_VALUE, '1, "ID of revision 2");
     probe_window();
     bounds_windows();
     timing_windows();
@@ -3182,9 +3223,9 @@ module dpd_tb;
     /* verilator unroll_disable */
     for (int lane = 0; lane < 4; lane++) begin
       read_word(capture_address(lane, 255, 3), data);
-      if (data[31:25] !== 7'(last)) begin
+      if (data[31 -: CAPTURE_WINDOW_BITS] !== CAPTURE_WINDOW_BITS'(last)) begin
         fail($sformatf("%s: capture of lane %0d holds window number %0d, expected %0d (window %0d)",
-                       what, lane, data[31:25], last % 128, last));
+                       what, lane, data[31 -: CAPTURE_WINDOW_BITS], last % (1 << CAPTURE_WINDOW_BITS), last));
       end
     end
     /* verilator unroll_disable */
@@ -3296,6 +3337,512 @@ module dpd_tb;
     check_ended("open run after STOP");
   endtask
 
+  // MAP SET NUMBERS
+  // Sets n, n + Q, n + 2Q and n + 3Q (Q a quarter of the sets) differ only in the top two bits of the set
+  // number, so a lost bit aliases one onto another. Each lane writes its own contents into all of them, for
+  // n = 0 and n = Q - 1, before any is read or swapped in. Lane 0 reads every word back, and the other lanes
+  // the first and last word of each set, which tell the sets apart.
+  int number_sets [$];
+
+  task automatic write_number_sets();
+    int quarter;
+    quarter = MAP_SETS / 4;
+    number_sets.delete();
+    /* verilator unroll_disable */
+    for (int step = 0; step < 4; step++) begin
+      number_sets.push_back(quarter * step);
+      number_sets.push_back(quarter * step + quarter - 1);
+    end
+    note($sformatf("sets %p in every lane", number_sets));
+    /* verilator unroll_disable */
+    foreach (number_sets[index]) begin
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < 4; lane++) begin
+        commit_set(lane, number_sets[index], random_map());
+      end
+    end
+    /* verilator unroll_disable */
+    foreach (number_sets[index]) begin
+      check_set(0, number_sets[index], $sformatf("set %0d of lane 0", number_sets[index]));
+      /* verilator unroll_disable */
+      for (int lane = 1; lane < 4; lane++) begin
+        check_set_ends(lane, number_sets[index], $sformatf("set %0d of lane %0d", number_sets[index], lane));
+      end
+    end
+  endtask
+
+  task automatic check_set_ends(int lane, int set, string what);
+    check_read(map_address(lane, set, 0), lanes[lane].store[set][31:0], '1, what);
+    check_read(map_address(lane, set, 7), lanes[lane].store[set][255:224], '1, what);
+  endtask
+
+  // MAP_NEXT and MAP_ACTIVE read whole around a swap of every lane to one set
+  task automatic swap_read_whole(int set);
+    bus_result_t result;
+    sof_block++;
+    dsp_edges(24);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 4; lane++) begin
+      bus_transfer(1'b1, lane_register(lane, REG_MAP_NEXT), 3'd2, 32'(set), result);
+      expect_result(result, 1'b0, $sformatf("MAP_NEXT %0d lane %0d", set, lane));
+      model_write(lane_register(lane, REG_MAP_NEXT), 32'(set));
+    end
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 4; lane++) begin
+      check_read(lane_register(lane, REG_MAP_NEXT), 32'(set), '1, $sformatf("MAP_NEXT lane %0d armed with set %0d", lane, set));
+      check_read(lane_register(lane, REG_MAP_ACTIVE),
+                 32'h200 | (lanes[lane].default_active ? 32'h100 : 32'(lanes[lane].active_set)), '1,
+                 $sformatf("MAP_ACTIVE lane %0d with set %0d armed", lane, set));
+    end
+    dsp_edges(2);
+    sof_request = 1;
+    sof_block--;
+    wait (sof_request == 0);
+    dsp_edges(12);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 4; lane++) begin
+      check_read(lane_register(lane, REG_MAP_ACTIVE), 32'(set), '1, $sformatf("MAP_ACTIVE lane %0d after the swap to set %0d", lane, set));
+      check_read(lane_register(lane, REG_MAP_NEXT), 32'(set), '1, $sformatf("MAP_NEXT lane %0d after the swap to set %0d", lane, set));
+    end
+    wait_frames(2);
+  endtask
+
+  // EVERY DELAY ON EVERY SEGMENT
+  // Each step moves every segment's delay on by one, through all eight values, with short frames
+  task automatic every_delay();
+    frame_min = 4;
+    frame_max = 12;
+    /* verilator unroll_disable */
+    for (int step = 0; step < 8; step++) begin
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [15:0] value;
+        value = '0;
+        for (int segment = 0; segment < 4; segment++) begin
+          value[4 * segment +: 3] = 3'(step + 3 * segment + lane);
+        end
+        set_delays(lane, value);
+      end
+      wait_frames(1);
+    end
+    frame_min = 12;
+    frame_max = 40;
+  endtask
+
+  // ERRORS AROUND THE MAP REGION
+  // Addresses next to the map sets, and with more than 64 sets the old map window and the range above the
+  // new one. Writes that a decode losing haddr[16] or haddr[15] would take as commits go to word 7, and the
+  // sets that they would hit hold known contents.
+  function automatic address_t alias_of(address_t address);
+    address_t other;
+    other = address;
+    if (MAP_SETS > 64) begin
+      other[16] = 1'b1;
+      other[15] = 1'b0;
+    end
+    return other;
+  endfunction
+
+  task automatic map_region_errors();
+    address_t addresses [$];
+    bus_result_t result;
+    int transfers;
+    addresses = '{address_t'(MAP_BASE - 4), MAP_END, address_t'(MAP_END + 28), map_address(0, 0, 0), map_address(3, MAP_SETS - 1, 7)};
+    if (MAP_SETS > 64) begin
+      addresses.push_back('h0_101C);
+      addresses.push_back('h0_1FFC);
+      addresses.push_back('h0_2A7C);
+      addresses.push_back('h0_2FFC);
+      addresses.push_back('h1_A07C);
+      addresses.push_back('h1_BFFC);
+      addresses.push_back('h1_E0FC);
+      addresses.push_back('h1_FFFC);
+    end
+    foreach (addresses[index]) begin
+      decode_t place;
+      place = decode(alias_of(addresses[index]));
+      if (place.region == REGION_MAP && !lanes[place.lane].store_known[place.index / 8]) begin
+        commit_set(place.lane, place.index / 8, random_map());
+      end
+    end
+    transfers = 0;
+    foreach (addresses[index]) begin
+      address_t address;
+      decode_t place;
+      address = addresses[index];
+      place = decode(address);
+      /* verilator unroll_disable */
+      for (int size = 0; size < 8; size++) begin
+        /* verilator unroll_disable */
+        for (int write = 0; write < 2; write++) begin
+          bit wanted_error;
+          logic [31:0] data;
+          address_t byte_address;
+          string what;
+          if (write && size == 2 && !expect_error(1'b1, 3'd2, address, '0, 1'b1, 1'b0)) begin
+            continue;
+          end
+          byte_address = (size == 0) ? (address | address_t'($urandom_range(3))) : (size == 1) ? (address | address_t'($urandom_range(1) * 2)) : address;
+          data = $urandom;
+          wanted_error = expect_error(write[0], 3'(size), byte_address, data, 1'b1, 1'b0);
+          bus_transfer(write[0], byte_address, 3'(size), data, result);
+          transfers++;
+          what = write ? "write" : "read";
+          what = $sformatf("%0d-byte %s at %h", 1 << size, what, byte_address);
+          expect_result(result, wanted_error, what);
+
+          // Every ERROR here is the slave's own, so its first cycle follows the address phase at once
+          if (wanted_error && result.error && result.waits != 1) begin
+            fail($sformatf("%s: ERROR after %0d wait states, the slave decides it at once", what, result.waits - 1));
+          end
+          if (!write && !result.error && !result.aborted && place.region == REGION_MAP
+              && result.data !== lanes[place.lane].store[place.index / 8][32 * (place.index % 8) +: 32]) begin
+            fail($sformatf("map word read of size %0d at %h returned %h", size, byte_address, result.data));
+          end
+        end
+      end
+    end
+    note($sformatf("%0d transfers at %0d addresses around the map region", transfers, addresses.size()));
+    foreach (addresses[index]) begin
+      decode_t place;
+      place = decode(alias_of(addresses[index]));
+      if (place.region == REGION_MAP) begin
+        check_set(place.lane, place.index / 8, $sformatf("set %0d of lane %0d after refused writes at %h", place.index / 8,
+                                                         place.lane, addresses[index]));
+      end
+    end
+  endtask
+
+  // MAP_NEXT ACROSS THE SWAP EDGE
+  // Set A is armed, and the MAP_NEXT write of set B starts at an hclk edge of fixed phase to dsp_clk, so it
+  // reaches the lane the same number of edges later in every trial. The frame boundary is swept edge by
+  // edge over the write. A boundary during the write may take A (B is then armed for the next) or B, and the
+  // codes of the frame, replayed from the stimulus, must show one of the two with MAP_ACTIVE to match.
+  localparam int SWEEP_FRAME = 100000;       // frame length that keeps boundaries off until one is placed
+  localparam int SWEEP_SPAN = 16;            // words of the boundary's frame compared
+
+  bit sweep_record;
+  int sweep_lane;
+  logic [767:0] sweep_codes [longint unsigned];
+
+  initial begin
+    sweep_record = 0;
+    sweep_lane = 0;
+  end
+
+  // Codes that the PHY took at the previous edge, read once the PHY model has surely stored them
+  always @(posedge enc_clk) begin
+    if (sweep_record && dpd_phy_pkg::edge_count > 1) begin
+      longint unsigned edge_number;
+      int slot;
+      edge_number = dpd_phy_pkg::edge_count - 1;
+      slot = int'(edge_number % dpd_phy_pkg::RING);
+      if (dpd_phy_pkg::drive_edge[slot] == edge_number) begin
+        sweep_codes[edge_number] = dpd_phy_pkg::drive_ring[slot][sweep_lane];
+      end
+    end
+  end
+
+  // A frame boundary at the word of edge start + 2 + words, placed between dsp_clk edges
+  function automatic longint unsigned place_boundary(longint unsigned start, int words);
+    frame_left = words;
+    return start + 2 + longint'(words);
+  endfunction
+
+  task automatic sweep_trial(input int lane, input int offset, input int set_a, input int set_b, output int latency,
+                             output bit took_new);
+    longint unsigned matched;
+    longint unsigned boundary;
+    longint unsigned completed;
+    longint unsigned first_tag;
+    lane_model snapshot;
+    lane_model old_first;
+    lane_model new_first;
+    bus_result_t result;
+    bit old_matches;
+    bit new_matches;
+    int compared;
+
+    // Set A armed, no boundary in reach
+    bus_transfer(1'b1, lane_register(lane, REG_MAP_NEXT), 3'd2, 32'(set_a), result);
+    expect_result(result, 1'b0, $sformatf("MAP_NEXT %0d of the sweep", set_a));
+    model_write(lane_register(lane, REG_MAP_NEXT), 32'(set_a));
+
+    // B at a matched edge, the boundary offset words later
+    matched_edge(matched);
+    sweep_lane = lane;
+    sweep_codes.delete();
+    sweep_record = 1;
+    drive_check = 0;
+    boundary = place_boundary(matched, offset);
+    first_tag = matched + 2;
+    snapshot = new lanes[lane];
+    bus_transfer(1'b1, lane_register(lane, REG_MAP_NEXT), 3'd2, 32'(set_b), result, 1'b1);
+    completed = dpd_phy_pkg::edge_count;
+    latency = int'(completed - matched);
+    expect_result(result, 1'b0, $sformatf("MAP_NEXT %0d swept across the boundary", set_b));
+    model_write(lane_register(lane, REG_MAP_NEXT), 32'(set_b));
+    wait_edge(boundary + LATENCY + SWEEP_SPAN + 2);
+    #(DRIVE_DELAY_NS);
+
+    // Both outcomes replayed from the stimulus
+    old_first = new snapshot;
+    new_first = new snapshot;
+    new_first.arm(set_b);
+    old_matches = 1;
+    new_matches = 1;
+    compared = 0;
+    for (longint unsigned tag = first_tag; tag < boundary + SWEEP_SPAN; tag++) begin
+      int slot;
+      logic [767:0] old_drive;
+      logic [767:0] new_drive;
+      slot = int'(tag % HISTORY);
+      old_drive = old_first.step(history_symbols[slot][lane], history_valid[slot][lane], history_sof[slot]);
+      new_drive = new_first.step(history_symbols[slot][lane], history_valid[slot][lane], history_sof[slot]);
+      if (history_tag[slot] != tag || !sweep_codes.exists(tag + LATENCY)) begin
+        fail($sformatf("sweep: no record of the word of edge %0d", tag));
+        return;
+      end
+      old_matches &= sweep_codes[tag + LATENCY] === old_drive;
+      new_matches &= sweep_codes[tag + LATENCY] === new_drive;
+      compared++;
+    end
+    sweep_record = 0;
+
+    // The lane's outcome, and the model brought to it
+    took_new = new_matches && !old_matches;
+    if (!old_matches && !new_matches) begin
+      fail($sformatf("sweep offset %0d lane %0d: the frame from edge %0d is coded neither with set %0d nor with set %0d",
+                     offset, lane, boundary, set_a, set_b));
+    end else if (old_matches && new_matches) begin
+      fail($sformatf("sweep offset %0d: sets %0d and %0d code the frame alike", offset, set_a, set_b));
+    end else if (!took_new && boundary > completed) begin
+      fail($sformatf("sweep offset %0d lane %0d: frame from edge %0d, after the MAP_NEXT write ended at edge %0d, is coded with set %0d",
+                     offset, lane, boundary, completed, set_a));
+    end
+    if (took_new) begin
+      for (longint unsigned tag = boundary + SWEEP_SPAN; tag <= dpd_phy_pkg::edge_count + 1; tag++) begin
+        int slot;
+        slot = int'(tag % HISTORY);
+        void'(new_first.step(history_symbols[slot][lane], history_valid[slot][lane], history_sof[slot]));
+      end
+      lanes[lane] = new_first;
+    end
+    drive_check = 1;
+
+    // Nothing armed after B took the boundary, B armed after A took it
+    check_read(lane_register(lane, REG_MAP_ACTIVE), took_new ? 32'(set_b) : 32'h200 | 32'(set_a), '1,
+               $sformatf("sweep offset %0d lane %0d: MAP_ACTIVE after a frame coded with set %0d", offset, lane,
+                         took_new ? set_b : set_a));
+    @(posedge enc_clk);
+    #(DRIVE_DELAY_NS);
+    boundary = place_boundary(dpd_phy_pkg::edge_count, 4);
+    wait_edge(boundary + LATENCY + 4);
+    frame_left = SWEEP_FRAME;
+    check_read(lane_register(lane, REG_MAP_ACTIVE), 32'(set_b), '1,
+               $sformatf("sweep offset %0d lane %0d: MAP_ACTIVE after the next boundary", offset, lane));
+  endtask
+
+  task automatic sweep_next_across_swap(int set_low, int set_high);
+    int latency;
+    int offsets;
+    int taken;
+    int first_new;
+    bit took_new;
+    frame_min = SWEEP_FRAME;
+    frame_max = SWEEP_FRAME;
+    dsp_edges(1);
+    #(DRIVE_DELAY_NS);
+    frame_left = SWEEP_FRAME;
+    dsp_edges(2);
+
+    // A boundary after the write ends gives the write's length in edges
+    sweep_trial(0, 60, set_low, set_high, latency, took_new);
+    note($sformatf("MAP_NEXT write ends %0d edges after its matched edge", latency));
+    offsets = latency + 2;
+    taken = 0;
+    first_new = -1;
+    /* verilator unroll_disable */
+    for (int offset = 0; offset <= offsets && failures == 0; offset++) begin
+      bit high_first;
+      high_first = offset % 2 == 1;
+      sweep_trial(offset % 4, offset, high_first ? set_high : set_low, high_first ? set_low : set_high, latency, took_new);
+      taken += took_new;
+      if (took_new && first_new < 0) begin
+        first_new = offset;
+      end
+    end
+    note($sformatf("%0d of %0d boundaries swept over the MAP_NEXT write took the new set, the first at offset %0d",
+                   taken, offsets + 1, first_new));
+
+    // The last boundary that the old set takes and the first that the new one takes meet the fetch at the
+    // swap edge. Both are tried again in every lane and in both orders, so that eight maps pass through
+    // the map that the swap keeps there.
+    if (first_new < 1) begin
+      fail($sformatf("no boundary from offset 1 to %0d took the new set", offsets));
+    end
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 16 && failures == 0 && first_new >= 1; trial++) begin
+      bit high_first;
+      high_first = trial % 2 == 1;
+      sweep_trial(trial / 4, first_new - 1 + (trial / 2) % 2, high_first ? set_high : set_low,
+                  high_first ? set_low : set_high, latency, took_new);
+    end
+    frame_min = 12;
+    frame_max = 40;
+    frame_left = 0;
+    wait_frames(2);
+  endtask
+
+  // RESET IN A COMMIT TO A HIGH SET
+  // The commit may or may not reach the set when its transfer ends with ERROR, and takes place when it ends
+  // with OKAY. No other set moves, and the reset clears the staged words.
+  task automatic reset_in_commit();
+    int cycles;
+    int errors_seen;
+    bus_result_t result;
+    valid_percent = 90;
+    errors_seen = 0;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 6; round++) begin
+      int high;
+      int lane;
+      logic [255:0] old_contents;
+      logic [255:0] new_contents;
+      logic [255:0] seen;
+      high = MAP_SETS - 1 - (round % 2) * (MAP_SETS / 4);
+      lane = round % 4;
+      old_contents = random_map();
+      new_contents = random_map();
+      commit_set(lane, high, old_contents);
+      /* verilator unroll_disable */
+      for (int word = 0; word < 7; word++) begin
+        write_word(map_address(lane, high, word), new_contents[32 * word +: 32]);
+      end
+      fork
+        assert_dsp_reset_after(round + round / 2, 0.37 * (round % 3), 0.0);
+      join_none
+      bus_transfer(1'b1, map_address(lane, high, 7), 3'd2, new_contents[255:224], result);
+      if (result.aborted) begin
+        fail("commit in flight at the dsp reset did not end");
+      end
+      errors_seen += result.error;
+      wait (dsp_rst_n === 1'b0);
+      /* verilator unroll_disable */
+      repeat (4) @(posedge hclk);
+      @(posedge hclk);
+      #0.2;
+      dsp_rst_n = 1'b1;
+      fork
+        data_restart();
+      join_none
+      wait_dsp_ready(100, cycles);
+      read_set(lane, high, seen);
+      if (!result.error && seen !== new_contents) begin
+        fail($sformatf("commit to set %0d of lane %0d acknowledged before the dsp reset is not in the set", high, lane));
+      end
+      if (seen !== new_contents && seen !== old_contents) begin
+        fail($sformatf("set %0d of lane %0d committed across the dsp reset is neither the old nor the new one: %h", high, lane, seen));
+      end
+      lanes[lane].store[high] = seen;
+      wait (drive_zero == 0);
+      /* verilator unroll_disable */
+      for (int step = 1; step < 4; step++) begin
+        int other;
+        other = (high + step * MAP_SETS / 4) % MAP_SETS;
+        check_set_ends(lane, other, $sformatf("set %0d of lane %0d after a reset in a commit to set %0d", other, lane, high));
+      end
+      check_read(lane_register(lane, REG_MAP_NEXT), 32'h0, '1, "MAP_NEXT after the dsp reset");
+      check_read(lane_register(lane, REG_MAP_ACTIVE), 32'h100, '1, "MAP_ACTIVE after the dsp reset");
+
+      // Word 7 alone now commits zeros in words 0 to 6
+      if (round == 0) begin
+        write_word(map_address(lane, high - 1, 7), $urandom);
+        check_set(lane, high - 1, "set committed by word 7 alone after the dsp reset");
+      end
+      wait_frames(1);
+    end
+    note($sformatf("%0d of 6 commits in flight at the dsp reset ended with ERROR", errors_seen));
+  endtask
+
+  // CAPTURE ENTRY FIELDS
+  // Lanes at sets with the top bit, one bit alone and all bits set, and one on the default map
+  task automatic capture_fields();
+    longint unsigned start;
+    bit found;
+    logic [31:0] status;
+    logic [31:0] data;
+    int stops [$];
+    swap_lanes(4'b0001, MAP_SETS - 1);
+    swap_lanes(4'b0010, MAP_SETS / 2);
+    swap_lanes(4'b1000, MAP_SETS / 4);
+    wait_frames(2);
+    write_word(ADDR_CAL_HOLD, 32'h7);
+    dpd_phy_pkg::samples_enabled = 0;
+    configure_calibration(15, 24, 1);
+    write_word(ADDR_CAL_CTRL, CTRL_START);
+    poll(ADDR_CAL_STATUS, 32'h1, 32'h0, 3000, "one-window run ends", status);
+    window_start(start, found);
+    if (found) begin
+      capture_window_flags(start);
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < 4; lane++) begin
+        check_capture(start, 0, 0, lane);
+        check_capture(start, 0, 255, lane);
+      end
+    end
+    write_word(ADDR_CAL_HOLD, 32'h7);
+
+    // With more than 64 sets, window numbers 14, 17 and 18 set every bit of the field and clear it again.
+    // The stimulus rests meanwhile, and the stops lie too far apart for count_through to turn samples on.
+    stops = (MAP_SETS > 64) ? '{15, 18} : '{3, 6};
+    long_run_setup(stops[1] + 1);
+    count_through(stops, "window numbers");
+    if (failures > 0) begin
+      return;
+    end
+    release_halves(2'(1 << (windows_counted % 2)));
+    count_windows(stops[1] + 1);
+    check_ended("window numbers");
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] wanted;
+      logic [31:0] mask;
+      read_word(capture_address(lane, 255, 3), data);
+      wanted = '0;
+      mask = '0;
+      wanted[CAPTURE_DEFAULT_BIT - 96] = lanes[lane].default_active;
+      mask[CAPTURE_DEFAULT_BIT - 96] = 1'b1;
+      if (!lanes[lane].default_active) begin
+        wanted[CAPTURE_SET_LOW - 96 +: SET_BITS] = SET_BITS'(lanes[lane].active_set);
+        mask[CAPTURE_SET_LOW - 96 +: SET_BITS] = '1;
+      end
+      if ((data & mask) !== wanted) begin
+        fail($sformatf("capture word 3 of lane %0d is %h, expected %h under mask %h", lane, data, wanted, mask));
+      end
+    end
+    dpd_phy_pkg::samples_enabled = 1;
+    drive_zero = 0;
+  endtask
+
+  task automatic test_map_sets();
+    valid_percent = 95;
+    frame_min = 12;
+    frame_max = 40;
+    write_number_sets();
+    map_region_errors();
+    swap_read_whole(MAP_SETS - 1);
+    swap_lanes(4'hF, MAP_SETS / 2 - 1);
+    swap_lanes(4'b0101, MAP_SETS / 4);
+    swap_lanes(4'b1010, 3 * MAP_SETS / 4 - 1);
+    swap_read_whole(0);
+    swap_read_whole(MAP_SETS / 4 - 1);
+    every_delay();
+    sweep_next_across_swap(MAP_SETS / 4 - 1, MAP_SETS - 1);
+    reset_in_commit();
+    capture_fields();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -3316,6 +3863,7 @@ module dpd_tb;
       "dsp_pulse": test_dsp_pulse();
       "hclk_reset": test_hclk_reset();
       "capture_invalid": test_capture_invalid();
+      "map_sets": test_map_sets();
       "window_limit": test_window_limit();
       "window_wrap": test_window_wrap();
       default: fail($sformatf("no run named %s", test_name));
