@@ -203,6 +203,16 @@ pictures: build/dpd_top/final.gds build/dpd_top/final.def $(LANE_DIR)/final.gds 
 	$(LANE_PYTHON) flow/layout_picture.py $(LANE_DIR)/final.gds $(LANE_DIR)/final.def \
 		doc/images/dpd_lane_routed.png $(SRAM_LEFS)
 
+# The derivative's routed top and lane, drawn the same way.
+M256_SRAM_LEFS := $(foreach sram,fakeram_256x64 fakeram7_256x32 fakeram7_256x256 fakeram_256x128,$(PLATFORM_DIR)/lef/$(sram).lef)
+.PHONY: pictures-m256
+pictures-m256: build/dpd_top_m256/final.gds build/dpd_top_m256/final.def $(LANE_M256_DIR)/final.gds \
+		$(LANE_M256_DIR)/dpd_lane_m256.lef
+	$(LANE_PYTHON) flow/layout_picture.py build/dpd_top_m256/final.gds build/dpd_top_m256/final.def \
+		doc/images/dpd_top_m256_routed.png $(M256_SRAM_LEFS) views/dpd_txphy.lef $(LANE_M256_DIR)/dpd_lane_m256.lef
+	$(LANE_PYTHON) flow/layout_picture.py $(LANE_M256_DIR)/final.gds $(LANE_M256_DIR)/final.def \
+		doc/images/dpd_lane_m256_routed.png $(M256_SRAM_LEFS)
+
 # DECAP CELLS
 # The kit's decap cells measured in ngspice. The committed table must equal a fresh run.
 .PHONY: decap-cells

@@ -379,7 +379,8 @@ not exist yet is marked as not yet run.
      - high
      - The floorplan script and the floorplan check derive the west pin rows from the map SRAM's
        place, the last pin at least 2 um below it.
-     - not yet run: the derivative's floorplan check and its lane scan shift simulation
+     - ``make lane-m256-check`` (placed and routed, with the bad case of a scan pin under the
+       SRAM failing) and ``make lane-m256-scan-sim``, 4 chains, in the build of ec8be09
    * - R30
      - A hardened block is instantiated with no parameter override, and a design file can set
        only defines. With ``MAP_SETS`` set by a define alone, both designs keep the cell names
@@ -389,7 +390,8 @@ not exist yet is marked as not yet run.
      - ``dpd_lane_m256`` and ``dpd_top_m256`` are one-module files that set ``MAP_SETS`` to 256
        inside themselves, and the derivative's top instantiates ``dpd_lane_m256`` with no
        override.
-     - not yet run: the derivative top's levels check and the hand-off cell names
+     - the derivative top's levels check in its whole sign-off run (1 of 1 item), with the cells
+       ``dpd_lane_m256`` and ``dpd_top_m256``
    * - R31
      - CI runs only lock, design, bench and early checks of the derivative. The 17-bit decode,
        the old window's ERROR, the capture entry's new fields and the 256x256 wrapper are switched
@@ -397,14 +399,14 @@ not exist yet is marked as not yet run.
      - medium
      - Once the derivative's bench passes, CI runs its coverage and mutants with an output
        folder of their own, and the README gives CI's time.
-     - not yet run: CI
+     - CI's ``function-check-m256`` (lock, design, bench, coverage, mutants)
    * - R32
      - Sets n and n + 64 catch a lost bit 6 of the set number but not a lost bit 7: with bit 7
        lost, set 255 becomes 127, which is self-consistent, and no n / n + 64 pair collides.
      - medium
      - Sets n, n + 64, n + 128 and n + 192 (63, 127, 191 and 255) are each written with their
        own contents before any of them is read back or swapped in.
-     - not yet run: the derivative bench's directed case
+     - the bench run ``map_sets`` of the derivative
    * - R33
      - The specification's lock gains the derivative's two limits files and loses the bench.
        Release 1.4 or 1.5 checked out from its commit then fails the lock check against today's
@@ -413,15 +415,16 @@ not exist yet is marked as not yet run.
      - medium
      - The README's release table names the lock of each release's day: for 1.4 and 1.5, the
        two base limits files and tb/.
-     - not yet run: README
+     - README, Earlier releases
    * - D1
      - The workload swaps over all 256 sets, each committed first since contents are undefined
        at power-up. With 8 writes a set that is 8,192 writes, about 360 us of simulated time at
        44 ns an access, some 65 s of simulation against the bench's limit of 40 s for all runs.
      - high
-     - Words 0 to 6 are staged once a lane, and word 7 alone commits each set with contents
-       of its own (1,024 writes). The directed cases share runs within the limit on runs.
-     - not yet run: the derivative's bench in sign-off
+     - Each swap of the workload commits its set first, and the swaps step through the 256 sets
+       by a stride of 97, so a run's swaps spread over the whole range without committing every
+       set. The directed cases share one run (``map_sets``).
+     - derivative's bench in the whole sign-off runs of both levels (17 of 17 items at the top)
    * - D2
      - The added hierarchy level breaks every lookup by a bare name: ``u_phy/dsp_clk`` in the
        top's constraints matches nothing, so ``dsp_clk`` is never defined, the PHY's supply pins
@@ -430,14 +433,15 @@ not exist yet is marked as not yet run.
      - medium
      - Scripts, constraints and configurations find objects by master or through a hierarchy
        prefix that is empty in the base; placement fails on a constraint that matches nothing.
-     - not yet run: the derivative's placement in CI and its sign-off sdc and crossings checks
+     - ``make lane-m256-place`` in CI, and the derivative top's sdc (22 of 22) and crossings
+       (11 of 11) checks in its whole sign-off run
    * - D3
      - The floorplan check's band (49.9 to 50.9% routed) rejects the plan's own outline (52.0%
        routed, about 51.3% placed), and it looks for the map SRAM by the base's master.
      - medium
      - The derivative has its own band around 52%, set with its outline, and the SRAM is found
        by its role.
-     - not yet run: the derivative's floorplan check
+     - ``make lane-m256-check``: routed 51.7% in the band 51.2 to 52.8%
    * - D4
      - Only the layout folders are apart: flat timing, the summed IR drop and the scan shift read
        the base's parasitics and reports and write the base's folders, so a run for the
@@ -445,7 +449,8 @@ not exist yet is marked as not yet run.
      - medium
      - Each own check takes the design, which sets its inputs and its output folder; CI adds the
        derivative's early runs, lane placement and floorplan check.
-     - not yet run: ``make signoff-m256`` and CI
+     - ``flat-timing-m256``, ``ir-levels-m256``, ``top-m256-scan-sim`` and their bad cases; CI's
+       early runs of both derivative levels
    * - D5
      - The derivative's unmapped list read "as in the base, and also ...", but the base's list
        includes everything from 0xA400 up, which covers the new map sets at 0x10000.

@@ -1468,12 +1468,42 @@ Verification and timing
   across a swap, for the capture entry's new fields, for an ERROR in the old map window and
   in every new unmapped range, and for a reset in the middle of a commit to a high set.
   Its workload spreads swaps over all 256 sets. Since a set's contents are undefined at
-  power-up, every set is committed before it is swapped in: words 0 to 6 are staged once a
-  lane, then word 7 alone commits each set with a value of its own, 1,024 writes in all
-  instead of 8,192, which keeps the run inside the bench's time limit. The directed cases
-  share as few runs as the design file's limit on runs leaves.
+  power-up, each swap commits its set first, and the swaps step through the sets by a stride
+  of 97 (prime to 256) from set 255 on, so that a run's swaps spread over the whole range
+  without committing all 256 sets, which would not fit the bench's time limit. The directed
+  cases share one run (``map_sets``), within the design file's limit on runs.
 - The floorplan check holds the derivative to a utilization band of its own around 52%,
   set with its outline, and finds the map SRAM by its role rather than by its master.
 - The derivative is timed at release 1.5's grade (853.3 ps) from its first run. Its
   configurations hold the grade as a goal on the period, and the lane's cell power goal
   (13.5 mW), as the base's do.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We declare the derivative's RTL frozen at commit 0e54a19, after its first full pass (runs/,
+Derivative with 256 map sets: first full pass to RTL freeze). The first pass laid both levels out at
+the first estimate and gave SIGNOFF PASS at the lane, and its reports called for no RTL change. Later
+RTL changes of the derivative need a reason from a report, a review or a failing test.
+
+The routed lane of the first pass, 154.98 um tall, took 7,773 um2 of cells, taps and SRAMs (51.7% of
+its core). By the base's rule its core at 52% is 7,773 / 0.52 = 14,948 um2, which over the core's
+97.86 um width is 152.75 um, 566 rows. With 3 rows south and 2 north the lane is 571 rows.
+
+.. list-table:: Outline of the derivative at RTL freeze
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - Outline
+     - Die area
+   * - ``dpd_lane_m256``
+     - 98 x 154.17 um (map SRAM at y = 69.12 um)
+     - 15,108.66 um2
+   * - ``dpd_top_m256``
+     - 440 x 288.192 um (lanes from 77.76 to 231.93 um, SRAM row at 240.192 um)
+     - 126,804.48 um2
+
+A trial of the lane at 154.17 um routed at 51.9% of its core with the floorplan check passing. The
+outline joins the derivative's limits as a die-area goal, as the base's did, and the lane's settings
+move to it then.

@@ -15,6 +15,22 @@ dpd_lane,setup_slack_ns,0.033817
 dpd_lane,synth_cells,20743
 dpd_lane,timed_endpoints,18572
 dpd_lane,wire_length_um,220265
+dpd_lane_m256,bench_lane_symbols_per_cycle,48
+dpd_lane_m256,bench_latency_cycles,6
+dpd_lane_m256,bench_latency_spread_cycles,0
+dpd_lane_m256,cell_area_um2,3649.33
+dpd_lane_m256,core_area_um2,15049
+dpd_lane_m256,die_area_um2,15188
+dpd_lane_m256,excepted_endpoints,0
+dpd_lane_m256,exceptions,4
+dpd_lane_m256,hold_slack_ns,0.009008
+dpd_lane_m256,lane_cell_power_mw,13.4341
+dpd_lane_m256,period_ns,0.8533
+dpd_lane_m256,power_mw,25.9698
+dpd_lane_m256,setup_slack_ns,0.031927
+dpd_lane_m256,synth_cells,18871
+dpd_lane_m256,timed_endpoints,18718
+dpd_lane_m256,wire_length_um,232911
 dpd_top,bench_lane_symbols_per_cycle,48
 dpd_top,bench_latency_cycles,6
 dpd_top,bench_latency_spread_cycles,0
@@ -31,3 +47,19 @@ dpd_top,setup_slack_ns,0.052599
 dpd_top,synth_cells,4625
 dpd_top,timed_endpoints,15963
 dpd_top,wire_length_um,213728
+dpd_top_m256,bench_lane_symbols_per_cycle,48
+dpd_top_m256,bench_latency_cycles,6
+dpd_top_m256,bench_latency_spread_cycles,0
+dpd_top_m256,cell_area_um2,1622.54
+dpd_top_m256,core_area_um2,96985.8
+dpd_top_m256,die_area_um2,127142
+dpd_top_m256,excepted_endpoints,7065
+dpd_top_m256,exceptions,20
+dpd_top_m256,hold_slack_ns,0.008709
+dpd_top_m256,max_delays_ns,13.3533
+dpd_top_m256,period_ns,0.8533
+dpd_top_m256,power_mw,199.26
+dpd_top_m256,setup_slack_ns,0.039585
+dpd_top_m256,synth_cells,4632
+dpd_top_m256,timed_endpoints,15989
+dpd_top_m256,wire_length_um,218646
