@@ -51,7 +51,7 @@ M256_IR_ENV := TOP_DIR=$(M256_TOP_DIR) LANE_DIR=$(M256_LANE_DIR) LANE_LEF=$(M256
 	TOP_LIMITS=signoff/dpd_top_m256.limits.toml
 M256_TOP_SCAN_MODELS = $(SCAN_CELLS) models/fakeram7_256x256.sv models/fakeram_256x128.sv models/fakeram_256x64.sv \
 	models/fakeram7_256x32.sv rtl/dpd_txphy.sv
-M256_TOP_CHECKS := flat-timing-m256 ir-levels-m256 top-m256-scan-sim
+M256_TOP_CHECKS := flat-timing-m256 flat-timing-m256-bad ir-levels-m256 ir-levels-m256-bad top-m256-scan-sim
 
 .PHONY: flat-timing-m256 flat-timing-m256-bad ir-levels-m256 ir-levels-m256-bad top-m256-scan-sim top-m256-early-synth
 flat-timing-m256: $(M256_TOP_DIR)/final.spef $(M256_LANE_DIR)/final.spef
