@@ -1483,7 +1483,7 @@ RTL freeze of the derivative
 
 We declare the derivative's RTL frozen at commit 0e54a19, after its first full pass (runs/,
 Derivative with 256 map sets: first full pass to RTL freeze). The first pass laid both levels out at
-the first estimate and gave SIGNOFF PASS at the lane, and its reports called for no RTL change. Later
+the first estimate and gave SIGNOFF PASS at both levels, and its reports called for no RTL change. Later
 RTL changes of the derivative need a reason from a report, a review or a failing test.
 
 The routed lane of the first pass, 154.98 um tall, took 7,773 um2 of cells, taps and SRAMs (51.7% of

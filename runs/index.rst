@@ -3,7 +3,9 @@ Runs
 
 Stage results of the committed flow, read from the stage reports of each level (slack at SS for setup
 and at FF for hold, in ps). Overflow is from global routing. The rows are those of release 1.4's
-layouts, commit 39c899f; earlier releases' are in their records (runs/release-1.*.rst).
+layouts, commit 39c899f; earlier releases' are in their records (runs/release-1.*.rst). The rows of
+dpd_lane_m256 and dpd_top_m256 are the derivative's first full pass at 853.3 ps, from the flow of commit
+ec8be09 (runs/derivative-m256.rst).
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +90,54 @@ layouts, commit 39c899f; earlier releases' are in their records (runs/release-1.
      - 
      - 10,771 (6.0% SLVT)
      - 39c899f
+   * - dpd_lane_m256
+     - clock tree, repaired
+     - +0.6
+     - 0
+     - +10.0
+     - 
+     - 22,966 and 795 spares
+     - ec8be09
+   * - dpd_lane_m256
+     - global route, repaired
+     - +27.0
+     - 0
+     - +6.9
+     - 56 tracks on 46 edges at first, routed clean
+     - 
+     - ec8be09
+   * - dpd_lane_m256
+     - ECO
+     - +30.3
+     - 0
+     - +10.1
+     - 
+     - 22,929 and 795 spares
+     - ec8be09
+   * - dpd_top_m256
+     - clock tree, repaired
+     - +4.0
+     - 0
+     - +10.1
+     - 
+     - 8,978 (2.7% SLVT) and 977 spares
+     - ec8be09
+   * - dpd_top_m256
+     - global route, repaired
+     - +49.0
+     - 0
+     - +10.1
+     - 3 tracks on 3 edges, routed clean
+     - 
+     - ec8be09
+   * - dpd_top_m256
+     - ECO
+     - +48.9
+     - 0
+     - +10.1
+     - 
+     - 11,374 (5.9% SLVT) and 977 spares
+     - ec8be09
 
 Runs that decided something:
 
@@ -251,6 +301,21 @@ Runs that decided something:
      - lane and top PARTIAL with none failed; setup +58.8 / +102.6 ps; block 189.28 mW with each
        lane at its own run's 23.741 mW
      - runs/release-1.5.rst
+   * - Derivative: base layouts rebuilt after the parameter, ec8be09
+     - synth.v, final.def and final.gds of both levels byte for byte release 1.5's; base equivalent to dba4cea's RTL
+     - runs/derivative-m256.rst
+   * - Derivative: whole sign-off of dpd_lane_m256 with --record, ec8be09
+     - SIGNOFF PASS, setup +31.9 ps, hold +9.0 ps, lane cells 13.434 mW
+     - runs/derivative-m256.rst
+   * - Derivative: whole sign-off of dpd_top_m256 with --record, ec8be09
+     - SIGNOFF PASS, setup +39.6 ps, hold +8.7 ps, 199.26 mW
+     - runs/derivative-m256.rst
+   * - Derivative: flat timing and summed IR, ec8be09
+     - setup +65.2 ps, hold +10.1 ps, insertion 458.8 ps; IR 0.709% / 0.868% at the lanes
+     - runs/derivative-m256.rst
+   * - Derivative: lane at the freeze outline (154.17 um), trial
+     - routed 51.9%, floorplan check passes
+     - runs/derivative-m256.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
