@@ -1814,10 +1814,47 @@ module dpd_tb;
     end
   endtask
 
+  int markers [4];                  // preloaded entries that no context reaches
+
+  // The last window's correlation must keep the CAL_POS that it sampled, and marker reads that meet its
+  // read-modify-writes must neither see nor cause a change. The write and the reads have to land while
+  // CAL_STATUS still shows the correlation, or they would prove nothing.
+  task automatic busy_correlation();
+    logic [31:0] status;
+    int position;
+    int reads;
+    poll(ADDR_CAL_STATUS, 32'h8, 32'h8, 20, "correlation of the last window", status);
+    position = (cal_position + $urandom_range(1, 47)) % 48;
+    write_word(ADDR_CAL_POS, 32'(position));
+    read_word(ADDR_CAL_STATUS, status);
+    if (!status[3]) begin
+      fail("correlation already over when the CAL_POS write completed");
+    end
+    reads = 0;
+    /* verilator unroll_disable */
+    while (status[3] && failures == 0) begin
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [31:0] low;
+        read_word(accumulator_address(lane, markers[lane], 0), low);
+        if (low !== accumulators.sum[lane][markers[lane]][31:0]) begin
+          fail($sformatf("marker read during the correlation: lane %0d entry %h low word %h, expected %h", lane,
+                         markers[lane], low, accumulators.sum[lane][markers[lane]][31:0]));
+        end
+        reads++;
+      end
+      read_word(ADDR_CAL_STATUS, status);
+    end
+    if (reads < 32) begin
+      fail($sformatf("only %0d marker reads met the correlation", reads));
+    end
+    note($sformatf("CAL_POS %0d written and %0d marker reads during the correlation", position, reads));
+  endtask
+
   // CALIBRATION AGAINST THE MODEL
   task automatic test_calibration();
     int counts [4];
-    int markers [4];
+    int stops [$];
     longint unsigned start;
     logic [31:0] words [128];
     logic [31:0] status;
@@ -1851,6 +1888,9 @@ module dpd_tb;
     /* verilator unroll_disable */
     for (int window = 0; window < 2; window++) begin
       poll(ADDR_CAL_HOLD, 32'h4 | (32'h1 << window), 32'h4 | (32'h1 << window), 3000, $sformatf("window %0d held", window), status);
+      if (window == 1) begin
+        busy_correlation();
+      end
       check_window(window, start, words);
       check_stamp_sensitivity(start, words, cal_position);
       correlate(start, words, cal_position);
@@ -1868,6 +1908,14 @@ module dpd_tb;
       check_accumulator(lane, markers[lane], "untouched entry");
     end
     check_read(ADDR_CAL_SAT, cal_sat_with(4'h0), 32'hFF, "CAL_SAT without saturation");
+
+    // Window number 64 in the buffer and capture, after a quick run of windows without samples
+    long_run_setup(0);
+    write_word(ADDR_CAL_HOLD, 32'h7);
+    stops = '{64, 65};
+    count_through(stops, "window numbers");
+    write_word(ADDR_CAL_CTRL, CTRL_STOP);
+    poll(ADDR_CAL_STATUS, 32'h1, 32'h0, 20, "run ends at STOP after 65 windows", status);
   endtask
 
   // SATURATION
