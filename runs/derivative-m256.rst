@@ -6,8 +6,9 @@ otherwise release 1.5's block. Its plan is "Derivative with 256 map sets a lane"
 plan, its function the section of the same name in the interface specification, and its review rows
 R29 to R33 and D1 to D5 in the design review. All three were committed (2897e72) before its RTL
 (0e54a19). This record holds the runs that decided its first pass, at release 1.5's grade
-(``dsp_clk`` 853.3 ps), in the build of commit ec8be09 and the bench of the commit that lands this
-record. The derivative is not signed off.
+(``dsp_clk`` 853.3 ps), in the build of commit ec8be09; the bench stood as it was during that work,
+and ``make signoff-m256`` on a clean clone of ff003e5 repeated every run with the bench of 6db7989
+(below). The derivative is not signed off.
 
 Base unchanged
 --------------
@@ -150,6 +151,18 @@ build) all passed:
   lane pins 0.709% and 0.868% against 3%, over the 630 VDD and 540 VSS source points of the bump
   lattice at 43.2 um, which gains a seventh row of VDD sites at y = 270 um; its 4 bad cases fail.
 
+Clean build
+~~~~~~~~~~~
+
+``make signoff-m256`` on a clean clone of commit ff003e5 (bench of 6db7989), with an empty build
+folder, took 58.3 minutes beside CI and exited 0. It rebuilt both derivative levels, whose final DEF
+and GDS came out byte for byte those of the working build above (lane DEF 265ece18, GDS d5c0ea16;
+top DEF 11c505e5, GDS 5d5c7f4d), gave SIGNOFF PASS
+for dpd_lane_m256 (28 checks, record 18 of 18 within 2% of the recorded runs) and dpd_top_m256 (29
+checks, record 18 of 18), and passed every own check and bad case of the derivative listed above. Its
+mutants: the lane 100% / 95.0% with #99 left, the top 90.0% / 85.0% with #12, #17, #19, #92, #98 and
+#112 left, before the calibration checks of 2a1ef3d.
+
 What failed on the way
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -184,11 +197,11 @@ Function
      - #95 (MAP_NEXT acknowledged a cycle early); release 1.5's #11 is killed by the new swap-edge
        case of the run ``map_sets``
    * - dpd_top_m256
-     - 90.0% / 85.0%
+     - 93.3% / 95.0%
      - 17 of 17
-     - #12 and #17 (test_mode in the dsp_ready synchronizer and the hclk mux), #19 (sample buffer
-       write bit 28), #92 (correlator position load), #98 (the engine's settled bus reset), #112
-       (accumulator lock)
+     - #12 and #17 (test_mode in the dsp_ready synchronizer and the hclk mux), #98 (the engine's
+       settled bus reset); #19, #92 and #112 survived the bench of 6db7989 (90.0% / 85.0%) and are
+       killed by the calibration run of 2a1ef3d
    * - dpd_lane_m256
      - 100% / 95.0%
      - 15 of 15
@@ -203,13 +216,21 @@ kept at the swap edge, #99), 86.7% / 95.0%; the final bench kills all but #99. R
 - #99 (lane): the capture's guard against register reads during a window cannot be reached from the
   top, since the engine refuses capture reads during a window and holds a window back while a read is
   served.
-- #12 and #17 (top) act only in test mode, which the bench does not run.
-- #19 (top) is bit 28 of a sample buffer word, a window-number bit that needs 64 windows with samples,
-  beyond a short run.
-- #92, #98 and #112 (top), in the correlator's position load, the engine's settling after hresetn and
-  the accumulator lock, were not chased in this pass. They are not specific to the derivative (the
-  derivative's draw differs from the base's because every name carries ``u_top``).
-- Base #95, #8 and #92 keep release 1.5's reasons (README).
+- #12 and #17 (top) act only in test mode, which the bench does not run and the specification leaves
+  undefined at the bus.
+- #98 (top), the engine's settled bus reset held at 1, reports the engine idle one ``dsp_clk`` edge
+  earlier after an ``hresetn`` abort, which by our reading changes only the wait states of the first
+  transfer, a number the specification leaves open. A sweep of 576 cases (three dsp periods, pulse
+  widths from 0.3 to 7.3 ns, 48 phases, three kinds of transfer) saw no difference at the ports, so no
+  check was added; this is not a proof that the mutant is equivalent.
+- #19, #92 and #112 (top) were killed by three checks added to the calibration run (commit 2a1ef3d): a
+  ``CAL_POS`` write while the last window's correlation runs, reads of the lanes' marker accumulators
+  during that correlation, and a run on to window 64 whose number is checked in the sample buffer and
+  the capture. Each was first seen to fail on a copy of the RTL with its mutant. The derivative's runs
+  now take 40.2 s of simulation against sign-off's budget of 40 s (the base's 31.5 s), at which the
+  bench check notes that gatesim and mutants run slowly.
+- Base #95, #8 and #92 keep release 1.5's reasons (README). The base's draw holds none of the lines of
+  the three new checks, so its figures did not move (96.7% / 95.0%).
 
 Clock tree of the lane
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -313,6 +313,9 @@ Runs that decided something:
    * - Derivative: flat timing and summed IR, ec8be09
      - setup +65.2 ps, hold +10.1 ps, insertion 458.8 ps; IR 0.709% / 0.868% at the lanes
      - runs/derivative-m256.rst
+   * - Derivative: make signoff-m256 on a clean clone, ff003e5
+     - exit 0 in 58.3 minutes; SIGNOFF PASS at both levels, records 18 of 18; layouts byte for byte the working build's
+     - runs/derivative-m256.rst
    * - Derivative: lane at the freeze outline (154.17 um), trial
      - routed 51.9%, floorplan check passes
      - runs/derivative-m256.rst
