@@ -12,139 +12,83 @@ module scan_shift_tb;
 
   // DESIGN
   // Shift mode: test_mode and scan_en high, the chains clocked from the scan clock, every other input low.
+  // The base's cells and the derivative's have the same ports.
+`define SCAN_TOP_PORTS \
+  .phy_refclk  (1'b0), \
+  .dsp_rst_n   (1'b1), \
+  .enc_clk     (), \
+  .in_l0_data  ('0), \
+  .in_l0_valid (1'b0), \
+  .in_l1_data  ('0), \
+  .in_l1_valid (1'b0), \
+  .in_l2_data  ('0), \
+  .in_l2_valid (1'b0), \
+  .in_l3_data  ('0), \
+  .in_l3_valid (1'b0), \
+  .in_sof      (1'b0), \
+  .hclk        (1'b0), \
+  .hresetn     (1'b1), \
+  .hsel        (1'b0), \
+  .haddr       ('0), \
+  .htrans      ('0), \
+  .hwrite      (1'b0), \
+  .hsize       ('0), \
+  .hburst      ('0), \
+  .hprot       ('0), \
+  .hmastlock   (1'b0), \
+  .hwdata      ('0), \
+  .hready      (1'b1), \
+  .hrdata      (), \
+  .hreadyout   (), \
+  .hresp       (), \
+  .scan_clk    (clock), \
+  .test_mode   (1'b1), \
+  .scan_en     (1'b1), \
+  .scan_in     (scan_in), \
+  .scan_out    (scan_out)
+
+`define SCAN_LANE_PORTS \
+  .clk          (clock), \
+  .rst_n        (1'b1), \
+  .sym_data     ('0), \
+  .sym_valid    (1'b0), \
+  .sym_sof      (1'b0), \
+  .cfg_req      (1'b0), \
+  .cfg_write    (1'b0), \
+  .cfg_addr     ('0), \
+  .cfg_wdata    ('0), \
+  .cfg_ack      (), \
+  .cfg_rdata    (), \
+  .cap_start    (1'b0), \
+  .cap_window   ('0), \
+  .ctx_req      (1'b0), \
+  .ctx_addr     ('0), \
+  .ctx_pos      ('0), \
+  .ctx_valid    (), \
+  .ctx_data     (), \
+  .cal_sample   (), \
+  .cal_valid    (), \
+  .phy_drv      (), \
+  .phy_trim     (), \
+  .phy_pd       ('0), \
+  .phy_pd_valid (1'b0), \
+  .test_mode    (1'b1), \
+  .scan_en      (1'b1), \
+  .scan_in      (scan_in), \
+  .scan_out     (scan_out)
+
   if (TOP == "dpd_top") begin : g_top
-    dpd_top dut (
-      .phy_refclk  (1'b0),
-      .dsp_rst_n   (1'b1),
-      .enc_clk     (),
-      .in_l0_data  ('0),
-      .in_l0_valid (1'b0),
-      .in_l1_data  ('0),
-      .in_l1_valid (1'b0),
-      .in_l2_data  ('0),
-      .in_l2_valid (1'b0),
-      .in_l3_data  ('0),
-      .in_l3_valid (1'b0),
-      .in_sof      (1'b0),
-      .hclk        (1'b0),
-      .hresetn     (1'b1),
-      .hsel        (1'b0),
-      .haddr       ('0),
-      .htrans      ('0),
-      .hwrite      (1'b0),
-      .hsize       ('0),
-      .hburst      ('0),
-      .hprot       ('0),
-      .hmastlock   (1'b0),
-      .hwdata      ('0),
-      .hready      (1'b1),
-      .hrdata      (),
-      .hreadyout   (),
-      .hresp       (),
-      .scan_clk    (clock),
-      .test_mode   (1'b1),
-      .scan_en     (1'b1),
-      .scan_in     (scan_in),
-      .scan_out    (scan_out)
-    );
+    dpd_top dut (`SCAN_TOP_PORTS);
   end else if (TOP == "dpd_top_m256") begin : g_top_m256
-    dpd_top_m256 dut (
-      .phy_refclk  (1'b0),
-      .dsp_rst_n   (1'b1),
-      .enc_clk     (),
-      .in_l0_data  ('0),
-      .in_l0_valid (1'b0),
-      .in_l1_data  ('0),
-      .in_l1_valid (1'b0),
-      .in_l2_data  ('0),
-      .in_l2_valid (1'b0),
-      .in_l3_data  ('0),
-      .in_l3_valid (1'b0),
-      .in_sof      (1'b0),
-      .hclk        (1'b0),
-      .hresetn     (1'b1),
-      .hsel        (1'b0),
-      .haddr       ('0),
-      .htrans      ('0),
-      .hwrite      (1'b0),
-      .hsize       ('0),
-      .hburst      ('0),
-      .hprot       ('0),
-      .hmastlock   (1'b0),
-      .hwdata      ('0),
-      .hready      (1'b1),
-      .hrdata      (),
-      .hreadyout   (),
-      .hresp       (),
-      .scan_clk    (clock),
-      .test_mode   (1'b1),
-      .scan_en     (1'b1),
-      .scan_in     (scan_in),
-      .scan_out    (scan_out)
-    );
+    dpd_top_m256 dut (`SCAN_TOP_PORTS);
   end else if (TOP == "dpd_lane_m256") begin : g_lane_m256
-    dpd_lane_m256 dut (
-      .clk          (clock),
-      .rst_n        (1'b1),
-      .sym_data     ('0),
-      .sym_valid    (1'b0),
-      .sym_sof      (1'b0),
-      .cfg_req      (1'b0),
-      .cfg_write    (1'b0),
-      .cfg_addr     ('0),
-      .cfg_wdata    ('0),
-      .cfg_ack      (),
-      .cfg_rdata    (),
-      .cap_start    (1'b0),
-      .cap_window   ('0),
-      .ctx_req      (1'b0),
-      .ctx_addr     ('0),
-      .ctx_pos      ('0),
-      .ctx_valid    (),
-      .ctx_data     (),
-      .cal_sample   (),
-      .cal_valid    (),
-      .phy_drv      (),
-      .phy_trim     (),
-      .phy_pd       ('0),
-      .phy_pd_valid (1'b0),
-      .test_mode    (1'b1),
-      .scan_en      (1'b1),
-      .scan_in      (scan_in),
-      .scan_out     (scan_out)
-    );
+    dpd_lane_m256 dut (`SCAN_LANE_PORTS);
   end else begin : g_lane
-    dpd_lane dut (
-      .clk          (clock),
-      .rst_n        (1'b1),
-      .sym_data     ('0),
-      .sym_valid    (1'b0),
-      .sym_sof      (1'b0),
-      .cfg_req      (1'b0),
-      .cfg_write    (1'b0),
-      .cfg_addr     ('0),
-      .cfg_wdata    ('0),
-      .cfg_ack      (),
-      .cfg_rdata    (),
-      .cap_start    (1'b0),
-      .cap_window   ('0),
-      .ctx_req      (1'b0),
-      .ctx_addr     ('0),
-      .ctx_pos      ('0),
-      .ctx_valid    (),
-      .ctx_data     (),
-      .cal_sample   (),
-      .cal_valid    (),
-      .phy_drv      (),
-      .phy_trim     (),
-      .phy_pd       ('0),
-      .phy_pd_valid (1'b0),
-      .test_mode    (1'b1),
-      .scan_en      (1'b1),
-      .scan_in      (scan_in),
-      .scan_out     (scan_out)
-    );
+    dpd_lane dut (`SCAN_LANE_PORTS);
   end
+
+  `undef SCAN_TOP_PORTS
+  `undef SCAN_LANE_PORTS
 
   // PATTERN
   // Alternating bits, a walking one, a walking zero and pseudo-random bits, each placed differently in every
