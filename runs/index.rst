@@ -304,6 +304,9 @@ Runs that decided something:
    * - Derivative: base layouts rebuilt after the parameter, ec8be09
      - synth.v, final.def and final.gds of both levels byte for byte release 1.5's; base equivalent to dba4cea's RTL
      - runs/derivative-m256.rst
+   * - Derivative: first whole sign-off of dpd_lane_m256, before the SRAM derate fix
+     - FAIL sdc (16 of 20): the lane's SDC derated fakeram7_64x256 by name; every other check passed
+     - runs/derivative-m256.rst
    * - Derivative: whole sign-off of dpd_lane_m256 with --record, ec8be09
      - SIGNOFF PASS, setup +31.9 ps, hold +9.0 ps, lane cells 13.434 mW
      - runs/derivative-m256.rst
