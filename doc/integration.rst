@@ -90,7 +90,7 @@ Clocks
    * - ``hclk``
      - ``hclk`` (in)
      - 2,500 ps
-     - fabric clock, asynchronous to ``dsp_clk``
+     - fabric clock, 400 MHz or slower, asynchronous to ``dsp_clk``
    * - ``scan_clk``
      - ``scan_clk`` (in)
      - 10,000 ps

@@ -53,7 +53,7 @@ Ports
      - in
      - 1
      -
-     - fabric clock, 400 MHz, asynchronous to ``dsp_clk``
+     - fabric clock, 400 MHz or slower, asynchronous to ``dsp_clk``
    * - ``hresetn``
      - in
      - 1
@@ -167,7 +167,7 @@ section on resets says otherwise.
      - in the slave, at once
    * - any transfer but a read of ``SLAVE_STATUS`` while ``dsp_ready`` is 0
      - in the slave, at once
-   * - a write of ``CAL_POS`` above 47 (the register keeps its value)
+   * - a write of ``CAL_POS`` whose bits [5:0] are above 47 (the register keeps its value)
      - in the ``dsp_clk`` domain, after wait states
    * - a capture read while a capture window is active
      - in the ``dsp_clk`` domain, after wait states
@@ -257,8 +257,8 @@ reset values are those after ``dsp_rst_n``, except for ``SLAVE_STATUS``.
      - RO
      - 0
      - [0] run active. [1] waiting before a window. [2] capture window active.
-       [3] correlating. [15:8] windows of this run whose correlation has finished,
-       low 8 bits
+       [3] correlating. [15:8] windows of the current or last run whose
+       correlation has finished, low 8 bits, cleared by START
    * - 0x18
      - ``CAL_HOLD``
      - RW1C
@@ -291,7 +291,7 @@ reset values are those after ``dsp_rst_n``, except for ``SLAVE_STATUS``.
      - RW
      - 0
      - [2:0] d0, [6:4] d1, [10:8] d2, [14:12] d3, delays in symbols, in force from the
-       next frame boundary
+       next frame boundary. Reads return the value last written
    * - 0x04
      - ``MAP_NEXT``
      - RW
@@ -386,7 +386,7 @@ the word that the ingress register took at edge S + 1 + c.
    * - [113]
      - sof
    * - [119:114]
-     - the map set that codes this cycle
+     - the map set that codes this cycle, 0 with the default map
    * - [120]
      - the default map codes this cycle
    * - [127:121]
@@ -440,7 +440,7 @@ it needs to, and writes ``CAL_CTRL`` with START. The run then repeats, for windo
 k = 0, 1, 2 and so on:
 
 1. Before window k, the run ends if STOP has been written, or if ``CAL_WINDOWS`` is not
-   0 and k windows have finished. Otherwise the sequencer waits while half k mod 2 of
+   0 and k is ``CAL_WINDOWS`` or more. Otherwise the sequencer waits while half k mod 2 of
    the sample buffer is held (``CAL_HOLD[k mod 2]``), while capture is held
    (``CAPTURE_HOLD_EN`` and ``CAL_HOLD[2]`` both set), or while a capture read is being
    served. ``CAL_STATUS[1]`` shows the wait. The symbols do not wait.
@@ -536,10 +536,10 @@ The count saturates first unless an entry was preloaded.
   latch. Reading any high word returns the latch, whatever its address, without an
   access. A low and a high read in a row therefore return one consistent entry, even
   while the correlator updates it. The latch is shared by all lanes and entries, and is
-  0 after reset.
+  0 after ``dsp_rst_n``, and kept through ``hresetn``.
 - Writing a low word only stages it. Writing a high word writes the high word with the
   staged low word to the addressed entry in one access. The staged word is shared by all
-  lanes and entries, and is 0 after reset. An entry is cleared by writing 0 to its low
+  lanes and entries, and is 0 after ``dsp_rst_n``, and kept through ``hresetn``. An entry is cleared by writing 0 to its low
   word and then to its high word.
 
 Requests that meet
@@ -623,16 +623,18 @@ and release only after two edges of their clock.
 - The slave is in reset at every ``hclk`` edge from the first after ``hresetn`` falls to
   the second or third after it rises, as its synchronizer resolves the release.
 - At the first edge of its reset the slave ends a transfer in flight and drops an
-  address phase taken at that edge. Both complete with ``hreadyout`` 1 and ``hresp`` 0.
+  address phase taken at that edge. Both complete at the next edge, with ``hreadyout`` 1
+  and ``hresp`` 0.
   The dropped one has no effect, and the one in flight may or may not take effect.
 - An address phase taken at a later edge of the reset is decided as usual. It gets
   ERROR where the section on ERROR says so, and a read of ``SLAVE_STATUS`` is answered
   at once. Any other transfer is held with wait states and is served normally once the
   slave has left reset and the engine has dropped its acknowledge and reports idle. A
   transfer started in the first or second cycle after ``hresetn`` rises is therefore
-  always served. If the slave is still in reset at the third edge after it took the
-  transfer, the transfer is dropped instead and completes with ``hreadyout`` 1 and
-  ``hresp`` 0.
+  always served, unless its address phase falls on the first edge of the reset, as with
+  a pulse between two edges; it is then dropped. If the slave is still in reset at the third edge after it took the
+  transfer, the transfer is dropped instead and completes at the next edge, with
+  ``hreadyout`` 1 and ``hresp`` 0.
 - ``hresetn`` also reaches the ``dsp_clk`` domain through a synchronizer of its own, and
   two ``dsp_clk`` edges later ends the engine's service of a transfer in flight. The
   engine's idle report clears at once. An access that the engine has begun
@@ -723,7 +725,7 @@ library.
    * - ``MAP_ACTIVE``
      - [5:0] active set, [8] default map, [9] swap armed
      - [7:0] active set, [8] default map, [9] swap armed
-   * - capture entry, set
+   * - capture entry, set (0 with the default map)
      - [119:114]
      - [121:114]
    * - capture entry, default map
