@@ -397,7 +397,7 @@ The flat figures rest on our PHY views, which the analog team has still to confi
      - 69.2 to 70.1 ps
      - top flow report, commit ef934e4
    * - lane port registers from the lanes' mean, SS
-     - 45 ps (42.7 ps at 853.3 ps)
+     - 5% of the period, 42.7 ps at 853.3 ps
      - 10.2 ps (4,080 registers, spread 17.2 ps, mean 321.9 ps after the PHY's pin)
      - make flat-timing, commit ef934e4
 

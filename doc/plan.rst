@@ -229,7 +229,7 @@ flow's own feedback, so that a new placement does not move them:
      - the lanes' mean register arrival, within 12 ps
      - LVT tree, then 22 ps delay steps on the trunk until within 12 ps
    * - mean of the ingress registers
-     - within 5% of the period (45 ps) of the top's mean
+     - within 5% of the period (42.7 ps at 853.3 ps) of the top's mean
      - a delay buffer on each ingress leaf
    * - ``hclk`` tree in test mode
      - the top's ``dsp_clk`` registers, within 13 ps
@@ -292,7 +292,7 @@ The pre-tree must keep to both of its bounds, because the lane's drive outputs w
 closed against them and are not repaired at the top. Its upper bound leaves about 110 ps
 for some 160 um of wire behind the mux, so the pre-tree buffers and the ``dsp_clk`` mux
 are SLVT cells. The top's own tree is balanced to the lanes' mean register arrival, and
-sign-off holds the registers at ports within 45 ps (5% of the period) of their level's
+sign-off holds the registers at ports within 5% of the period (42.7 ps at 853.3 ps) of their level's
 mean arrival.
 
 Floorplan

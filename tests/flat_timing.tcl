@@ -9,7 +9,6 @@ set top_sdc $::env(TOP_SDC)
 set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$top_dir/final.spef"}]
 set lane_spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : "$lane_dir/final.spef"}]
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 600}]
-set port_limit [expr {[info exists ::env(PORT_SKEW_LIMIT)] ? $::env(PORT_SKEW_LIMIT) : 45}]
 set slvt_limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 25}]
 set failed 0
 
@@ -66,6 +65,9 @@ foreach lane $lanes {
 # CONSTRAINTS
 set ::clock_tree_built 1
 source $top_sdc
+
+# Port registers may sit 5% of the period in use from their mean, which the SDC's dsp_period gives
+set port_limit [expr {[info exists ::env(PORT_SKEW_LIMIT)] ? $::env(PORT_SKEW_LIMIT) : 0.05 * $dsp_period}]
 
 # In shift the clock gates' test enables are held at 1, and the timer then passes no edge through the
 # gates, so their registers go untimed. Holding the enables at 0 instead times the same clock path,
@@ -235,7 +237,7 @@ if {[llength $times]} {
     set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
     set offset [tcl::mathfunc::max {*}$offsets]
     verdict [expr {$offset <= $port_limit}] [format \
-        "lane port registers %d, spread %.1f ps, furthest %.1f ps from the lanes' mean %.1f ps, limit %s ps" \
+        "lane port registers %d, spread %.1f ps, furthest %.1f ps from the lanes' mean %.1f ps, limit %.2f ps" \
         [llength $times] $spread $offset $level_mean(lane) $port_limit]
 } else {
     verdict 0 "no lane port registers found"
