@@ -14,6 +14,9 @@ of release 1.4). Rows G1 to G5 come from a reading of the release 1.5 change (th
 speed grade, plan, Speed grade of release 1.5) before that work. Rows R29 to R33 come from a reading of
 the derivative with 256 map sets a lane (plan, Derivative with 256 map sets a lane) before its
 RTL, and rows D1 onwards from a second reading of its plan by a reviewer who had no part in it.
+Rows H1 to H3 come from a reading of the AHB-Lite slave and the register engine against the
+interface specification (Resets), after release 1.5 and the derivative's first pass; their fix
+is in both designs.
 
 Bench runs are named as in the testbench (workload, swap, delays, calibration,
 conflicts, saturation, ahb_errors, dsp_reset, dsp_pulse and hclk_reset). The CI
@@ -457,3 +460,40 @@ not exist yet is marked as not yet run.
      - low
      - The interface specification lists the derivative's unmapped ranges in full.
      - interface specification, Derivative with 256 map sets
+   * - H1
+     - A ``dsp_rst_n`` pulse shorter than about 3 ns just after the address phase of a write.
+       The slave raises req on ``dsp_ready`` and the engine's idle from before the reset,
+       which reach ``hclk`` two edges late, and the engine, already out of its short reset,
+       takes the rise and serves the write, although the transfer ends with ERROR. A register
+       or ``MAP_NEXT`` keeps the written value after the reset, and an accumulator low read
+       loads the shared latch.
+     - high
+     - The slave records with each request whether either domain had entered reset, from
+       the undelayed reset synchronizer outputs (``held_valid``), and the engine takes a
+       request rise only with it set. The slave decides nothing on it, so row L2 stays
+       closed.
+     - dsp_pulse (short pulses after a write of each register kind and a map commit);
+       ``make reset-race-check`` and its bad copies
+   * - H2
+     - ``hresetn`` sets the engine's request synchronizer and edge register between
+       ``dsp_clk`` edges, so state, ack and the transfer capture decide on it apart. A split
+       at the edge that leaves E_ACK (state idle, ack 1) holds every later transfer for ever,
+       and a split at the edge that takes a request writes mixed data to a mixed address.
+     - high
+     - ``hresetn`` reaches the engine only through its two-flop synchronizer, apart from the
+       idle output. The one-cycle request that the slave can raise at the edge where its own
+       reset begins is marked by ``held_valid`` and left unanswered. The held registers'
+       enable reads no signal that the reset changes between edges, and ``held_busy`` keeps
+       them until the engine is idle again, so a request that the engine does take is whole.
+     - crossings; ``make reset-race-check`` (splits forced at the ``dsp_clk`` and ``hclk``
+       edges where ``hresetn`` falls) and its bad copies
+   * - H3
+     - Power-up, then an ``hresetn`` pulse that spans no ``hclk`` edge. The slave's state and
+       hold count in reset depend on their own earlier values, so a power-up state can leave
+       the reset waiting, drive ``hreadyout`` 0 and an ERROR on an idle bus, or send a
+       request that nobody made. A four-state run leaves ``hreadyout`` and ``hresp`` unknown.
+     - medium
+     - A transfer taken in reset, held or in its ERROR, is recorded in one flop that
+       ``hresetn`` clears directly (``reset_hold``), and in reset state, ``hreadyout`` and
+       ``hresp`` follow only the transfer at that edge and that flop.
+     - ``make reset-race-check`` (bad power-up states) and its bad copies; hclk_reset

@@ -612,9 +612,13 @@ and release only after two edges of their clock.
   are coded and reach the PHY 6 edges later. The cycle before the first of them counts
   as a cycle without valid.
 - ``dsp_ready`` rises four ``hclk`` edges after the ``dsp_clk`` logic leaves reset. The
-  engine acts only on a request that it sees rise after its reset, so no transfer
-  from before the reset is replayed. A transfer started in the first cycle after
-  ``dsp_ready`` rises is served normally.
+  engine acts only on a request that it sees rise after its reset and that the slave
+  raised while the ``dsp_clk`` domain was out of reset. The slave records that state
+  with each request from the reset synchronizer's first output, two edges ahead of
+  ``dsp_ready``. So no transfer from before the reset is replayed, however short the
+  reset, and a request that the engine leaves unanswered ends with ERROR once
+  ``dsp_ready`` falls. A transfer started in the first cycle after ``dsp_ready`` rises
+  is served normally.
 - The ``hclk`` side is not reset, and ``SLAVE_STATUS`` can be polled throughout.
 
 ``hresetn`` alone
@@ -624,17 +628,20 @@ and release only after two edges of their clock.
   the second or third after it rises, as its synchronizer resolves the release.
 - At the first edge of its reset the slave ends a transfer in flight and drops an
   address phase taken at that edge. Both complete at the next edge, with ``hreadyout`` 1
-  and ``hresp`` 0.
-  The dropped one has no effect, and the one in flight may or may not take effect.
+  and ``hresp`` 0. The dropped one has no effect, and the one in flight may or may not
+  take effect. After power-up the slave cannot tell the first edge of its first reset
+  from a later one, so an address phase at that edge may be taken instead. A master held
+  in reset by the same ``hresetn`` starts none there.
 - An address phase taken at a later edge of the reset is decided as usual. It gets
   ERROR where the section on ERROR says so, and a read of ``SLAVE_STATUS`` is answered
   at once. Any other transfer is held with wait states and is served normally once the
   slave has left reset and the engine has dropped its acknowledge and reports idle. A
   transfer started in the first or second cycle after ``hresetn`` rises is therefore
   always served, unless its address phase falls on the first edge of the reset, as with
-  a pulse between two edges; it is then dropped. If the slave is still in reset at the third edge after it took the
-  transfer, the transfer is dropped instead and completes at the next edge, with
-  ``hreadyout`` 1 and ``hresp`` 0.
+  a pulse between two edges; it is then dropped. A held transfer is dropped instead if
+  ``hresetn`` is low at the edge that takes it, or falls again before the slave leaves
+  reset. The slave then ends it at the next edge, and it completes at the edge after,
+  with ``hreadyout`` 1 and ``hresp`` 0.
 - ``hresetn`` also reaches the ``dsp_clk`` domain through a synchronizer of its own, and
   two ``dsp_clk`` edges later ends the engine's service of a transfer in flight. The
   engine's idle report clears at once. An access that the engine has begun

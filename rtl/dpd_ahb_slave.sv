@@ -5,6 +5,7 @@ module dpd_ahb_slave #(
 ) (
   input  logic        clk,
   input  logic        rst_n,          // synchronous, from the hclk reset synchronizer
+  input  logic        bus_reset_n,    // hresetn itself
   input  logic        test_mode,
   input  logic        dsp_logic_rst_n, // dsp_clk domain's registered reset
 
@@ -28,6 +29,7 @@ module dpd_ahb_slave #(
   output logic [ADDR_BITS-1:2] held_addr,
   output logic        held_write,
   output logic [31:0] held_wdata,
+  output logic        held_valid,
   input  logic        ack,
   input  logic        engine_idle,
   input  logic [31:0] rsp_data,
@@ -49,8 +51,10 @@ module dpd_ahb_slave #(
   logic ack_sync;
   logic idle_sync;
 
-  logic [1:0]  hold_grace;
   logic        rst_n_previous;   // reset as seen at the last edge
+  logic        reset_hold;       // a transfer taken in reset after hresetn rose is held
+  logic        reset_take;
+  logic        held_busy;        // the engine may still take the held registers
 
   logic [ADDR_BITS-1:2] pending_addr;
   logic        pending_write;
@@ -145,41 +149,54 @@ module dpd_ahb_slave #(
   // TRANSFER CONTROL
   // The synchronized reset ends two or three edges after hresetn rises, while the master may
   // start a transfer at once. Such a transfer is taken during reset and held with wait states
-  // for up to two further reset edges, so it is neither lost nor answered unserved. If hresetn
-  // falls again meanwhile, the held transfer is dropped after those two edges.
-  // An address phase seen at the first reset edge is never taken. It was issued before hresetn
-  // fell, by a master that the same reset has cleared, so its write data may never be driven
-  // and a write would store whatever lies on hwdata.
+  // until the reset ends, so it is neither lost nor answered unserved. An address phase seen at
+  // the first reset edge is never taken. It was issued before hresetn fell, by a master that the
+  // same reset has cleared, so its write data may never be driven.
+  // reset_hold records a transfer taken in reset, held or in its ERROR. hresetn clears it
+  // directly, so such a transfer is dropped at the first edge after hresetn falls again, and no
+  // state from before a reset, or from power-up, is carried through it. At every reset edge
+  // state, hreadyout and hresp are set from the transfer at that edge and from reset_hold.
   always_ff @(posedge clk) begin
     rst_n_previous <= rst_n;
+  end
+
+  assign reset_take = transfer && !rst_n_previous;
+
+  always_ff @(posedge clk or negedge bus_reset_n) begin
+    if (!bus_reset_n) begin
+      reset_hold <= 1'b0;
+    end else if (!rst_n) begin
+      reset_hold <= (reset_take && (local_error || !is_status)) || (reset_hold && (state == S_WAIT));
+    end else begin
+      reset_hold <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req <= 1'b0;
-      hresp <= 1'b0;
-      hold_grace <= 2'd0;
-      if ((state == S_ERROR) && (hold_grace != 2'd0)) begin
-        state <= S_IDLE;
-        hreadyout <= 1'b1;
-        hresp <= 1'b1;
-      end else if ((state == S_WAIT) && (hold_grace != 2'd0)) begin
-        hold_grace <= hold_grace - 2'd1;
-      end else if (transfer && !rst_n_previous && local_error) begin
+      if (reset_take && local_error) begin
         state <= S_ERROR;
         hreadyout <= 1'b0;
         hresp <= 1'b1;
-        hold_grace <= 2'd2;
-      end else if (transfer && !rst_n_previous && !is_status) begin
+      end else if (reset_take && !is_status) begin
         state <= S_WAIT;
         hreadyout <= 1'b0;
-        hold_grace <= 2'd2;
+        hresp <= 1'b0;
+      end else if (reset_hold && (state == S_WAIT)) begin
+        state <= S_WAIT;
+        hreadyout <= 1'b0;
+        hresp <= 1'b0;
+      end else if (reset_hold && (state == S_ERROR)) begin
+        state <= S_IDLE;
+        hreadyout <= 1'b1;
+        hresp <= 1'b1;
       end else begin
         state <= S_IDLE;
         hreadyout <= 1'b1;
+        hresp <= 1'b0;
       end
     end else begin
-      hold_grace <= 2'd0;
       case (state)
         S_IDLE: begin
           hreadyout <= 1'b1;
@@ -208,7 +225,7 @@ module dpd_ahb_slave #(
               state <= S_IDLE;
               hreadyout <= 1'b1;
             end
-          end else if (handshake_idle) begin
+          end else if (handshake_idle && !held_busy) begin
             req <= 1'b1;
           end
         end
@@ -235,13 +252,32 @@ module dpd_ahb_slave #(
   end
 
   // HELD REQUEST
-  // No reset: these change only while the handshake is idle, and the engine samples them
-  // after its synchronized request rises.
+  // No reset: loaded at every edge of a wait while req is low and the engine cannot take them,
+  // and so at the edge that raises req. The enable reads only registers that no reset changes
+  // between edges, so at the edge where the slave's reset begins they load whole or not at
+  // all. A request that ends without its acknowledge, at a reset or as dsp_ready falls, may
+  // still be taken by the engine after it has fallen, so held_busy keeps the registers until
+  // the engine is seen idle again.
+  // held_valid takes undelayed whether either domain has entered reset. dsp_ready lags a dsp
+  // reset by two edges, and a request raised in that time would be served by an engine that
+  // has already left a short reset. A request raised at the edge where the slave's own reset
+  // begins lasts one cycle, after the master may have dropped its write data. The engine reads
+  // held_valid only with the other held registers, long after it has settled, and leaves a
+  // request raised with it low unanswered.
   always_ff @(posedge clk) begin
-    if ((state == S_WAIT) && rst_n && dsp_ready && !req && handshake_idle) begin
+    if (rst_n && (state == S_WAIT) && req && ack_sync) begin
+      held_busy <= 1'b0;
+    end else begin
+      held_busy <= req || (held_busy && !handshake_idle);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == S_WAIT) && !req && !held_busy) begin
       held_addr <= pending_addr;
       held_write <= pending_write;
       held_wdata <= hwdata;
+      held_valid <= dsp_ready_async && rst_n;
     end
   end
 

@@ -14,6 +14,7 @@ module dpd_reg_engine #(
   input  logic [ADDR_BITS-1:2] held_addr,
   input  logic              held_write,
   input  logic [31:0]       held_wdata,
+  input  logic              held_valid,
   output logic              ack,
   output logic              engine_idle,
   output logic [31:0]       rsp_data,
@@ -86,7 +87,7 @@ module dpd_reg_engine #(
   logic        req_rise;
   logic        aborted;
   logic        bus_abort_n;         // bus_rst_n after two stages
-  logic        req_clear_n;
+  logic        req_take;
   logic        bus_rst_settled_n;   // bus reset released at the last edge too
   logic        idle_registered;
   logic        issue;
@@ -151,25 +152,21 @@ module dpd_reg_engine #(
   );
 
   // REQUEST SYNCHRONIZER
-  // Set to 1 with the previous flop, so a request left high across a reset is not served. The
-  // unsynchronized bus reset sets both at once: the slave can raise a request for one cycle at
-  // the edge where its own reset begins, and the abort above comes two edges too late to stop it.
-  assign req_clear_n = rst_n && bus_rst_n;
-
+  // Set to 1 with the previous flop, so a request left high across a reset is not served
   dpd_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
   ) u_req_sync (
     .clk   (clk),
-    .rst_n (req_clear_n),
+    .rst_n (rst_n),
     .d     (req),
     .q     (req_sync)
   );
 
   assign req_rise = req_sync && !req_previous;
 
-  always_ff @(posedge clk or negedge req_clear_n) begin
-    if (!req_clear_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       req_previous <= 1'b1;
     end else if (!bus_abort_n) begin
       req_previous <= 1'b1;
@@ -178,9 +175,14 @@ module dpd_reg_engine #(
     end
   end
 
+  // A request that the slave raised with either domain in reset is left unanswered: this one
+  // before dsp_ready could tell the slave, which then ends it with ERROR, or the slave's at the
+  // edge where its own reset began, which it has already dropped.
+  assign req_take = req_rise && bus_abort_n && held_valid;
+
   // TRANSFER CAPTURE
   always_ff @(posedge clk) begin
-    if ((state == E_IDLE) && req_rise && bus_abort_n) begin
+    if ((state == E_IDLE) && req_take) begin
       op_addr <= held_addr;
       op_write <= held_write;
       op_wdata <= held_wdata;
@@ -294,7 +296,7 @@ module dpd_reg_engine #(
       case (state)
         E_IDLE: begin
           aborted <= 1'b0;
-          if (req_rise && bus_abort_n) begin
+          if (req_take) begin
             state <= E_DECODE;
           end
         end

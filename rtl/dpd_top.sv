@@ -90,6 +90,7 @@ module dpd_top #(
   logic [ADDR_BITS-1:2] held_addr;
   logic              held_write;
   logic [31:0]       held_wdata;
+  logic              held_valid;
   logic              bus_ack;
   logic              engine_idle;
   logic [31:0]       rsp_data;
@@ -396,6 +397,7 @@ module dpd_top #(
   ) u_ahb_slave (
     .clk             (bus_clk),
     .rst_n           (bus_rst_n),
+    .bus_reset_n     (hresetn),
     .test_mode       (test_mode),
     .dsp_logic_rst_n (top_rst_n),
     .hsel            (hsel),
@@ -415,6 +417,7 @@ module dpd_top #(
     .held_addr       (held_addr),
     .held_write      (held_write),
     .held_wdata      (held_wdata),
+    .held_valid      (held_valid),
     .ack             (bus_ack),
     .engine_idle     (engine_idle),
     .rsp_data        (rsp_data),
@@ -432,6 +435,7 @@ module dpd_top #(
     .held_addr           (held_addr),
     .held_write          (held_write),
     .held_wdata          (held_wdata),
+    .held_valid          (held_valid),
     .ack                 (bus_ack),
     .engine_idle         (engine_idle),
     .rsp_data            (rsp_data),

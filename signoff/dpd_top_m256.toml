@@ -120,14 +120,20 @@ reason = "dsp_rst_n clears its reset synchronizer asynchronously and is released
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_top.u_hrst_sync.stage1", "u_top.u_hrst_sync.stage2", "u_top.u_hrst_dsp_sync.stage1", "u_top.u_hrst_dsp_sync.stage2", "u_top.u_ahb_slave.u_ack_sync.*", "u_top.u_ahb_slave.u_idle_sync.*", "u_top.u_reg_engine.u_bus_rst_sync.stage1", "u_top.u_reg_engine.u_req_sync.*", "u_top.u_reg_engine.req_previous"]
-reason = "hresetn clears its two reset synchronizers, one for hclk and one for dsp_clk, and through the hclk one the asynchronous clears of the slave's acknowledge and idle synchronizers. Through the dsp_clk one it sets the engine's request synchronizer and edge register at once, and reaches the engine's state machine only through the two-flop synchronizer u_bus_rst_sync. Each is released two edges of its own clock after hresetn rises"
+to = ["u_top.u_hrst_sync.stage1", "u_top.u_hrst_sync.stage2", "u_top.u_hrst_dsp_sync.stage1", "u_top.u_hrst_dsp_sync.stage2", "u_top.u_ahb_slave.u_ack_sync.*", "u_top.u_ahb_slave.u_idle_sync.*", "u_top.u_reg_engine.u_bus_rst_sync.stage1"]
+reason = "hresetn clears its two reset synchronizers, one for hclk and one for dsp_clk, and through the hclk one the asynchronous clears of the slave's acknowledge and idle synchronizers. Through the dsp_clk one it reaches the engine's registers only through the two-flop synchronizer u_bus_rst_sync. Each is released two edges of its own clock after hresetn rises"
+
+[[crossing]]
+scheme = "other"
+from = ["u_top.top_rst_n"]
+to = ["u_top.u_ahb_slave.held_valid"]
+reason = "held_valid samples the output of the dsp_ready reset synchronizer, which the dsp_clk domain's registered reset clears at once, so it may resolve late at the hclk edge where that reset begins. The slave decides nothing on it. The engine reads it only at the rise of its synchronized req, two dsp_clk edges or more after the slave loaded it. A request that the engine sees rise after its own reset was raised after the clear, and until two hclk edges after the dsp_clk domain leaves reset held_valid is then 0. From then on dsp_ready is still 0 for two more edges, so a request raised later comes after the slave has seen the reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_top.top_rst_n"]
 to = ["u_top.u_ahb_slave.u_dsp_ready_sync.stage1", "u_top.u_ahb_slave.u_dsp_ready_sync.stage2", "u_top.u_ahb_slave.u_dsp_ready_hold.stage1"]
-reason = "the dsp_clk domain's registered reset clears the hclk reset synchronizer at once, so even a reset of one dsp_clk cycle is seen. The slave's registers see its output only through the two-flop synchronizer u_dsp_ready_hold, so dsp_ready falls two hclk edges later and rises four hclk edges after the dsp_clk logic leaves reset"
+reason = "the dsp_clk domain's registered reset clears the hclk reset synchronizer at once, so even a reset of one dsp_clk cycle is seen. The slave's control sees its output only through the two-flop synchronizer u_dsp_ready_hold, so dsp_ready falls two hclk edges later and rises four hclk edges after the dsp_clk logic leaves reset. held_valid also samples it, for the engine alone (the entry for held_valid)"
 
 [[crossing]]
 scheme = "reset"
@@ -137,9 +143,9 @@ reason = "the dsp_clk copy of hresetn forces the engine's idle report low at onc
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_top.u_ahb_slave.held_addr", "u_top.u_ahb_slave.held_write", "u_top.u_ahb_slave.held_wdata"]
-to = ["u_top.u_reg_engine.op_addr", "u_top.u_reg_engine.op_write", "u_top.u_reg_engine.op_wdata"]
-reason = "the slave loads the held transfer on the hclk edge at which it raises req, and only while it sees req and ack low and the engine idle. The engine loads op_addr, op_write and op_wdata only on the rise of its synchronized req, at least two dsp_clk edges later and within the one-period bound of the constraints, and the held registers cannot change again until the slave sees ack low and the engine idle once more"
+from = ["u_top.u_ahb_slave.held_addr", "u_top.u_ahb_slave.held_write", "u_top.u_ahb_slave.held_wdata", "u_top.u_ahb_slave.held_valid"]
+to = ["u_top.u_reg_engine.op_addr", "u_top.u_reg_engine.op_write", "u_top.u_reg_engine.op_wdata", "u_top.u_reg_engine.state"]
+reason = "the slave loads the held registers only while it waits with req low and held_busy low, and so last at the hclk edge at which it raises req. held_busy is set while req is high and clears only when the slave sees the engine's acknowledge, or later the engine idle, so the registers stay unchanged from that edge until the engine has taken them, even when req ends after one hclk cycle. The engine reads them, held_valid in its decision to take the request and the others as op_addr, op_write and op_wdata, only at the rise of its synchronized req, at least two dsp_clk edges after they were loaded"
 
 [[crossing]]
 scheme = "qualified"
@@ -157,8 +163,8 @@ reason = "in functional mode scan_en is held at 0, so the scan multiplexers insi
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_top.u_ahb_slave.held_addr", "u_top.u_ahb_slave.held_write", "u_top.u_ahb_slave.held_wdata", "u_top.u_ahb_slave.hold_grace", "u_top.u_ahb_slave.hreadyout", "u_top.u_ahb_slave.hresp", "u_top.u_ahb_slave.req", "u_top.u_ahb_slave.rst_n_previous", "u_top.u_ahb_slave.state"]
-reason = "the assertion of the hclk reset synchronizer reaches the slave's synchronous reset at once. At the edge where it falls the slave's registers may split between their reset and their normal next state, but the reset then holds for at least two more hclk edges, at which every controlling register is set from the reset branch, and the AHB master is held in reset by the same hresetn. A request raised at that edge lasts one hclk cycle, with held registers that may be stale, and is ignored by the engine, because the dsp_clk copy of hresetn, which falls no later than the slave's reset, holds the engine's request synchronizer and edge register at 1 until two dsp_clk edges after hresetn rises, and the engine then takes no rise while its synchronized abort is low"
+to = ["u_top.u_ahb_slave.reset_hold", "u_top.u_ahb_slave.held_busy", "u_top.u_ahb_slave.held_valid", "u_top.u_ahb_slave.hreadyout", "u_top.u_ahb_slave.hresp", "u_top.u_ahb_slave.req", "u_top.u_ahb_slave.rst_n_previous", "u_top.u_ahb_slave.state"]
+reason = "the assertion of the hclk reset synchronizer reaches the slave's synchronous reset at once. At the edge where it falls state, hreadyout, hresp, req, held_busy and rst_n_previous may split between their reset and their normal next state. The held registers do not, because their enable reads only state, req and held_busy. The reset then holds for at least one more hclk edge, at which state, hreadyout and hresp are set from the transfer at that edge and from reset_hold alone, and the AHB master is held in reset by the same hresetn. A request raised at that edge lasts one hclk cycle. held_valid, which samples the same reset, marks it, and the engine leaves it unanswered. If held_valid resolves high the reset came within the edge's setup time, and the engine may serve the whole transfer in flight, which the interface specification allows. Either way held_busy keeps the held registers until the engine is idle again, and a held_busy that resolves low only frees them where the engine was already seen idle. hresetn also clears reset_hold directly, so a transfer taken in reset is dropped at the first edge after hresetn falls again and no earlier state is carried through a reset. Its release is asynchronous to hclk, but an edge that sets reset_hold takes a transfer, and a master reset by the same hresetn starts none until its own reset has ended, which leaves reset_hold a cycle to be released"
 
 # Bumps of the top's grid (Zastrugi-DPD plan, power grid), written by python3 flow/top_bumps.py 288.96 for the
 # die of the first outline estimate: a 16 um pad every 43.2 um on each rail, fed at points 2 um apart along
