@@ -292,6 +292,26 @@ reset-x-check: $(RESET_X_SOURCES) tests/reset_x_tb.sv
 reset-x-check-bad: $(RESET_X_SOURCES) tests/reset_x_tb.sv
 	tests/reset_x_bad.sh $(SIM_DIR)/reset_x_bad $(RESET_X_SOURCES) -- $(SIMULATE)
 
+# The race bench takes each flop that a falling hresetn meets both ways and sweeps the slave's power-up
+# states, on the base and on the derivative, whose list starts with its define. Each bad copy brings back
+# one fault, and the first is for the main bench's dsp_pulse run.
+RESET_RACE_DIR := build/reset_race
+RESET_RACE_M256_DESIGN := designs/dpd_top_m256.json
+RESET_RACE_M256_SOURCES := +define+DPD_M256 \
+	$(filter-out rtl/dpd_txphy.sv,$(shell jq -r '.files[]' $(RESET_RACE_M256_DESIGN))) tb/dpd_phy_pkg.sv \
+	$(wildcard $(patsubst %,models/%.sv,$(shell jq -r '.macros[]' $(RESET_RACE_M256_DESIGN)))) \
+	models/dpd_txphy_model.sv $(BENCH_CELLS)
+
+.PHONY: reset-race-check reset-race-check-bad
+reset-race-check: $(RESET_X_SOURCES) tests/reset_race_tb.sv
+	tests/bench_check.sh $(RESET_RACE_DIR)/base tests/reset_race_tb.sv "reset race check" $(RESET_X_SOURCES) \
+		-- $(SIMULATE)
+	tests/bench_check.sh $(RESET_RACE_DIR)/m256 tests/reset_race_tb.sv "reset race check" \
+		$(RESET_RACE_M256_SOURCES) -- $(SIMULATE)
+
+reset-race-check-bad: $(RESET_X_SOURCES) tests/reset_race_tb.sv tb/dpd_tb.sv
+	tests/reset_race_bad.sh $(RESET_RACE_DIR)_bad $(BENCH_PERIOD_NS) $(RESET_X_SOURCES) -- $(SIMULATE)
+
 # FLAT TIMING
 # Setup paths by class at each level and flat, from two sign-off runs' netlists and parasitics; the period
 # follows DSP_PERIOD_PS when it is set. Not part of make signoff: a report for the plan and the records.
@@ -332,7 +352,8 @@ ir-levels-bad:
 OWN_CHECKS := lane-check lane-check-bad lane-scan-sim lane-scan-sim-bad top-scan-sim reset-x-check \
 	reset-x-check-bad flat-timing flat-timing-bad ir-levels ir-levels-bad handoff handoff-check \
 	handoff-check-bad spare-list-check spare-spread spare-spread-bad spare-nearest spare-nearest-bad decap-cells \
-	lane-swap-check lane-swap-check-bad lane-power-breakdown lane-power-breakdown-bad
+	lane-swap-check lane-swap-check-bad lane-power-breakdown lane-power-breakdown-bad reset-race-check \
+	reset-race-check-bad
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views
@@ -399,7 +420,7 @@ top-early-synth: build/dpd_top/synth.v
 	signoff run -j 4 signoff/dpd_top.toml --early build/dpd_top/synth.v --out build/signoff/dpd_top.early
 
 CI_TARGETS += function-check lane-place lane-equiv lane-early lane-check lane-check-bad top-early-synth \
-	reset-x-check reset-x-check-bad lane-scan-sim lane-scan-sim-bad
+	reset-x-check reset-x-check-bad reset-race-check reset-race-check-bad lane-scan-sim lane-scan-sim-bad
 CI_TARGETS += lane-m256-place lane-m256-equiv lane-m256-early lane-m256-check
 
 # The derivative's bench, coverage and mutants, which count the logic that only MAP_SETS = 256 turns on.

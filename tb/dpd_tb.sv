@@ -2423,6 +2423,87 @@ module dpd_tb;
     note($sformatf("%0d of 9 transfers in flight ended with ERROR", errors_seen));
   endtask
 
+  // SHORT DSP RESET PULSE AT AN ADDRESS PHASE
+  // The pulse starts within a nanosecond of the edge that begins the address phase. The engine leaves so
+  // short a reset before the slave can raise its request, and dsp_ready falls only after that, so the
+  // transfer must end with ERROR and leave nothing behind once the domain is back.
+  task automatic cut_by_pulse(input bit write, input address_t address, input logic [31:0] data,
+                              input real offset_ns, input real width_ns, input string what);
+    bus_result_t result;
+    int applied;
+    int cycles;
+    /* verilator unroll_disable */
+    repeat (2) bus_edge();
+    applied = dsp_resets_applied;
+    fork
+      assert_dsp_reset_after(0, offset_ns - DRIVE_DELAY_NS, width_ns);
+    join_none
+    bus_transfer(write, address, 3'd2, data, result, 1'b1);
+    expect_result(result, 1'b1, $sformatf("%s with a dsp reset pulse of %0.1f ns at %0.1f ns", what, width_ns, offset_ns));
+    wait (dsp_resets_applied != applied);
+    fork
+      data_restart();
+    join_none
+    wait_dsp_ready(100, cycles);
+  endtask
+
+  task automatic pulses_at_address();
+    logic [255:0] old_contents;
+    logic [255:0] new_contents;
+    logic [255:0] seen;
+    logic [31:0] high;
+
+    old_contents = random_map();
+    commit_set(0, 16, old_contents);
+    write_accumulator(2, 8'h5A, 40'h12_3456_789A, 24'h00_0321);
+
+    // Register writes
+    cut_by_pulse(1'b1, ADDR_CAL_WINDOWS, 32'h1234, 0.5, 0.6, "CAL_WINDOWS write");
+    check_read(ADDR_CAL_WINDOWS, 32'h0, 32'hFFFF, "CAL_WINDOWS after a write cut by a pulse");
+    wait (drive_zero == 0);
+
+    cut_by_pulse(1'b1, lane_register(1, REG_SEG_DELAY), 32'h7531, 0.9, 0.4, "SEG_DELAY write");
+    check_read(lane_register(1, REG_SEG_DELAY), 32'h0, 32'h7777, "SEG_DELAY after a write cut by a pulse");
+    wait (drive_zero == 0);
+
+    cut_by_pulse(1'b1, ADDR_CAL_POS, 32'd42, 0.1, 1.5, "CAL_POS write");
+    check_read(ADDR_CAL_POS, 32'h0, 32'h3F, "CAL_POS after a write cut by a pulse");
+    wait (drive_zero == 0);
+
+    cut_by_pulse(1'b1, ADDR_CAL_DELAY, 32'h2A5, 0.7, 0.6, "CAL_DELAY write");
+    check_read(ADDR_CAL_DELAY, 32'h0, 32'h3FF, "CAL_DELAY after a write cut by a pulse");
+    wait (drive_zero == 0);
+
+    // Accumulator low read: the latch must still be 0, whichever high word is read
+    cut_by_pulse(1'b0, accumulator_address(2, 8'h5A, 0), '0, 0.3, 0.2, "accumulator low read");
+    read_word(accumulator_address(1, 8'h33, 1), high);
+    if (high !== 32'h0) begin
+      fail($sformatf("accumulator latch reads %h after a low read cut by a pulse, expected 0", high));
+    end
+    wait (drive_zero == 0);
+
+    // Map commit: the set is the old or the new one, whole
+    new_contents = random_map();
+    /* verilator unroll_disable */
+    for (int word = 0; word < 7; word++) begin
+      write_word(map_address(0, 16, word), new_contents[32 * word +: 32]);
+    end
+    cut_by_pulse(1'b1, map_address(0, 16, 7), new_contents[255:224], 1.0, 0.2, "map commit");
+    read_set(0, 16, seen);
+    if (seen !== old_contents && seen !== new_contents) begin
+      fail($sformatf("set committed across a dsp reset pulse is neither the old nor the new one: %h", seen));
+    end
+    lanes[0].store[16] = seen;
+    check_read(lane_register(0, REG_MAP_ACTIVE), 32'h100, 32'h300 | SET_MASK, "MAP_ACTIVE after a map commit cut by a pulse");
+    wait (drive_zero == 0);
+
+    // MAP_NEXT write: no swap follows, and the lane keeps the default map
+    cut_by_pulse(1'b1, lane_register(0, REG_MAP_NEXT), 32'd16, 0.2, 0.2, "MAP_NEXT write");
+    wait (drive_zero == 0);
+    wait_frames(1);
+    check_read(lane_register(0, REG_MAP_ACTIVE), 32'h100, 32'h300 | SET_MASK, "MAP_ACTIVE after a MAP_NEXT write cut by a pulse");
+  endtask
+
   // SHORT DSP RESET PULSE WITH A TRANSFER WAITING
   task automatic test_dsp_pulse();
     bus_result_t result;
@@ -2476,6 +2557,7 @@ module dpd_tb;
       wait_frames(1);
     end
     note($sformatf("%0d of 8 transfers waiting at the pulse ended with ERROR", errors_seen));
+    pulses_at_address();
   endtask
 
   // HCLK RESET ALONE

@@ -1,0 +1,96 @@
+#!/usr/bin/env bash
+set -u
+work=$1
+period_ns=$2
+shift 2
+sources=()
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+    sources+=("$1")
+    shift
+done
+shift
+
+# The main bench's dsp_pulse run, judged as the bench's runs are: BENCH PASS and no BENCH FAIL.
+pulse_run() {
+    local run=$1
+    shift
+    local files=()
+    while [ "$1" != "--" ]; do
+        files+=("$1")
+        shift
+    done
+    shift
+    mkdir -p "$run"
+    printf '%s\n' "${files[@]}" tb/dpd_ref_pkg.sv tb/dpd_tb.sv > "$run/sources.f"
+    "$@" "$run/sources.f" dpd_tb "$run/sim.log" +test=dsp_pulse +period_ns="$period_ns"
+    grep -E '^BENCH (FAIL|PASS)' "$run/sim.log" | head -20
+    grep -q '^BENCH PASS' "$run/sim.log" && ! grep -q 'BENCH FAIL' "$run/sim.log"
+}
+
+# Runs one check on the RTL with one patch applied to a copy of the files it touches: the race bench, or
+# the main bench's dsp_pulse run.
+check_copy() {
+    local name=$1
+    local patch=$2
+    local check=$3
+    shift 3
+    local dir=$work/$name
+    local copied=()
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    for file in "${sources[@]}"; do
+        if [ -n "$patch" ] && grep -q "^+++ b/$file\$" "$patch"; then
+            mkdir -p "$dir/copy/$(dirname "$file")"
+            cp "$file" "$dir/copy/$file"
+            copied+=("$dir/copy/$file")
+        else
+            copied+=("$file")
+        fi
+    done
+    if [ -n "$patch" ] && ! patch -s -p1 -d "$dir/copy" < "$patch" > "$dir/patch.log" 2>&1; then
+        return 2
+    fi
+    if [ "$check" = race ]; then
+        tests/bench_check.sh "$dir/run" tests/reset_race_tb.sv "reset race check" "${copied[@]}" -- "$@" \
+            > "$dir/check.log" 2>&1
+    else
+        pulse_run "$dir/run" "${copied[@]}" -- "$@" > "$dir/check.log" 2>&1
+    fi
+}
+
+# UNCHANGED COPY
+for check in race pulse; do
+    check_copy "none_$check" "" "$check" "$@"
+    if [ $? -ne 0 ]; then
+        echo "FAIL none: the unchanged RTL fails the $check check (see $work/none_$check/check.log)"
+        exit 1
+    fi
+done
+
+# BAD COPIES
+passed=0
+failed=0
+while read -r name patch check pattern; do
+    [ -z "$name" ] && continue
+    check_copy "$name" "tests/cases/$patch" "$check" "$@"
+    status=$?
+    line=$(grep -m1 -E "$pattern" "$work/$name/check.log")
+    if [ $status -eq 0 ]; then
+        verdict="the check passed"
+    elif [ $status -eq 2 ]; then
+        verdict="patch not applied (see $work/$name/patch.log)"
+    elif [ -z "$line" ]; then
+        verdict="the check failed for another reason: $(grep -m1 -E '^(BENCH )?FAIL' "$work/$name/check.log")"
+    else
+        verdict=
+    fi
+    if [ -z "$verdict" ]; then
+        echo "PASS $name: $line"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name: $verdict"
+        failed=$((failed + 1))
+    fi
+done < tests/cases/reset_race_bad.txt
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]
