@@ -257,7 +257,7 @@ $(eval $(call lane_check,lane-m256,LANE_M256))
 
 # SCAN SHIFT AND RESET SIMULATIONS
 # The scan shift runs every chain of a routed netlist, as traced from that netlist. The reset check runs the
-# RTL through both resets from X. Each has bad copies that it must fail.
+# RTL, and a generic gate netlist of it, through both resets from X. Each has bad copies that it must fail.
 SIM_DIR := build/own_checks
 SCAN_CELLS := $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
 LANE_SCAN_MODELS := $(SCAN_CELLS) models/fakeram7_64x256.sv models/fakeram_256x128.sv
@@ -291,6 +291,19 @@ reset-x-check: $(RESET_X_SOURCES) tests/reset_x_tb.sv
 
 reset-x-check-bad: $(RESET_X_SOURCES) tests/reset_x_tb.sv
 	tests/reset_x_bad.sh $(SIM_DIR)/reset_x_bad $(RESET_X_SOURCES) -- $(SIMULATE)
+
+# The reset check on a generic gate netlist of the top, where an unknown condition is not taken as false.
+RESET_X_NETLIST_RTL := $(BENCH_RTL) rtl/dpd_txphy.sv
+RESET_X_NETLIST_MODELS := tb/dpd_phy_pkg.sv $(BENCH_MODELS) $(BENCH_CELLS)
+
+.PHONY: reset-x-netlist reset-x-netlist-bad
+reset-x-netlist: $(RESET_X_NETLIST_RTL) $(RESET_X_NETLIST_MODELS) tests/reset_x_tb.sv
+	tests/reset_x_netlist.sh $(SIM_DIR)/reset_x_netlist $(RESET_X_NETLIST_RTL) -- $(RESET_X_NETLIST_MODELS) \
+		-- $(SIMULATE)
+
+reset-x-netlist-bad: $(RESET_X_NETLIST_RTL) $(RESET_X_NETLIST_MODELS) tests/reset_x_tb.sv
+	tests/reset_x_netlist_bad.sh $(SIM_DIR)/reset_x_netlist_bad $(RESET_X_NETLIST_RTL) -- $(RESET_X_NETLIST_MODELS) \
+		-- $(SIMULATE)
 
 # The race bench takes each flop that a falling hresetn meets both ways and sweeps the slave's power-up
 # states, on the base and on the derivative, whose list starts with its define. Each bad copy brings back
@@ -353,7 +366,7 @@ OWN_CHECKS := lane-check lane-check-bad lane-scan-sim lane-scan-sim-bad top-scan
 	reset-x-check-bad flat-timing flat-timing-bad ir-levels ir-levels-bad handoff handoff-check \
 	handoff-check-bad spare-list-check spare-spread spare-spread-bad spare-nearest spare-nearest-bad decap-cells \
 	lane-swap-check lane-swap-check-bad lane-power-breakdown lane-power-breakdown-bad reset-race-check \
-	reset-race-check-bad
+	reset-race-check-bad reset-x-netlist reset-x-netlist-bad
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views
@@ -420,7 +433,8 @@ top-early-synth: build/dpd_top/synth.v
 	signoff run -j 4 signoff/dpd_top.toml --early build/dpd_top/synth.v --out build/signoff/dpd_top.early
 
 CI_TARGETS += function-check lane-place lane-equiv lane-early lane-check lane-check-bad top-early-synth \
-	reset-x-check reset-x-check-bad reset-race-check reset-race-check-bad lane-scan-sim lane-scan-sim-bad
+	reset-x-check reset-x-check-bad reset-x-netlist reset-x-netlist-bad reset-race-check reset-race-check-bad \
+	lane-scan-sim lane-scan-sim-bad
 CI_TARGETS += lane-m256-place lane-m256-equiv lane-m256-early lane-m256-check
 
 # The derivative's bench, coverage and mutants, which count the logic that only MAP_SETS = 256 turns on.
