@@ -92,7 +92,7 @@ $(eval $(call content_stamp,$(HANDOFF_WORK)/dpd_lane_abstract.stamp,$(HANDOFF_LA
 $(HANDOFF_DIR)/dpd_lane/dpd_lane.lef: $(HANDOFF_WORK)/dpd_lane_abstract.stamp
 	@mkdir -p $(@D) $(HANDOFF_WORK)/dpd_lane
 	ln -sf $(HANDOFF_LANE_DB) $(HANDOFF_WORK)/dpd_lane/$$(sed -n 's|^read_db $$results/||p' flow/lane_abstract.tcl)
-	RESULTS_DIR=$(HANDOFF_WORK)/dpd_lane $(call layout,flow/lane_abstract.tcl,$(HANDOFF_WORK)/dpd_lane_abstract.log)
+	RESULTS_DIR=$(HANDOFF_WORK)/dpd_lane LANE_CELL=dpd_lane $(call layout,flow/lane_abstract.tcl,$(HANDOFF_WORK)/dpd_lane_abstract.log)
 	$(HANDOFF_PYTHON) flow/lane_abstract_pins.py $(HANDOFF_WORK)/dpd_lane/dpd_lane.lef >> $(HANDOFF_WORK)/dpd_lane_abstract.log
 	mv $(HANDOFF_WORK)/dpd_lane/dpd_lane.lef $@
 
