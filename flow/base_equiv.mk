@@ -1,7 +1,8 @@
 # BASE EQUIVALENCE WITH RELEASE 1.5
-# The base's synthesized lane and top are proved against the RTL of release 1.5, so that the map-set
-# parameter of the derivative is seen to leave the base's function as it was. The netlists are the flow's
-# own. A netlist from another folder can be named instead, with the stages of its synthesis.
+# The base's synthesized lane is proved against the RTL of release 1.5, so that the map-set parameter of
+# the derivative is seen to leave the lane's function as it was. The top's RTL has changed since (the
+# register handshake across resets), so its rule proves only a netlist named from a build of release
+# 1.5's RTL, with the stages of its synthesis.
 $(if $(LANE_DIR),,$(error flow/base_equiv.mk is included before LANE_DIR is set))
 BASE_EQUIV_COMMIT := dba4cea
 BASE_EQUIV_DIR ?= build/base_equiv
@@ -46,4 +47,4 @@ $(BASE_EQUIV_DIR)/top/report.json: $(BASE_EQUIV_DIR)/top.stamp
 	$(call prove,$(BASE_EQUIV_TOP_WORDS))
 
 .PHONY: base-equiv-1.5
-base-equiv-1.5: $(BASE_EQUIV_DIR)/lane/report.json $(BASE_EQUIV_DIR)/top/report.json
+base-equiv-1.5: $(BASE_EQUIV_DIR)/lane/report.json
