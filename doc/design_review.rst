@@ -496,4 +496,5 @@ not exist yet is marked as not yet run.
      - A transfer taken in reset, held or in its ERROR, is recorded in one flop that
        ``hresetn`` clears directly (``reset_hold``), and in reset state, ``hreadyout`` and
        ``hresp`` follow only the transfer at that edge and that flop.
-     - ``make reset-race-check`` (bad power-up states) and its bad copies; hclk_reset
+     - ``make reset-race-check`` (bad power-up states), ``make reset-x-netlist`` (four-state, on
+       a gate netlist) and their bad copies; hclk_reset

@@ -2,10 +2,11 @@ Runs
 ====
 
 Stage results of the committed flow, read from the stage reports of each level (slack at SS for setup
-and at FF for hold, in ps). Overflow is from global routing. The rows are those of release 1.4's
-layouts, commit 39c899f; earlier releases' are in their records (runs/release-1.*.rst). The rows of
-dpd_lane_m256 and dpd_top_m256 are the derivative's first full pass at 853.3 ps, from the flow of commit
-ec8be09 (runs/derivative-m256.rst).
+and at FF for hold, in ps). Overflow is from global routing. The base's rows are from the build of commit 335177a:
+the lane is release 1.5's layout byte for byte, and the top was laid out again after the register
+handshake's mend, as was dpd_top_m256 (runs/reset-handshake.rst). Earlier releases' rows are in their
+records (runs/release-1.*.rst). The dpd_lane_m256 rows are the derivative's first full pass
+at 853.3 ps, from the flow of commit ec8be09 (runs/derivative-m256.rst), whose layout is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -20,76 +21,76 @@ ec8be09 (runs/derivative-m256.rst).
      - Commit
    * - dpd_lane
      - clock tree, repaired
-     - +45.9
-     - 0
-     - +10.0
-     - 
-     - 23,210 and 720 spares
-     - 39c899f
-   * - dpd_lane
-     - global route, repaired
-     - +36.4
-     - 0
-     - +6.5
-     - 0 (82 tracks on the first routes)
-     - 
-     - 39c899f
-   * - dpd_lane
-     - route (extracted)
-     - +47.3
-     - 0
-     - +7.6
-     - 
-     - 
-     - 39c899f
-   * - dpd_lane
-     - ECO
-     - +47.3
+     - +7.3
      - 0
      - +10.1
      - 
-     - 23,226 (50.4% utilization)
-     - 39c899f
+     - 24,139 and 750 spares
+     - 335177a
+   * - dpd_lane
+     - global route, repaired
+     - +28.3
+     - 0
+     - +6.6
+     - 0 (165 tracks on the first routes)
+     - 
+     - 335177a
+   * - dpd_lane
+     - route (extracted)
+     - +30.3
+     - 0
+     - +5.3
+     - 
+     - 
+     - 335177a
+   * - dpd_lane
+     - ECO
+     - +30.3
+     - 0
+     - +10.1
+     - 
+     - 24,103 (50.8% utilization)
+     - 335177a
    * - dpd_top
      - placement (before hold repair)
-     - +95.1
+     - +47.2
      - 0
      - 
      - 
-     - 6,848
-     - 39c899f
+     - 6,888
+     - 335177a
    * - dpd_top
      - clock tree, repaired
-     - +56.6
+     - +31.4
      - 0
-     - +10.0
+     - +10.1
      - 
-     - 8,495
-     - 39c899f
+     - 8,645
+     - 335177a
    * - dpd_top
      - global route, repaired
-     - +60.5
+     - +49.5
      - 0
      - +10.1
      - 1 track on 1 edge, routed clean
      - 
-     - 39c899f
+     - 335177a
    * - dpd_top
      - route (extracted)
-     - +59.9
+     - +48.5
      - 0
-     - +8.8
+     - +4.5
      - 
      - 
-     - 39c899f
+     - 335177a
    * - dpd_top
      - ECO
-     - +59.9
+     - +48.5
      - 0
-     - +10.1
+     - +10.0
      - 
-     - 10,771 (6.0% SLVT)
-     - 39c899f
+     - 10,916 (6.0% SLVT) and 911 spares
+     - 335177a
    * - dpd_lane_m256
      - clock tree, repaired
      - +0.6
@@ -116,28 +117,28 @@ ec8be09 (runs/derivative-m256.rst).
      - ec8be09
    * - dpd_top_m256
      - clock tree, repaired
-     - +4.0
+     - +18.6
      - 0
-     - +10.1
+     - +10.0
      - 
-     - 8,978 (2.7% SLVT) and 977 spares
-     - ec8be09
+     - 9,044 (2.7% SLVT) and 1,033 spares
+     - 335177a
    * - dpd_top_m256
      - global route, repaired
-     - +49.0
+     - +21.0
      - 0
      - +10.1
-     - 3 tracks on 3 edges, routed clean
+     - 1 track on 1 edge, routed clean
      - 
-     - ec8be09
+     - 335177a
    * - dpd_top_m256
      - ECO
-     - +48.9
+     - +22.3
      - 0
      - +10.1
      - 
-     - 11,374 (5.9% SLVT) and 977 spares
-     - ec8be09
+     - 11,283 (5.7% SLVT) and 1,033 spares
+     - 335177a
 
 Runs that decided something:
 
@@ -322,6 +323,21 @@ Runs that decided something:
    * - Derivative: lane at the freeze outline (154.17 um), trial
      - routed 51.9%, floorplan check passes
      - runs/derivative-m256.rst
+   * - Handshake across resets: new tests on the RTL before the mend (df261da)
+     - dsp_pulse 51 failures; race bench 155 of 252 trials and 88 + 44 power-up states failed
+     - runs/reset-handshake.rst
+   * - Handshake: the same tests after the mend (fe6349c), both designs
+     - all pass; the workload's lane activity and both lanes byte for byte as before
+     - runs/reset-handshake.rst
+   * - Handshake: whole sign-off of dpd_lane and dpd_top, top with --record, build of 335177a
+     - SIGNOFF PASS at both (29 checks each); top setup +54.7 ps, hold +5.2 ps, 193.7 mW
+     - runs/reset-handshake.rst
+   * - Handshake: whole sign-off of dpd_lane_m256 and dpd_top_m256, top with --record, 335177a
+     - SIGNOFF PASS at both (29 checks each); top setup +43.0 ps, hold +8.6 ps, 199.29 mW
+     - runs/reset-handshake.rst
+   * - Handshake: own checks of both designs, 335177a
+     - every check and bad input passed after the hand-off's mend (1133771); flat hold +10.1 / +10.2 ps
+     - runs/reset-handshake.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
