@@ -8,6 +8,7 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
     shift
 done
 shift
+source tests/bad_copies.sh
 
 # Runs the check on a copy of rtl/ with one patch applied. Each patch names, on a line of its own before
 # the diff, the FAIL line that it must cause.
@@ -58,24 +59,7 @@ for patch in "${patches[@]}"; do
         continue
     fi
     check_copy "$name" "$patch" "$@"
-    status=$?
-    line=$(grep -m1 -E "$pattern" "$work/$name/check.log")
-    if [ $status -eq 0 ]; then
-        verdict="the check passed"
-    elif [ $status -eq 2 ]; then
-        verdict="patch not applied (see $work/$name/patch.log)"
-    elif [ -z "$line" ]; then
-        verdict="the check failed for another reason: $(grep -m1 '^FAIL ' "$work/$name/check.log")"
-    else
-        verdict=
-    fi
-    if [ -z "$verdict" ]; then
-        echo "PASS $name: $line"
-        passed=$((passed + 1))
-    else
-        echo "FAIL $name: $verdict"
-        failed=$((failed + 1))
-    fi
+    judge_copy "$name" $? "$pattern" "$work/$name/check.log" '^FAIL '
 done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]

@@ -9,6 +9,7 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
     shift
 done
 shift
+source tests/bad_copies.sh
 
 # The main bench's dsp_pulse run, judged as the bench's runs are: BENCH PASS and no BENCH FAIL.
 pulse_run() {
@@ -30,26 +31,11 @@ pulse_run() {
 # Runs one check on the RTL with one patch applied to a copy of the files it touches: the race bench, or
 # the main bench's dsp_pulse run.
 check_copy() {
-    local name=$1
+    local dir=$work/$1
     local patch=$2
     local check=$3
     shift 3
-    local dir=$work/$name
-    local copied=()
-    rm -rf "$dir"
-    mkdir -p "$dir"
-    for file in "${sources[@]}"; do
-        if [ -n "$patch" ] && grep -q "^+++ b/$file\$" "$patch"; then
-            mkdir -p "$dir/copy/$(dirname "$file")"
-            cp "$file" "$dir/copy/$file"
-            copied+=("$dir/copy/$file")
-        else
-            copied+=("$file")
-        fi
-    done
-    if [ -n "$patch" ] && ! patch -s -p1 -d "$dir/copy" < "$patch" > "$dir/patch.log" 2>&1; then
-        return 2
-    fi
+    patch_copy "$dir" "$patch" "${sources[@]}" || return
     if [ "$check" = race ]; then
         tests/bench_check.sh "$dir/run" tests/reset_race_tb.sv "reset race check" "${copied[@]}" -- "$@" \
             > "$dir/check.log" 2>&1
@@ -73,24 +59,7 @@ failed=0
 while read -r name patch check pattern; do
     [ -z "$name" ] && continue
     check_copy "$name" "tests/cases/$patch" "$check" "$@"
-    status=$?
-    line=$(grep -m1 -E "$pattern" "$work/$name/check.log")
-    if [ $status -eq 0 ]; then
-        verdict="the check passed"
-    elif [ $status -eq 2 ]; then
-        verdict="patch not applied (see $work/$name/patch.log)"
-    elif [ -z "$line" ]; then
-        verdict="the check failed for another reason: $(grep -m1 -E '^(BENCH )?FAIL' "$work/$name/check.log")"
-    else
-        verdict=
-    fi
-    if [ -z "$verdict" ]; then
-        echo "PASS $name: $line"
-        passed=$((passed + 1))
-    else
-        echo "FAIL $name: $verdict"
-        failed=$((failed + 1))
-    fi
+    judge_copy "$name" $? "$pattern" "$work/$name/check.log" '^(BENCH )?FAIL'
 done < tests/cases/reset_race_bad.txt
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]
