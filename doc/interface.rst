@@ -614,10 +614,10 @@ and release only after two edges of their clock.
 - ``dsp_ready`` rises four ``hclk`` edges after the ``dsp_clk`` logic leaves reset. The
   engine acts only on a request that it sees rise after its reset and that the slave
   raised while the ``dsp_clk`` domain was out of reset. The slave records that state
-  with each request from the reset synchronizer's first output, two edges ahead of
-  ``dsp_ready``. So no transfer from before the reset is replayed, however short the
-  reset, and a request that the engine leaves unanswered ends with ERROR once
-  ``dsp_ready`` falls. A transfer started in the first cycle after ``dsp_ready`` rises
+  with each request, taken undelayed from the synchronizer that the reset clears, two
+  ``hclk`` edges ahead of ``dsp_ready``. So no transfer from before the reset is
+  replayed, however short the reset, and a request that the engine leaves unanswered
+  ends with ERROR once ``dsp_ready`` falls. A transfer started in the first cycle after ``dsp_ready`` rises
   is served normally.
 - The ``hclk`` side is not reset, and ``SLAVE_STATUS`` can be polled throughout.
 
@@ -640,8 +640,8 @@ and release only after two edges of their clock.
   always served, unless its address phase falls on the first edge of the reset, as with
   a pulse between two edges; it is then dropped. A held transfer is dropped instead if
   ``hresetn`` is low at the edge that takes it, or falls again before the slave leaves
-  reset. The slave then ends it at the next edge, and it completes at the edge after,
-  with ``hreadyout`` 1 and ``hresp`` 0.
+  reset. The slave then ends it at the next edge after the take or the fall, and it
+  completes at the edge after that, with ``hreadyout`` 1 and ``hresp`` 0.
 - ``hresetn`` also reaches the ``dsp_clk`` domain through a synchronizer of its own, and
   two ``dsp_clk`` edges later ends the engine's service of a transfer in flight. The
   engine's idle report clears at once. An access that the engine has begun
