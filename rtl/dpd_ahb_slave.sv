@@ -52,7 +52,7 @@ module dpd_ahb_slave #(
   logic idle_sync;
 
   logic        rst_n_previous;   // reset as seen at the last edge
-  logic        reset_hold;       // a transfer taken in reset after hresetn rose is held
+  logic        reset_hold;       // a transfer was taken in reset after hresetn rose
   logic        reset_take;
   logic        held_busy;        // the engine may still take the held registers
 
