@@ -338,6 +338,9 @@ Runs that decided something:
    * - Handshake: own checks of both designs, 335177a
      - every check and bad input passed after the hand-off's mend (1133771); flat hold +10.1 / +10.2 ps
      - runs/reset-handshake.rst
+   * - Handshake: make signoff on a clean clone of c599414
+     - exit 0 in 83.8 minutes; SIGNOFF PASS at both base levels, records 18 of 18; layouts byte for byte the working build's
+     - runs/reset-handshake.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where

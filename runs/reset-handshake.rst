@@ -203,6 +203,12 @@ are those of its first pass (#12 and #17 in test mode, #98); the lanes' are #95 
 Lines and branches: 99.6% and 99.3% at both tops. Each bench took 48 to 61 s in these runs, beside
 other work, against the bench check's 40 s, which is a note and not a failure.
 
+``make signoff`` on a clean clone of commit c599414 exited 0 in 83.8 minutes. It rebuilt both base
+levels, gave SIGNOFF PASS for dpd_lane (28 checks, the lock not compared since no lock stood beside
+the clone) and dpd_top (29), with records 18 of 18 at both, and every own check and bad input of the
+list below passed, as did the long bench runs (window_limit 199 s, window_wrap 1,772 s). The top's
+final.def and final.gds were byte for byte the working build's (sha256 1e64364d... and 7e45bd5a...).
+
 Own checks
 ----------
 
