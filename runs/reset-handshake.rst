@@ -202,7 +202,8 @@ Lines from the reports of the two top runs::
     hold/func/FF 0.005191 ns (at least 0), u_sequencer.cap_start[2]$_SDFF_PP0_/QN to u_sequencer.cap_window[29]$_SDFFE_PP0P_/SI
     PASS  crossings    12 of 12 items passed
             note: listed with a reason, and not verified: other/top_rst_n, other/scan_in, other/hresetn
-    mutants all 96.667 % (at least 85), 29 of 30 caught; control 100 % (at least 70), 20 of 20 caught
+    all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+    control 100 % (at least 70), 20 of 20 caught (4 others proved equivalent)
     drop/VDD 1.5457 % (at most 2), 10.8 mV at u_correlator.u_sample_buffer.u_ram (220.18, 240.816)
     SIGNOFF PASS dpd_top_m256: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     setup/func/SS 0.042987 ns (at least 0), in_l0_data[86] to u_top.u_ingress0.sym_data[86]$_DFF_P_/D
