@@ -493,8 +493,37 @@ not exist yet is marked as not yet run.
        the reset waiting, drive ``hreadyout`` 0 and an ERROR on an idle bus, or send a
        request that nobody made. A four-state run leaves ``hreadyout`` and ``hresp`` unknown.
      - medium
-     - A transfer taken in reset, held or in its ERROR, is recorded in one flop that
-       ``hresetn`` clears directly (``reset_hold``), and in reset state, ``hreadyout`` and
-       ``hresp`` follow only the transfer at that edge and that flop.
+     - A transfer held in reset is recorded in one flop that ``hresetn`` clears directly
+       (``reset_hold``), and in reset state, ``hreadyout`` and ``hresp`` follow only the
+       transfer at that edge, that flop and an ERROR's first cycle on the bus (row H4).
      - ``make reset-race-check`` (bad power-up states), ``make reset-x-netlist`` (four-state, on
        a gate netlist) and their bad copies; hclk_reset
+   * - H4
+     - A write of ``SLAVE_STATUS`` taken at a later edge of an ``hresetn`` reset, with
+       ``hresetn`` still low. The slave drives the first ERROR cycle and then ``hreadyout`` 1
+       with ``hresp`` 0, an OKAY after one ERROR cycle, because the second cycle was given
+       only with ``reset_hold`` set, which ``hresetn`` holds clear. An ERROR in its first cycle
+       when ``hresetn`` falls is cut short the same way.
+     - high
+     - In reset the slave gives the second cycle wherever the bus shows the first (``hready``
+       0, ``hreadyout`` 0, ``hresp`` 1), and ``reset_hold`` records held transfers only. No flop
+       can record the take while ``hresetn`` holds the clear, and a flop without it has its
+       power-up value at a pulse between two edges, so the bus itself is read. A power-up
+       state that drives the first ERROR cycle on a waiting bus now gets the second cycle, and
+       any other gets OKAY from the first edge. With ``hready`` following ``hreadyout``, a
+       four-state run of a gate netlist therefore sees ``hresp`` unknown for one cycle after
+       the first reset edge. The four-state checks hold ``hready`` at 1, as a bus in reset
+       gives, and see it known from that edge.
+     - hclk_reset (ERROR takes at later reset edges, ERROR in flight, protocol monitor in
+       reset); ``make reset-race-check`` (power-up states)
+   * - H5
+     - ``hresetn`` falls within the setup time of the edge at which an ERROR starts.
+       ``hreadyout`` can take its reset value (1) while ``hresp`` takes its next value (1), so
+       the bus shows an ERROR's second cycle without its first. A reset that meets the edge
+       that ends a wait with ERROR does the same.
+     - low
+     - None yet. Only a master outside the same reset can see it. Coding the response in two
+       flops so that OKAY and a wait each differ from an ERROR's first cycle in one flop alone
+       would remove it.
+     - none: the race bench starts no ERROR at the edge that it splits
+

@@ -629,19 +629,25 @@ and release only after two edges of their clock.
 - At the first edge of its reset the slave ends a transfer in flight and drops an
   address phase taken at that edge. Both complete at the next edge, with ``hreadyout`` 1
   and ``hresp`` 0. The dropped one has no effect, and the one in flight may or may not
-  take effect. After power-up the slave cannot tell the first edge of its first reset
-  from a later one, so an address phase at that edge may be taken instead. A master held
-  in reset by the same ``hresetn`` starts none there.
+  take effect. A transfer in the first cycle of its ERROR is not cut short but completes
+  with the second.
+- After power-up the slave cannot tell the first edge of its first reset from a later
+  one, so an address phase at that edge may be taken instead. A master held in reset by
+  the same ``hresetn`` starts none there. If ``hready`` is 0 at that edge while the
+  power-up state drives ``hreadyout`` 0 and ``hresp`` 1, the bus sees the first cycle of
+  an ERROR, and the slave gives the second. Otherwise it drives ``hreadyout`` 1 and
+  ``hresp`` 0 from that edge.
 - An address phase taken at a later edge of the reset is decided as usual. It gets
-  ERROR where the section on ERROR says so, and a read of ``SLAVE_STATUS`` is answered
-  at once. Any other transfer is held with wait states and is served normally once the
-  slave has left reset and the engine has dropped its acknowledge and reports idle. A
-  transfer started in the first or second cycle after ``hresetn`` rises is therefore
-  always served, unless its address phase falls on the first edge of the reset, as with
-  a pulse between two edges; it is then dropped. A held transfer is dropped instead if
-  ``hresetn`` is low at the edge that takes it, or falls again before the slave leaves
-  reset. The slave then ends it at the next edge after the take or the fall, and it
-  completes at the edge after that, with ``hreadyout`` 1 and ``hresp`` 0.
+  ERROR where the section on ERROR says so, with both cycles whether ``hresetn`` is low
+  or high, and a read of ``SLAVE_STATUS`` is answered at once. Any other transfer is held
+  with wait states and is served normally once the slave has left reset and the engine
+  has dropped its acknowledge and reports idle. A transfer started in the first or second
+  cycle after ``hresetn`` rises is therefore always served, unless its address phase
+  falls on the first edge of the reset, as with a pulse between two edges; it is then
+  dropped. A held transfer is dropped instead if ``hresetn`` is low at the edge that
+  takes it, or falls again before the slave leaves reset. The slave then ends it at the
+  next edge after the take or the fall, and it completes at the edge after that, with
+  ``hreadyout`` 1 and ``hresp`` 0.
 - ``hresetn`` also reaches the ``dsp_clk`` domain through a synchronizer of its own, and
   two ``dsp_clk`` edges later ends the engine's service of a transfer in flight. The
   engine's idle report clears at once. An access that the engine has begun

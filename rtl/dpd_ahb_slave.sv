@@ -52,7 +52,7 @@ module dpd_ahb_slave #(
   logic idle_sync;
 
   logic        rst_n_previous;   // reset as seen at the last edge
-  logic        reset_hold;       // a transfer was taken in reset after hresetn rose
+  logic        reset_hold;       // a transfer is held in reset, taken after hresetn rose
   logic        reset_take;
   logic        held_busy;        // the engine may still take the held registers
 
@@ -152,10 +152,14 @@ module dpd_ahb_slave #(
   // until the reset ends, so it is neither lost nor answered unserved. An address phase seen at
   // the first reset edge is never taken. It was issued before hresetn fell, by a master that the
   // same reset has cleared, so its write data may never be driven.
-  // reset_hold records a transfer taken in reset, held or in its ERROR. hresetn clears it
-  // directly, so such a transfer is dropped at the first edge after hresetn falls again, and no
-  // state from before a reset, or from power-up, is carried through it. At every reset edge
-  // state, hreadyout and hresp are set from the transfer at that edge and from reset_hold.
+  // reset_hold records a transfer held in reset. hresetn clears it directly, so such a transfer
+  // is dropped at the first edge after hresetn falls again, and no wait from before a reset, or
+  // from power-up, is carried through it. At every reset edge state, hreadyout and hresp are set
+  // from the transfer at that edge, from reset_hold, and from the bus.
+  // An ERROR started before the reset, or taken with hresetn low, cannot be recorded in
+  // reset_hold, so its second cycle follows wherever the bus shows the first: hready low with
+  // hreadyout 0 and hresp 1. This is the only way a power-up state reaches hresp, and with
+  // hready high it does not.
   always_ff @(posedge clk) begin
     rst_n_previous <= rst_n;
   end
@@ -166,7 +170,7 @@ module dpd_ahb_slave #(
     if (!bus_reset_n) begin
       reset_hold <= 1'b0;
     end else if (!rst_n) begin
-      reset_hold <= (reset_take && (local_error || !is_status)) || (reset_hold && (state == S_WAIT));
+      reset_hold <= (reset_take && !local_error && !is_status) || (reset_hold && (state == S_WAIT));
     end else begin
       reset_hold <= 1'b0;
     end
@@ -175,7 +179,11 @@ module dpd_ahb_slave #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req <= 1'b0;
-      if (reset_take && local_error) begin
+      if (!hready && !hreadyout && hresp) begin
+        state <= S_IDLE;
+        hreadyout <= 1'b1;
+        hresp <= 1'b1;
+      end else if (reset_take && local_error) begin
         state <= S_ERROR;
         hreadyout <= 1'b0;
         hresp <= 1'b1;
@@ -187,10 +195,6 @@ module dpd_ahb_slave #(
         state <= S_WAIT;
         hreadyout <= 1'b0;
         hresp <= 1'b0;
-      end else if (reset_hold && (state == S_ERROR)) begin
-        state <= S_IDLE;
-        hreadyout <= 1'b1;
-        hresp <= 1'b1;
       end else begin
         state <= S_IDLE;
         hreadyout <= 1'b1;

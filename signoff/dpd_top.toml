@@ -168,7 +168,7 @@ reason = "in functional mode scan_en is held at 0, so the scan multiplexers insi
 scheme = "other"
 from = ["hresetn"]
 to = ["u_ahb_slave.reset_hold", "u_ahb_slave.held_busy", "u_ahb_slave.held_valid", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp", "u_ahb_slave.req", "u_ahb_slave.rst_n_previous", "u_ahb_slave.state"]
-reason = "the assertion of the hclk reset synchronizer reaches the slave's synchronous reset at once. At the edge where it falls state, hreadyout, hresp, req, held_busy and rst_n_previous may split between their reset and their normal next state. The held registers do not, because their enable reads only state, req and held_busy. The reset then holds for at least one more hclk edge, at which state, hreadyout and hresp are set from the transfer at that edge and from reset_hold alone, and the AHB master is held in reset by the same hresetn. A request raised at that edge lasts one hclk cycle. held_valid, which samples the same reset, marks it, and the engine leaves it unanswered. If held_valid resolves high the reset came within the edge's setup time, and the engine may serve the whole transfer in flight, which the interface specification allows. Either way held_busy keeps the held registers until the engine is idle again, and a held_busy that resolves low only frees them where the engine was already seen idle. hresetn also clears reset_hold directly, so a transfer taken in reset is dropped at the first edge after hresetn falls again and no earlier state is carried through a reset. Its release is asynchronous to hclk, but an edge that sets reset_hold takes a transfer, and a master reset by the same hresetn starts none until its own reset has ended, which leaves reset_hold a cycle to be released"
+reason = "the assertion of the hclk reset synchronizer reaches the slave's synchronous reset at once. At the edge where it falls state, hreadyout, hresp, req, held_busy and rst_n_previous may split between their reset and their normal next state. The held registers do not, because their enable reads only state, req and held_busy. The reset then holds for at least one more hclk edge, at which state, hreadyout and hresp are set from the transfer at that edge, from reset_hold, and from an ERROR's first cycle on the bus, which gets its second, and the AHB master is held in reset by the same hresetn. A request raised at that edge lasts one hclk cycle. held_valid, which samples the same reset, marks it, and the engine leaves it unanswered. If held_valid resolves high the reset came within the edge's setup time, and the engine may serve the whole transfer in flight, which the interface specification allows. Either way held_busy keeps the held registers until the engine is idle again, and a held_busy that resolves low only frees them where the engine was already seen idle. hresetn also clears reset_hold directly, so a transfer taken in reset is dropped at the first edge after hresetn falls again and no earlier state is carried through a reset. Its release is asynchronous to hclk, but an edge that sets reset_hold takes a transfer, and a master reset by the same hresetn starts none until its own reset has ended, which leaves reset_hold a cycle to be released"
 
 # Bumps of the top's grid (Zastrugi-DPD plan, power grid): a 16 um pad every 43.2 um on each rail, fed at
 # points 2 um apart along the M9 strap under it.
