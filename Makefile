@@ -307,7 +307,7 @@ reset-x-netlist-bad: $(RESET_X_NETLIST_RTL) $(RESET_X_NETLIST_MODELS) tests/rese
 
 # The race bench takes each flop that a falling hresetn meets both ways and sweeps the slave's power-up
 # states, on the base and on the derivative, whose list starts with its define. Each bad copy brings back
-# one fault, and the first is for the main bench's dsp_pulse run.
+# one fault, judged by the race bench or by a run of the main bench (dsp_pulse, hclk_reset).
 RESET_RACE_DIR := build/reset_race
 RESET_RACE_M256_DESIGN := designs/dpd_top_m256.json
 RESET_RACE_M256_SOURCES := +define+DPD_M256 \

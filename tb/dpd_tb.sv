@@ -524,6 +524,11 @@ module dpd_tb;
       bus_idle();
       return;
     end
+    bus_drive(write, address, size);
+  endtask
+
+  // An address phase whatever hresetn is, as from a master that the slave's reset does not reach
+  task automatic bus_drive(bit write, address_t address, logic [2:0] size);
     hsel = 1'b1;
     htrans = NONSEQ;
     haddr = address;
@@ -770,16 +775,17 @@ module dpd_tb;
   end
 
   // PROTOCOL MONITOR
+  // The checks hold in the slave's reset too, since an ERROR keeps both cycles there and an IDLE is still
+  // answered with a zero-wait OKAY. Only the first sample is not judged, because the power-up state in
+  // the cycle before it was never seen.
   bit first_error_cycle;
   bit idle_accepted;
-  int since_slave_reset;
-  int resets_seen;
+  bit monitor_started;
 
   initial begin
     first_error_cycle = 0;
     idle_accepted = 0;
-    since_slave_reset = 0;
-    resets_seen = 0;
+    monitor_started = 0;
   end
 
   always @(negedge hclk) begin
@@ -787,13 +793,7 @@ module dpd_tb;
     bit response_now;
     ready_now = hreadyout;
     response_now = hresp;
-    if (!hresetn || slave_resets != resets_seen) begin
-      since_slave_reset = 0;
-      resets_seen = slave_resets;
-    end else if (since_slave_reset < 8) begin
-      since_slave_reset++;
-    end
-    if (since_slave_reset >= 4) begin
+    if (monitor_started) begin
       if (first_error_cycle && !(ready_now && response_now)) begin
         fail("ERROR response: second cycle missing");
       end
@@ -804,6 +804,7 @@ module dpd_tb;
         fail("IDLE transfer or deselected slave did not get a zero-wait OKAY");
       end
     end
+    monitor_started = 1;
     first_error_cycle = !ready_now && response_now;
     idle_accepted = ready_now && !(hsel && htrans[1]);
   end
@@ -2699,6 +2700,175 @@ module dpd_tb;
     dsp_edges(2);
   endtask
 
+  // ERRORS ACROSS AN HRESETN RESET
+  // These address phases are driven straight onto the bus, since some fall while hresetn is low, and the
+  // response is sampled cycle by cycle. Causes 3 and 4 are refused only because dsp_ready is 0.
+  function automatic string refusal_text(int cause);
+    case (cause)
+      0: return "SLAVE_STATUS write";
+      1: return "unmapped read of 00e0";
+      2: return "PHY_TRIM write of 16 bits";
+      3: return "PHY_TRIM write with dsp_ready at 0";
+      default: return "CAL_DELAY read with dsp_ready at 0";
+    endcase
+  endfunction
+
+  task automatic refused_address(int cause);
+    case (cause)
+      0: bus_drive(1'b1, ADDR_SLAVE_STATUS, 3'd2);
+      1: bus_drive(1'b0, address_t'('h00E0), 3'd2);
+      2: bus_drive(1'b1, lane_register(1, REG_PHY_TRIM), 3'd1);
+      3: bus_drive(1'b1, lane_register(1, REG_PHY_TRIM), 3'd2);
+      default: bus_drive(1'b0, ADDR_CAL_DELAY, 3'd2);
+    endcase
+  endtask
+
+  // Write data that a served write would leave visible
+  function automatic logic [31:0] refused_data(int cause);
+    case (cause)
+      0: return 32'h0;
+      2: return {8'h0, ~lanes[1].trim};
+      3: return 32'h00C3_5A96;
+      default: return 32'($urandom);
+    endcase
+  endfunction
+
+  // From just after the edge that took the address phase: the two ERROR cycles, then the zero-wait OKAY
+  // of the IDLE that the second one accepts
+  task automatic check_error_cycles(string what);
+    bit ready [3];
+    bit response [3];
+    logic [31:0] data;
+    /* verilator unroll_disable */
+    for (int cycle = 0; cycle < 3; cycle++) begin
+      bus_cycle(ready[cycle], response[cycle], data);
+    end
+    if (ready[0] || !response[0] || !ready[1] || !response[1] || !ready[2] || response[2]) begin
+      fail($sformatf("%s: hreadyout and hresp %b%b, %b%b, %b%b in the cycles after the address phase, expected 01, 11, 10",
+                     what, ready[0], response[0], ready[1], response[1], ready[2], response[2]));
+    end
+  endtask
+
+  // An address phase taken at the second edge of the slave's reset or later. Timing 0 keeps hresetn low
+  // at the take edge and the next, 1 raises it between them, 2 raises it before the take edge, and 3 also
+  // takes at the last edge of the reset, so that the second cycle falls on the first edge after it.
+  function automatic string timing_text(int timing);
+    case (timing)
+      0: return "hresetn low over both ERROR cycles";
+      1: return "hresetn rising between the ERROR cycles";
+      2: return "hresetn high at the take edge";
+      default: return "hresetn high, taken at the last edge of the reset";
+    endcase
+  endfunction
+
+  task automatic error_in_reset(int cause, int timing);
+    bit ready;
+    bit response;
+    logic [31:0] data;
+    string what;
+    what = $sformatf("%s taken in the slave's reset, %s", refusal_text(cause), timing_text(timing));
+    bus_edge();
+    hresetn = 1'b0;
+    bus_edge();
+    if (timing >= 2) begin
+      hresetn = 1'b1;
+    end
+    if (timing == 3) begin
+      bus_edge();
+    end
+    refused_address(cause);
+    bus_cycle(ready, response, data);
+    if (!ready || response) begin
+      fail($sformatf("%s: address phase met hreadyout %b and hresp %b", what, ready, response));
+    end
+    bus_idle();
+    hwdata = refused_data(cause);
+    if (timing == 1) begin
+      hresetn = 1'b1;
+    end
+    check_error_cycles(what);
+    hresetn = 1'b1;
+    /* verilator unroll_disable */
+    repeat (3) bus_edge();
+  endtask
+
+  // An ERROR in its first cycle when hresetn falls, for the rest of a long reset or as a pulse of 0.3 ns.
+  // The fall is timed from the edge that took the address phase.
+  task automatic error_at_reset_fall(int cause, real fall_ns, bit pulse);
+    bit ready;
+    bit response;
+    logic [31:0] data;
+    string what;
+    what = $sformatf("%s, hresetn falling %0.1f ns into the first ERROR cycle", refusal_text(cause), fall_ns);
+    if (pulse) begin
+      what = {what, " for 0.3 ns"};
+    end
+    bus_edge();
+    refused_address(cause);
+    bus_cycle(ready, response, data);
+    if (!ready || response) begin
+      fail($sformatf("%s: address phase met hreadyout %b and hresp %b", what, ready, response));
+    end
+    bus_idle();
+    hwdata = refused_data(cause);
+    fork
+      begin
+        #(fall_ns - DRIVE_DELAY_NS);
+        hresetn = 1'b0;
+        if (pulse) begin
+          #0.3;
+          hresetn = 1'b1;
+        end
+      end
+    join_none
+    check_error_cycles(what);
+    hresetn = 1'b1;
+    /* verilator unroll_disable */
+    repeat (3) bus_edge();
+  endtask
+
+  task automatic errors_across_reset();
+    int cycles;
+
+    // Refused by the slave alone
+    /* verilator unroll_disable */
+    for (int cause = 0; cause < 3; cause++) begin
+      /* verilator unroll_disable */
+      for (int timing = 0; timing < 4; timing++) begin
+        error_in_reset(cause, timing);
+        check_trim(1);
+      end
+      error_at_reset_fall(cause, 0.1, 1'b0);
+      error_at_reset_fall(cause, 2.0, 1'b1);
+      check_trim(1);
+      check_read(ADDR_SLAVE_STATUS, 32'h1, 32'hFFFF_FFFF, $sformatf("SLAVE_STATUS after each %s", refusal_text(cause)));
+    end
+
+    // Refused while dsp_ready is 0
+    suspend_checks();
+    dsp_rst_n = 1'b0;
+    model_dsp_reset();
+    /* verilator unroll_disable */
+    repeat (8) bus_edge();
+    check_read(ADDR_SLAVE_STATUS, 32'h0, 32'h1, "dsp_ready with dsp_rst_n low");
+    /* verilator unroll_disable */
+    for (int cause = 3; cause < 5; cause++) begin
+      /* verilator unroll_disable */
+      for (int timing = 0; timing < 4; timing++) begin
+        error_in_reset(cause, timing);
+      end
+    end
+    dsp_rst_n = 1'b1;
+    fork
+      data_restart();
+    join_none
+    wait_dsp_ready(100, cycles);
+    wait (drive_zero == 0);
+
+    // PHY_TRIM keeps its reset value, so the refused write was never served
+    check_trim(1);
+  endtask
+
   task automatic test_hclk_reset();
     bus_result_t result;
     bus_result_t read_result;
@@ -2814,6 +2984,7 @@ module dpd_tb;
     write_word(ADDR_CAL_CTRL, CTRL_STOP);
     write_word(ADDR_CAL_HOLD, 32'h3);
     poll(ADDR_CAL_STATUS, 32'h1, 32'h0, 3000, "run ends after STOP", status);
+    errors_across_reset();
   endtask
 
   // CAPTURE WITHOUT VALID

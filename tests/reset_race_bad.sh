@@ -11,10 +11,11 @@ done
 shift
 source tests/bad_copies.sh
 
-# The main bench's dsp_pulse run, judged as the bench's runs are: BENCH PASS and no BENCH FAIL.
-pulse_run() {
+# One run of the main bench, judged as the bench's runs are: BENCH PASS and no BENCH FAIL.
+bench_run() {
     local run=$1
-    shift
+    local test=$2
+    shift 2
     local files=()
     while [ "$1" != "--" ]; do
         files+=("$1")
@@ -23,13 +24,13 @@ pulse_run() {
     shift
     mkdir -p "$run"
     printf '%s\n' "${files[@]}" tb/dpd_ref_pkg.sv tb/dpd_tb.sv > "$run/sources.f"
-    "$@" "$run/sources.f" dpd_tb "$run/sim.log" +test=dsp_pulse +period_ns="$period_ns"
+    "$@" "$run/sources.f" dpd_tb "$run/sim.log" +test="$test" +period_ns="$period_ns"
     grep -E '^BENCH (FAIL|PASS)' "$run/sim.log" | head -20
     grep -q '^BENCH PASS' "$run/sim.log" && ! grep -q 'BENCH FAIL' "$run/sim.log"
 }
 
 # Runs one check on the RTL with one patch applied to a copy of the files it touches: the race bench, or
-# the main bench's dsp_pulse run.
+# the main bench's run of that name.
 check_copy() {
     local dir=$work/$1
     local patch=$2
@@ -40,12 +41,12 @@ check_copy() {
         tests/bench_check.sh "$dir/run" tests/reset_race_tb.sv "reset race check" "${copied[@]}" -- "$@" \
             > "$dir/check.log" 2>&1
     else
-        pulse_run "$dir/run" "${copied[@]}" -- "$@" > "$dir/check.log" 2>&1
+        bench_run "$dir/run" "$check" "${copied[@]}" -- "$@" > "$dir/check.log" 2>&1
     fi
 }
 
 # UNCHANGED COPY
-for check in race pulse; do
+for check in race dsp_pulse hclk_reset; do
     check_copy "none_$check" "" "$check" "$@"
     if [ $? -ne 0 ]; then
         echo "FAIL none: the unchanged RTL fails the $check check (see $work/none_$check/check.log)"

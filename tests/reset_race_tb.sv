@@ -788,7 +788,13 @@ module reset_race_tb;
   // POWER-UP STATES
   // Every register of the slave is deposited as a power-up state, the control registers from the case number
   // and the rest at random. hresetn then pulses between two hclk edges, so the slave is in reset at the first
-  // two edges. From the first edge on the bus idle must get a zero-wait OKAY and the engine no request.
+  // two edges, and the engine must never see a request. A state that drives hreadyout 0 and hresp 1 shows the
+  // bus the first cycle of an ERROR, since hready is hreadyout here, so the first edge must give the second
+  // cycle and a zero-wait OKAY follows from the second edge. Every other state gets it from the first edge.
+  function automatic bit error_state(int index);
+    return (index >> 2) % 4 == 2;
+  endfunction
+
   function automatic string state_text(int index);
     return $sformatf("state %0d hreadyout %0d hresp %0d req %0d rst_n_previous %0d hold %0d",
                      index % 4, (index >> 2) % 2, (index >> 3) % 2, (index >> 4) % 2, (index >> 5) % 2, index >> 6);
@@ -892,11 +898,13 @@ module reset_race_tb;
     hresetn = 1'b1;
     shadow_hresetn = 1'b1;
     for (int edge_number = 1; edge_number <= OBSERVE_EDGES; edge_number++) begin
+      logic response;
+      response = error_state(index) && edge_number == 1;
       @(posedge hclk);
       @(negedge hclk);
-      if (seen == "" && (hreadyout !== 1'b1 || hresp !== 1'b0 || `RACE_DUT.u_ahb_slave.req !== 1'b0)) begin
-        seen = $sformatf("hreadyout %b hresp %b req %b after hclk edge %0d", hreadyout, hresp,
-                         `RACE_DUT.u_ahb_slave.req, edge_number);
+      if (seen == "" && (hreadyout !== 1'b1 || hresp !== response || `RACE_DUT.u_ahb_slave.req !== 1'b0)) begin
+        seen = $sformatf("hreadyout %b hresp %b req %b after hclk edge %0d, expected 1 %b 0", hreadyout, hresp,
+                         `RACE_DUT.u_ahb_slave.req, edge_number, response);
       end
     end
     bus_edge();
@@ -905,10 +913,12 @@ module reset_race_tb;
   task automatic power_up_sweep(input bit dsp_reset);
     int bad;
     int cases;
+    int errors;
     string seen;
     string what;
     bad = 0;
     cases = 0;
+    errors = 0;
     section_failures = 0;
     what = dsp_reset ? "with the dsp_clk domain in reset" : "with dsp_ready at 1";
     for (int index = 0; index < CONTROL_STATES; index++) begin
@@ -920,6 +930,7 @@ module reset_race_tb;
       trial_failures = 0;
       power_up(index, dsp_reset, seen);
       cases++;
+      errors += error_state(index);
       if (seen != "") begin
         bad++;
         fail(seen);
@@ -927,8 +938,8 @@ module reset_race_tb;
       bad += (seen == "" && trial_failures > 0);
     end
     if (bad == 0) begin
-      $display("PASS power-up %s: %0d states of the slave, zero-wait OKAY and no request from hclk edge 1 to %0d",
-               what, cases, OBSERVE_EDGES);
+      $display("PASS power-up %s: %0d states, %0d ending an ERROR at edge 1, then zero-wait OKAY, no request to edge %0d",
+               what, cases, errors, OBSERVE_EDGES);
     end else begin
       $display("FAIL power-up %s: %0d of %0d states of the slave", what, bad, cases);
     end
@@ -947,7 +958,7 @@ module reset_race_tb;
     if (seen != "") begin
       fail(seen);
     end else begin
-      $display("PASS power-up at time 0, %s: zero-wait OKAY and no request from hclk edge 1 to %0d",
+      $display("PASS power-up at time 0, %s: the ERROR ended at edge 1, then zero-wait OKAY, no request to edge %0d",
                state_text(TIME_ZERO_STATE), OBSERVE_EDGES);
     end
     power_up_sweep(1'b1);

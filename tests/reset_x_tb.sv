@@ -64,7 +64,7 @@ module reset_x_tb;
     .hprot       ('0),
     .hmastlock   (1'b0),
     .hwdata      ('0),
-    .hready      (1'b1),
+    .hready      (1'b1),                     // held low, a power-up ERROR cycle would end with its second
     .hrdata      (hrdata),
     .hreadyout   (hreadyout),
     .hresp       (hresp),
