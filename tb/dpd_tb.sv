@@ -776,15 +776,17 @@ module dpd_tb;
 
   // PROTOCOL MONITOR
   // The checks hold in the slave's reset too, since an ERROR keeps both cycles there and an IDLE is still
-  // answered with a zero-wait OKAY. Only the first sample is not judged, because the power-up state in
-  // the cycle before it was never seen.
+  // answered with a zero-wait OKAY. They start at the first sample with hresetn high after it was seen
+  // low, because until the first reset takes hold the outputs come from the power-up state of the flops.
   bit first_error_cycle;
   bit idle_accepted;
+  bit first_reset_seen;
   bit monitor_started;
 
   initial begin
     first_error_cycle = 0;
     idle_accepted = 0;
+    first_reset_seen = 0;
     monitor_started = 0;
   end
 
@@ -793,6 +795,11 @@ module dpd_tb;
     bit response_now;
     ready_now = hreadyout;
     response_now = hresp;
+    if (!hresetn) begin
+      first_reset_seen = 1;
+    end else if (first_reset_seen) begin
+      monitor_started = 1;
+    end
     if (monitor_started) begin
       if (first_error_cycle && !(ready_now && response_now)) begin
         fail("ERROR response: second cycle missing");
@@ -804,7 +811,6 @@ module dpd_tb;
         fail("IDLE transfer or deselected slave did not get a zero-wait OKAY");
       end
     end
-    monitor_started = 1;
     first_error_cycle = !ready_now && response_now;
     idle_accepted = ready_now && !(hsel && htrans[1]);
   end
