@@ -34,19 +34,19 @@ dpd_lane_m256,wire_length_um,232911
 dpd_top,bench_lane_symbols_per_cycle,48
 dpd_top,bench_latency_cycles,6
 dpd_top,bench_latency_spread_cycles,0
-dpd_top,cell_area_um2,1569.99
+dpd_top,cell_area_um2,1588.68
 dpd_top,core_area_um2,87619.2
 dpd_top,die_area_um2,117765
 dpd_top,excepted_endpoints,6869
 dpd_top,exceptions,20
-dpd_top,hold_slack_ns,0.005191
+dpd_top,hold_slack_ns,0.009055
 dpd_top,max_delays_ns,13.3533
 dpd_top,period_ns,0.8533
-dpd_top,power_mw,193.67
-dpd_top,setup_slack_ns,0.054697
-dpd_top,synth_cells,4577
+dpd_top,power_mw,193.753
+dpd_top,setup_slack_ns,0.039873
+dpd_top,synth_cells,4630
 dpd_top,timed_endpoints,15983
-dpd_top,wire_length_um,211319
+dpd_top,wire_length_um,212611
 dpd_top_m256,bench_lane_symbols_per_cycle,48
 dpd_top_m256,bench_latency_cycles,6
 dpd_top_m256,bench_latency_spread_cycles,0
