@@ -2,11 +2,11 @@ Runs
 ====
 
 Stage results of the committed flow, read from the stage reports of each level (slack at SS for setup
-and at FF for hold, in ps). Overflow is from global routing. The base's rows are from the build of commit 335177a:
-the lane is release 1.5's layout byte for byte, and the top was laid out again after the register
-handshake's mend, as was dpd_top_m256 (runs/reset-handshake.rst). Earlier releases' rows are in their
-records (runs/release-1.*.rst). The dpd_lane_m256 rows are the derivative's first full pass
-at 853.3 ps, from the flow of commit ec8be09 (runs/derivative-m256.rst), whose layout is unchanged.
+and at FF for hold, in ps). Overflow is from global routing. The base lane's rows are from the build of
+commit 335177a, and that lane is release 1.5's layout byte for byte. Both tops were laid out again in the
+build of commit 20a28f8, after the slave's ERROR mend (runs/error-in-reset.rst). Earlier releases' rows
+are in their records (runs/release-1.*.rst). The dpd_lane_m256 rows are the derivative's first full
+pass at 853.3 ps, from the flow of commit ec8be09 (runs/derivative-m256.rst), whose layout is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -55,42 +55,42 @@ at 853.3 ps, from the flow of commit ec8be09 (runs/derivative-m256.rst), whose l
      - placement (before hold repair)
      - +47.2
      - 0
-     - 
-     - 
-     - 6,888
-     - 335177a
+     -
+     -
+     - 6,987
+     - 20a28f8
    * - dpd_top
      - clock tree, repaired
-     - +31.4
+     - +15.2
      - 0
      - +10.1
-     - 
-     - 8,645
-     - 335177a
+     -
+     - 8,666
+     - 20a28f8
    * - dpd_top
      - global route, repaired
-     - +49.5
-     - 0
-     - +10.1
-     - 1 track on 1 edge, routed clean
-     - 
-     - 335177a
-   * - dpd_top
-     - route (extracted)
-     - +48.5
-     - 0
-     - +4.5
-     - 
-     - 
-     - 335177a
-   * - dpd_top
-     - ECO
-     - +48.5
+     - +16.4
      - 0
      - +10.0
-     - 
-     - 10,916 (6.0% SLVT) and 911 spares
-     - 335177a
+     - 0, routed clean
+     -
+     - 20a28f8
+   * - dpd_top
+     - route (extracted)
+     - +22.9
+     - 0
+     - +8.2
+     -
+     -
+     - 20a28f8
+   * - dpd_top
+     - ECO
+     - +22.9
+     - 0
+     - +10.1
+     -
+     - 10,902 (5.8% SLVT) and 964 spares
+     - 20a28f8
    * - dpd_lane_m256
      - clock tree, repaired
      - +0.6
@@ -117,28 +117,28 @@ at 853.3 ps, from the flow of commit ec8be09 (runs/derivative-m256.rst), whose l
      - ec8be09
    * - dpd_top_m256
      - clock tree, repaired
-     - +18.6
+     - +40.6
      - 0
      - +10.0
-     - 
-     - 9,044 (2.7% SLVT) and 1,033 spares
-     - 335177a
+     -
+     - 8,904 (2.8% SLVT) and 930 spares
+     - 20a28f8
    * - dpd_top_m256
      - global route, repaired
-     - +21.0
+     - +45.5
      - 0
      - +10.1
-     - 1 track on 1 edge, routed clean
-     - 
-     - 335177a
+     - 0, routed clean
+     -
+     - 20a28f8
    * - dpd_top_m256
      - ECO
-     - +22.3
+     - +45.7
      - 0
-     - +10.1
-     - 
-     - 11,283 (5.7% SLVT) and 1,033 spares
-     - 335177a
+     - +10.0
+     -
+     - 11,130 (5.5% SLVT) and 930 spares
+     - 20a28f8
 
 Runs that decided something:
 
@@ -341,6 +341,24 @@ Runs that decided something:
    * - Handshake: make signoff on a clean clone of c599414
      - exit 0 in 83.8 minutes; SIGNOFF PASS at both base levels, records 18 of 18; layouts byte for byte the working build's
      - runs/reset-handshake.rst
+   * - ERROR in reset: new tests on the RTL before the mend (c404226), both designs
+     - bench run hclk_reset 32 failures each; race bench power-up sweep 64 of 256 and 32 of 128 failed
+     - runs/error-in-reset.rst
+   * - ERROR in reset: first whole sign-off of dpd_lane on the new bench
+     - FAIL gatesim (0 of 24): the monitor judged power-up states before the first reset; mended in 20a28f8
+     - runs/error-in-reset.rst
+   * - ERROR in reset: whole sign-off of dpd_lane and dpd_top, top with --record, build of 20a28f8
+     - SIGNOFF PASS at both (29 checks each); top setup +39.9 ps, hold +9.1 ps, 193.75 mW
+     - runs/error-in-reset.rst
+   * - ERROR in reset: make signoff with an empty build folder, 04f862e
+     - exit 0 in 64.5 minutes; SIGNOFF PASS at both base levels, records 18 of 18 and equal; own checks and long bench runs passed
+     - runs/error-in-reset.rst
+   * - ERROR in reset: whole sign-off of dpd_top_m256 with --record, build of 20a28f8
+     - cut off by a restart of the machine before its verdict
+     - runs/error-in-reset.rst
+   * - ERROR in reset: whole sign-off of dpd_lane_m256 and dpd_top_m256, top with --record, 04f862e from an empty build folder
+     - SIGNOFF PASS at both (29 checks each); top setup +67.9 ps, hold +8.3 ps, 199.25 mW; own checks passed
+     - runs/error-in-reset.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where

@@ -50,16 +50,16 @@ dpd_top,wire_length_um,212611
 dpd_top_m256,bench_lane_symbols_per_cycle,48
 dpd_top_m256,bench_latency_cycles,6
 dpd_top_m256,bench_latency_spread_cycles,0
-dpd_top_m256,cell_area_um2,1628
+dpd_top_m256,cell_area_um2,1593.2
 dpd_top_m256,core_area_um2,96985.8
 dpd_top_m256,die_area_um2,127142
 dpd_top_m256,excepted_endpoints,6872
 dpd_top_m256,exceptions,20
-dpd_top_m256,hold_slack_ns,0.008568
+dpd_top_m256,hold_slack_ns,0.008296
 dpd_top_m256,max_delays_ns,13.3533
 dpd_top_m256,period_ns,0.8533
-dpd_top_m256,power_mw,199.285
-dpd_top_m256,setup_slack_ns,0.042987
-dpd_top_m256,synth_cells,4587
+dpd_top_m256,power_mw,199.248
+dpd_top_m256,setup_slack_ns,0.06785
+dpd_top_m256,synth_cells,4652
 dpd_top_m256,timed_endpoints,16011
-dpd_top_m256,wire_length_um,219055
+dpd_top_m256,wire_length_um,213442
