@@ -522,8 +522,11 @@ not exist yet is marked as not yet run.
        the bus shows an ERROR's second cycle without its first. A reset that meets the edge
        that ends a wait with ERROR does the same.
      - low
-     - None yet. Only a master outside the same reset can see it. Coding the response in two
-       flops so that OKAY and a wait each differ from an ERROR's first cycle in one flop alone
-       would remove it.
-     - none: the race bench starts no ERROR at the edge that it splits
+     - The response is coded in two flops, ``hresp`` and ``ready_code``, and ``hreadyout`` is
+       their XNOR. OKAY, the reset value, differs from a wait and from an ERROR's first cycle
+       in one flop each. An ERROR's second cycle differs in both, and it is next only where
+       the bus shows the first, where the reset gives it too. So the bus sees the response of
+       the edge before the reset or that of its first edge, whatever master drives it.
+     - ``make reset-race-check`` (an ERROR at once and a wait ended by ``dsp_ready`` 0, started
+       at the edge that it splits, each checked cycle by cycle) and its bad copy
 

@@ -631,6 +631,10 @@ and release only after two edges of their clock.
   and ``hresp`` 0. The dropped one has no effect, and the one in flight may or may not
   take effect. A transfer in the first cycle of its ERROR is not cut short but completes
   with the second.
+- If ``hresetn`` falls within the setup time of an ``hclk`` edge, that edge is either the
+  last before the reset or the first of it, and the bus sees the response of one or the
+  other. An ERROR that would start at that edge is given with both cycles or, as at the
+  first edge, not at all.
 - After power-up the slave cannot tell the first edge of its first reset from a later
   one, so an address phase at that edge may be taken instead. A master held in reset by
   the same ``hresetn`` starts none there. If ``hready`` is 0 at that edge while the

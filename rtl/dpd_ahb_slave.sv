@@ -46,6 +46,17 @@ module dpd_ahb_slave #(
 
   state_t state;
 
+  // RESPONSE
+  // hreadyout and hresp are coded in two flops, hresp itself and ready_code, which is set where
+  // hreadyout equals hresp (a wait state and an ERROR's second cycle). The reset value, OKAY,
+  // differs from an ERROR's first cycle and from a wait state in one flop each.
+  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_ERROR_FIRST = 2'b01;
+  localparam logic [1:0] RESPONSE_WAIT = 2'b10;
+  localparam logic [1:0] RESPONSE_ERROR_SECOND = 2'b11;
+
+  logic ready_code;
+
   logic dsp_ready;
   logic dsp_ready_async;   // falls as soon as the dsp domain enters reset
   logic ack_sync;
@@ -154,12 +165,17 @@ module dpd_ahb_slave #(
   // same reset has cleared, so its write data may never be driven.
   // reset_hold records a transfer held in reset. hresetn clears it directly, so such a transfer
   // is dropped at the first edge after hresetn falls again, and no wait from before a reset, or
-  // from power-up, is carried through it. At every reset edge state, hreadyout and hresp are set
+  // from power-up, is carried through it. At every reset edge state and the response are set
   // from the transfer at that edge, from reset_hold, and from the bus.
   // An ERROR started before the reset, or taken with hresetn low, cannot be recorded in
   // reset_hold, so its second cycle follows wherever the bus shows the first: hready low with
-  // hreadyout 0 and hresp 1. This is the only way a power-up state reaches hresp, and with
-  // hready high it does not.
+  // hreadyout 0 and hresp 1. This is the only way a power-up state reaches the response, and
+  // with hready high it does not.
+  // hresetn reaches this reset at once, so at the edge where it falls each flop may take its
+  // reset value or its next one. A wait state or an ERROR's first cycle differs from OKAY in
+  // one flop, so the bus sees it or OKAY. An ERROR's second cycle, which differs in both,
+  // comes next only after the first on the bus, where the reset gives it too. So an ERROR's
+  // second cycle never comes without its first.
   always_ff @(posedge clk) begin
     rst_n_previous <= rst_n;
   end
@@ -179,55 +195,48 @@ module dpd_ahb_slave #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req <= 1'b0;
-      if (!hready && !hreadyout && hresp) begin
+      if (!hready && ({ready_code, hresp} == RESPONSE_ERROR_FIRST)) begin
         state <= S_IDLE;
-        hreadyout <= 1'b1;
-        hresp <= 1'b1;
+        {ready_code, hresp} <= RESPONSE_ERROR_SECOND;
       end else if (reset_take && local_error) begin
         state <= S_ERROR;
-        hreadyout <= 1'b0;
-        hresp <= 1'b1;
+        {ready_code, hresp} <= RESPONSE_ERROR_FIRST;
       end else if (reset_take && !is_status) begin
         state <= S_WAIT;
-        hreadyout <= 1'b0;
-        hresp <= 1'b0;
+        {ready_code, hresp} <= RESPONSE_WAIT;
       end else if (reset_hold && (state == S_WAIT)) begin
         state <= S_WAIT;
-        hreadyout <= 1'b0;
-        hresp <= 1'b0;
+        {ready_code, hresp} <= RESPONSE_WAIT;
       end else begin
         state <= S_IDLE;
-        hreadyout <= 1'b1;
-        hresp <= 1'b0;
+        {ready_code, hresp} <= RESPONSE_OKAY;
       end
     end else begin
       case (state)
         S_IDLE: begin
-          hreadyout <= 1'b1;
-          hresp <= 1'b0;
+          {ready_code, hresp} <= RESPONSE_OKAY;
           if (transfer && local_error) begin
             state <= S_ERROR;
-            hreadyout <= 1'b0;
-            hresp <= 1'b1;
+            {ready_code, hresp} <= RESPONSE_ERROR_FIRST;
           end else if (transfer && !is_status) begin
             state <= S_WAIT;
-            hreadyout <= 1'b0;
+            {ready_code, hresp} <= RESPONSE_WAIT;
           end
         end
 
         S_WAIT: begin
           if (!dsp_ready) begin
             state <= S_ERROR;
-            hresp <= 1'b1;
+            {ready_code, hresp} <= RESPONSE_ERROR_FIRST;
             req <= 1'b0;
           end else if (req && ack_sync) begin
             req <= 1'b0;
             if (rsp_error) begin
               state <= S_ERROR;
-              hresp <= 1'b1;
+              {ready_code, hresp} <= RESPONSE_ERROR_FIRST;
             end else begin
               state <= S_IDLE;
-              hreadyout <= 1'b1;
+              {ready_code, hresp} <= RESPONSE_OKAY;
             end
           end else if (handshake_idle && !held_busy) begin
             req <= 1'b1;
@@ -236,8 +245,7 @@ module dpd_ahb_slave #(
 
         S_ERROR: begin
           state <= S_IDLE;
-          hreadyout <= 1'b1;
-          hresp <= 1'b1;
+          {ready_code, hresp} <= RESPONSE_ERROR_SECOND;
         end
 
         default: begin
@@ -246,6 +254,8 @@ module dpd_ahb_slave #(
       endcase
     end
   end
+
+  assign hreadyout = ready_code ~^ hresp;
 
   // PENDING TRANSFER
   always_ff @(posedge clk) begin

@@ -150,7 +150,7 @@ reason = "the slave loads the held registers only while it waits with req low an
 [[crossing]]
 scheme = "qualified"
 from = ["u_top.u_reg_engine.rsp_data", "u_top.u_reg_engine.rsp_error"]
-to = ["u_top.u_ahb_slave.hrdata", "u_top.u_ahb_slave.hresp", "u_top.u_ahb_slave.hreadyout", "u_top.u_ahb_slave.state"]
+to = ["u_top.u_ahb_slave.hrdata", "u_top.u_ahb_slave.hresp", "u_top.u_ahb_slave.ready_code", "u_top.u_ahb_slave.state"]
 reason = "the engine writes rsp_data and rsp_error only before it raises ack, and writes them again only after a new request rise, which the slave makes only after it has seen ack fall. The slave reads them only while req is high and its synchronized ack is high"
 
 [[crossing]]
@@ -163,8 +163,8 @@ reason = "in functional mode scan_en is held at 0, so the scan multiplexers insi
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_top.u_ahb_slave.reset_hold", "u_top.u_ahb_slave.held_busy", "u_top.u_ahb_slave.held_valid", "u_top.u_ahb_slave.hreadyout", "u_top.u_ahb_slave.hresp", "u_top.u_ahb_slave.req", "u_top.u_ahb_slave.rst_n_previous", "u_top.u_ahb_slave.state"]
-reason = "the assertion of the hclk reset synchronizer reaches the slave's synchronous reset at once. At the edge where it falls state, hreadyout, hresp, req, held_busy and rst_n_previous may split between their reset and their normal next state. The held registers do not, because their enable reads only state, req and held_busy. The reset then holds for at least one more hclk edge, at which state, hreadyout and hresp are set from the transfer at that edge, from reset_hold, and from an ERROR's first cycle on the bus, which gets its second, and the AHB master is held in reset by the same hresetn. A request raised at that edge lasts one hclk cycle. held_valid, which samples the same reset, marks it, and the engine leaves it unanswered. If held_valid resolves high the reset came within the edge's setup time, and the engine may serve the whole transfer in flight, which the interface specification allows. Either way held_busy keeps the held registers until the engine is idle again, and a held_busy that resolves low only frees them where the engine was already seen idle. hresetn also clears reset_hold directly, so a transfer taken in reset is dropped at the first edge after hresetn falls again and no earlier state is carried through a reset. Its release is asynchronous to hclk, but an edge that sets reset_hold takes a transfer, and a master reset by the same hresetn starts none until its own reset has ended, which leaves reset_hold a cycle to be released"
+to = ["u_top.u_ahb_slave.reset_hold", "u_top.u_ahb_slave.held_busy", "u_top.u_ahb_slave.held_valid", "u_top.u_ahb_slave.ready_code", "u_top.u_ahb_slave.hresp", "u_top.u_ahb_slave.req", "u_top.u_ahb_slave.rst_n_previous", "u_top.u_ahb_slave.state"]
+reason = "the assertion of the hclk reset synchronizer reaches the slave's synchronous reset at once. At the edge where it falls state, ready_code, hresp, req, held_busy and rst_n_previous may split between their reset and their normal next state. The held registers do not, because their enable reads only state, req and held_busy. ready_code and hresp code the response so that a wait state and an ERROR's first cycle each differ from OKAY, the reset value, in one of them, and an ERROR's second cycle, which differs in both, is next only where the bus shows the first, and the reset then gives it too. So whatever master drives the bus, it sees at that edge the response of a normal edge or that of the first reset edge, and never an ERROR's second cycle without the first. The reset then holds for at least one more hclk edge, at which state and the response are set from the transfer at that edge, from reset_hold, and from an ERROR's first cycle on the bus, which gets its second. A request raised at that edge lasts one hclk cycle. held_valid, which samples the same reset, marks it, and the engine leaves it unanswered. If held_valid resolves high the reset came within the edge's setup time, and the engine may serve the whole transfer in flight, which the interface specification allows. Either way held_busy keeps the held registers until the engine is idle again, and a held_busy that resolves low only frees them where the engine was already seen idle. hresetn also clears reset_hold directly, so a transfer taken in reset is dropped at the first edge after hresetn falls again and no earlier state is carried through a reset. Its release is asynchronous to hclk. At an edge near it that takes a transfer, the synchronized reset is still low, so state and the response do not split, and reset_hold either records the take, and the transfer is held and served, or stays clear, and the transfer ends at the next edge with OKAY unserved, as the interface specification gives for a transfer taken with hresetn low"
 
 # Bumps of the top's grid (Zastrugi-DPD plan, power grid), written by python3 flow/top_bumps.py 288.96 for the
 # die of the first outline estimate: a 16 um pad every 43.2 um on each rail, fed at points 2 um apart along

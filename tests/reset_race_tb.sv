@@ -440,7 +440,7 @@ module reset_race_tb;
 
       // Slave
       `RACE_VISIT(10, u_ahb_slave.state)
-      `RACE_VISIT(11, u_ahb_slave.hreadyout)
+      `RACE_VISIT(11, u_ahb_slave.ready_code)
       `RACE_VISIT(12, u_ahb_slave.hresp)
       `RACE_VISIT(13, u_ahb_slave.req)
       `RACE_VISIT(14, u_ahb_slave.rst_n_previous)
@@ -796,7 +796,7 @@ module reset_race_tb;
   endfunction
 
   function automatic string state_text(int index);
-    return $sformatf("state %0d hreadyout %0d hresp %0d req %0d rst_n_previous %0d hold %0d",
+    return $sformatf("state %0d ready_code %0d hresp %0d req %0d rst_n_previous %0d hold %0d",
                      index % 4, (index >> 2) % 2, (index >> 3) % 2, (index >> 4) % 2, (index >> 5) % 2, index >> 6);
   endfunction
 
@@ -814,8 +814,8 @@ module reset_race_tb;
     force `RACE_DUT.u_ahb_slave.state = {>>{deposit_state}};
     release `RACE_DUT.u_ahb_slave.state;
     deposit_bit = 1'(index >> 2);
-    force `RACE_DUT.u_ahb_slave.hreadyout = deposit_bit;
-    release `RACE_DUT.u_ahb_slave.hreadyout;
+    force `RACE_DUT.u_ahb_slave.ready_code = deposit_bit;
+    release `RACE_DUT.u_ahb_slave.ready_code;
     deposit_bit = 1'(index >> 3);
     force `RACE_DUT.u_ahb_slave.hresp = deposit_bit;
     release `RACE_DUT.u_ahb_slave.hresp;
