@@ -253,14 +253,18 @@ module reset_race_tb;
   end
 
   // AHB-LITE MASTER
-  // The master is reset with the shadow, so it drops its transfer and its write data after the edge under test.
+  // The master is reset with the shadow, so it drops its transfer and its write data after the edge under test,
+  // unless it is set to stand outside the reset.
   int addresses_driven = 0;
   int addresses_taken = 0;
+  bit master_outside_reset = 0;
 
   always @(negedge shadow_hresetn) begin
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwdata = $urandom;
+    if (!master_outside_reset) begin
+      hsel = 1'b0;
+      htrans = 2'b00;
+      hwdata = $urandom;
+    end
   end
 
   // One transfer, started just after an hclk edge
@@ -353,13 +357,17 @@ module reset_race_tb;
     endcase
   endtask
 
-  // Every transfer that completed OKAY was served exactly once
+  // Every transfer that completed OKAY was served exactly once, and no write that ended with ERROR was served
   function automatic void check_records();
     foreach (records[index]) begin
       if (records[index].outcome == OUTCOME_OKAY && records[index].served != 1) begin
         fail($sformatf("%s completed OKAY but was served %0d times",
                        operation(records[index].address, records[index].write, records[index].data),
                        records[index].served));
+      end
+      if (records[index].outcome == OUTCOME_ERROR && records[index].write && records[index].served > 0) begin
+        fail($sformatf("%s ended with ERROR but was served",
+                       operation(records[index].address, records[index].write, records[index].data)));
       end
     end
     records.delete();
@@ -377,11 +385,24 @@ module reset_race_tb;
     check_records();
   endtask
 
-  // Both domains of both copies are reset long, and the model with them
-  task automatic reset_all();
+  // SLAVE_STATUS polled until dsp_ready is 1
+  task automatic await_dsp_ready(input string what);
     outcome_t outcome;
     logic [31:0] status;
     int reads;
+    reads = 0;
+    do begin
+      bus_edge();
+      transfer(1'b0, ADDR_SLAVE_STATUS, '0, outcome, status);
+      reads++;
+    end while (status !== 32'h1 && reads < 100);
+    if (status !== 32'h1) begin
+      fail($sformatf("dsp_ready still low after %s", what));
+    end
+  endtask
+
+  // Both domains of both copies are reset long, and the model with them
+  task automatic reset_all();
     dsp_rst_n = 1'b0;
     hresetn = 1'b0;
     shadow_hresetn = 1'b0;
@@ -392,16 +413,53 @@ module reset_race_tb;
     model_reset();
     records.delete();
     hung = 0;
-    reads = 0;
-    do begin
-      bus_edge();
-      transfer(1'b0, ADDR_SLAVE_STATUS, '0, outcome, status);
-      reads++;
-    end while (status !== 32'h1 && reads < 100);
-    if (status !== 32'h1) begin
-      fail("dsp_ready still low after a reset of both domains");
-    end
+    await_dsp_ready("a reset of both domains");
   endtask
+
+  // PROTOCOL MONITOR
+  // In a race trial the design's bus is checked at every hclk edge as the master samples it there. The sample
+  // is taken at the falling edge before, once any flop taken the other way has been put in. Power-up states
+  // are left out, since a deposited state is not bus history.
+  bit monitor_on = 0;
+  bit race_at_bus = 0;                        // the edge under test is an hclk edge, named E
+  bit race_edge_known = 0;
+  realtime race_edge_time = 0.0;
+  logic previous_ready = 1'b1;
+  logic previous_response = 1'b0;
+
+  function automatic int edge_offset(realtime at);
+    return $rtoi((at - race_edge_time) / BUS_PERIOD + ((at >= race_edge_time) ? 0.5 : -0.5));
+  endfunction
+
+  function automatic string edge_name(realtime at);
+    int offset;
+    if (!race_at_bus || !race_edge_known) begin
+      return $sformatf("the hclk edge at %0.3f ns", at / 1ns);
+    end
+    offset = edge_offset(at);
+    if (offset == 0) begin
+      return "E";
+    end
+    return $sformatf("E%s%0d", (offset > 0) ? "+" : "", offset);
+  endfunction
+
+  always @(negedge hclk) begin
+    logic ready;
+    logic response;
+    realtime at;
+    ready = hreadyout;
+    response = hresp;
+    at = $realtime + BUS_PERIOD / 2.0;
+    if (monitor_on) begin
+      if (ready === 1'b1 && response === 1'b1 && !(previous_ready === 1'b0 && previous_response === 1'b1)) begin
+        fail($sformatf("hreadyout 1 hresp 1 at %s without an ERROR's first cycle before it", edge_name(at)));
+      end else if (previous_ready === 1'b0 && previous_response === 1'b1 && !(ready === 1'b1 && response === 1'b1)) begin
+        fail($sformatf("hreadyout %b hresp %b at %s after an ERROR's first cycle", ready, response, edge_name(at)));
+      end
+    end
+    previous_ready = ready;
+    previous_response = response;
+  end
 
   // REGISTERS THAT A RESET CAN RACE
   // Every register of the engine and the slave, and the reset synchronizers, by name. A register is compared
@@ -693,6 +751,9 @@ module reset_race_tb;
     int taken;
     trial_failures = 0;
     align();
+    monitor_on = 1;
+    race_at_bus = target == AT_BUS_EDGE;
+    race_edge_known = 0;
     bus_edge();
     checked_transfer(1'b1, ADDR_CAL_WINDOWS, $urandom & 32'hFFFF, "CAL_WINDOWS write before the reset");
     repeat (3) bus_edge();
@@ -704,6 +765,8 @@ module reset_race_tb;
       begin
         realtime edge_time;
         find_edge(target, count, driven, taken, edge_time);
+        race_edge_time = edge_time;
+        race_edge_known = 1;
         race(edge_time, target != AT_BUS_EDGE, plan, choice);
         race_done = 1;
       end
@@ -724,27 +787,239 @@ module reset_race_tb;
     if (trial_failures > 0) begin
       reset_all();
     end
+    monitor_on = 0;
   endtask
 
-  // Every plan at one edge under test: nothing forced, each split alone, all but each (at the engine), all
+  // ERROR AT THE EDGE UNDER TEST
+  // E is the hclk edge at which the slave starts an ERROR: at once for the address phase that E takes, or for a
+  // read that waits while dsp_rst_n keeps the engine from answering, as the slave sees dsp_ready fall. The master
+  // stands outside the reset here and samples every edge. From E+1 the bus must show both cycles of the ERROR,
+  // or the OKAY that the first reset edge gives, and either may come after one wait state.
+  typedef enum int {CAUSE_STATUS_WRITE, CAUSE_UNMAPPED_READ, CAUSE_NARROW_WRITE, CAUSE_READY_LOST} cause_t;
+
+  localparam logic [16:0] ADDR_UNMAPPED = 17'h0_00E0;
+  localparam int ERROR_EDGES = 4;             // hclk edges after E by which the transfer must complete
+  localparam int READY_EDGES = 20;            // hclk edges for dsp_ready to fall after dsp_rst_n
+
+  typedef struct {
+    realtime at;
+    logic ready;
+    logic response;
+  } sample_t;
+
+  function automatic string cause_text(cause_t cause);
+    case (cause)
+      CAUSE_STATUS_WRITE: return "write of SLAVE_STATUS, hresetn at the hclk edge that takes it for ERROR";
+      CAUSE_UNMAPPED_READ: return "read of unmapped 00e0, hresetn at the hclk edge that takes it for ERROR";
+      CAUSE_NARROW_WRITE: return "16-bit write of CAL_DELAY, hresetn at the hclk edge that takes it for ERROR";
+      default: return "read of CAL_DELAY in a dsp_clk reset, hresetn at the hclk edge where dsp_ready 0 ends its wait";
+    endcase
+  endfunction
+
+  // The edge after the one at which the slave's dsp_ready falls
+  task automatic find_ready_loss(output realtime edge_time);
+    int edges;
+    edges = 0;
+    while (`RACE_DUT.u_ahb_slave.dsp_ready !== 1'b0 && edges < READY_EDGES) begin
+      @(posedge hclk);
+      #(SETTLE);
+      edges++;
+    end
+    if (`RACE_DUT.u_ahb_slave.dsp_ready !== 1'b0) begin
+      fail($sformatf("dsp_ready still high %0d hclk edges into the dsp_clk reset", READY_EDGES));
+    end
+    edge_time = bus_edge_time + BUS_PERIOD;
+  endtask
+
+  // One transfer that the reset does not stop, sampled at each edge until hreadyout is 1 or E+ERROR_EDGES. For
+  // a read in a dsp_clk reset, dsp_rst_n falls once the address phase is taken, before the engine can see the
+  // request.
+  task automatic error_transfer(input cause_t cause, output outcome_t outcome, output sample_t samples [$]);
+    bit write;
+    logic [16:0] address;
+    logic [2:0] size;
+    logic [31:0] data;
+    int index;
+    int waits;
+    sample_t sample;
+    write = cause == CAUSE_STATUS_WRITE || cause == CAUSE_NARROW_WRITE;
+    case (cause)
+      CAUSE_STATUS_WRITE: address = ADDR_SLAVE_STATUS;
+      CAUSE_UNMAPPED_READ: address = ADDR_UNMAPPED;
+      default: address = ADDR_CAL_DELAY;
+    endcase
+    size = (cause == CAUSE_NARROW_WRITE) ? 3'd1 : 3'd2;
+    data = $urandom & 32'h3FF;
+    samples.delete();
+    outcome = OUTCOME_HUNG;
+
+    // Address phase
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = ADDRESS_BITS'(address);
+    hwrite = write;
+    hsize = size;
+    addresses_driven++;
+    @(posedge hclk);
+    index = -1;
+    if (address != ADDR_SLAVE_STATUS) begin
+      records.push_back('{address, write, data, OUTCOME_CUT, 0, 0});
+      index = records.size() - 1;
+    end
+    addresses_taken++;
+    #(DRIVE_DELAY);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hsize = 3'd2;
+    hwdata = write ? data : READ_JUNK;
+    if (cause == CAUSE_READY_LOST) begin
+      dsp_rst_n = 1'b0;
+    end
+
+    // Data phase
+    waits = 0;
+    forever begin
+      @(negedge hclk);
+      sample = '{$realtime + BUS_PERIOD / 2.0, hreadyout, hresp};
+      samples.push_back(sample);
+      @(posedge hclk);
+      if (sample.ready === 1'b1) begin
+        if (sample.response === 1'b1) begin
+          outcome = OUTCOME_ERROR;
+        end else if (race_edge_known && sample.at > race_edge_time + BUS_PERIOD / 2.0) begin
+          outcome = OUTCOME_CUT;
+        end else begin
+          outcome = OUTCOME_OKAY;
+        end
+        break;
+      end
+      waits++;
+      if (waits >= BUS_LIMIT || (race_edge_known && edge_offset(sample.at) >= ERROR_EDGES)) begin
+        break;
+      end
+    end
+    #(DRIVE_DELAY);
+    if (index >= 0) begin
+      records[index].outcome = outcome;
+    end
+  endtask
+
+  // The ERROR's two cycles are the monitor's. Here the read waits up to E, only E+1 may add a wait state, and
+  // the transfer completes by E+ERROR_EDGES.
+  function automatic void judge_response(outcome_t outcome, sample_t samples [$]);
+    bit waited;
+    waited = 0;
+    foreach (samples[index]) begin
+      sample_t sample;
+      int offset;
+      bit waiting;
+      sample = samples[index];
+      offset = edge_offset(sample.at);
+      waiting = sample.ready === 1'b0 && sample.response === 1'b0;
+      if ($isunknown({sample.ready, sample.response})) begin
+        fail($sformatf("hreadyout %b hresp %b at %s", sample.ready, sample.response, edge_name(sample.at)));
+        break;
+      end else if (offset <= 0 && !waiting) begin
+        fail($sformatf("hreadyout %b hresp %b at %s, before the edge under test, where the read still waits",
+                       sample.ready, sample.response, edge_name(sample.at)));
+        break;
+      end else if (offset >= 2 && waiting && waited) begin
+        fail($sformatf("hreadyout 0 hresp 0 at %s, a second wait state after the edge under test",
+                       edge_name(sample.at)));
+        break;
+      end
+      waited = offset >= 1 && waiting;
+    end
+    if (outcome == OUTCOME_HUNG) begin
+      fail($sformatf("no hreadyout 1 by E+%0d", ERROR_EDGES));
+    end
+  endfunction
+
+  int errors_seen = 0;
+  int okays_seen = 0;
+
+  task automatic error_trial(input cause_t cause, input plan_t plan, input int choice);
+    outcome_t outcome;
+    sample_t samples [$];
+    int driven;
+    trial_failures = 0;
+    align();
+    monitor_on = 1;
+    race_at_bus = 1;
+    race_edge_known = 0;
+    master_outside_reset = 1;
+    bus_edge();
+    checked_transfer(1'b1, ADDR_CAL_WINDOWS, $urandom & 32'hFFFF, "CAL_WINDOWS write before the reset");
+    repeat (3) bus_edge();
+
+    race_done = 0;
+    driven = addresses_driven;
+    fork
+      begin
+        realtime edge_time;
+        if (cause == CAUSE_READY_LOST) begin
+          find_ready_loss(edge_time);
+        end else begin
+          wait (addresses_driven > driven);
+          edge_time = bus_edge_time + BUS_PERIOD;
+        end
+        race_edge_time = edge_time;
+        race_edge_known = 1;
+        race(edge_time, 1'b0, plan, choice);
+        race_done = 1;
+      end
+    join_none
+    error_transfer(cause, outcome, samples);
+    wait (race_done == 1);
+    judge_response(outcome, samples);
+    errors_seen += outcome == OUTCOME_ERROR;
+    okays_seen += outcome == OUTCOME_CUT;
+
+    // The dsp_clk reset clears the registers, so the model follows
+    if (cause == CAUSE_READY_LOST) begin
+      dsp_rst_n = 1'b1;
+      model_reset();
+      await_dsp_ready("the dsp_clk reset ended");
+    end
+    master_outside_reset = 0;
+    verify();
+
+    if (trial_failures > 0) begin
+      reset_all();
+    end
+    monitor_on = 0;
+  endtask
+
+  // PLANS AT AN EDGE
+  // Every plan at one edge under test: nothing forced, each split alone, all but each (not at the hclk edges
+  // of a CAL_DELAY transfer), all. The section and its edge are set before the plans run.
   int trials_run = 0;
   int trials_skipped = 0;
+  bit section_error = 0;
+  cause_t section_cause;
+  bit section_write;
+  target_t section_target;
+  int section_count;
 
-  task automatic trials_at(input bit write, input target_t target, input int count);
-    int baseline [$];
-    string names;
-    int trials;
+  task automatic section_trial(input plan_t plan, input int choice);
+    trial_label = race_prefix;
+    if (section_error) begin
+      error_trial(section_cause, plan, choice);
+    end else begin
+      trial(section_write, section_target, section_count, plan, choice);
+    end
+    trials_run++;
+    trials_skipped += race_skipped;
+  endtask
+
+  task automatic plans_at(input bit all_but, output int baseline [$], output string names, output int trials);
     section_failures = 0;
     trials = 0;
-    race_prefix = $sformatf("%s of CAL_DELAY, hresetn at %s", write ? "write" : "read", target_text(target, count));
 
     // The clocks drift against each other, so a skipped baseline is tried again at another phase
     for (int attempt = 0; attempt < 4; attempt++) begin
-      trial_label = race_prefix;
-      trial(write, target, count, PLAN_NONE, 0);
+      section_trial(PLAN_NONE, 0);
       trials++;
-      trials_run++;
-      trials_skipped += race_skipped;
       if (!race_skipped) begin
         break;
       end
@@ -757,29 +1032,57 @@ module reset_race_tb;
 
     // Each split alone, then all but it where there are several, then all
     for (int choice = 0; choice < baseline.size(); choice++) begin
-      for (int kind = 0; kind < 2; kind++) begin
-        plan_t plan;
-        plan = (kind == 0) ? PLAN_ALONE : PLAN_ALL_BUT;
-        if (plan == PLAN_ALL_BUT && (baseline.size() < 2 || target == AT_BUS_EDGE)) begin
-          continue;
-        end
-        trial_label = race_prefix;
-        trial(write, target, count, plan, choice);
+      section_trial(PLAN_ALONE, choice);
+      trials++;
+      if (all_but && baseline.size() > 1) begin
+        section_trial(PLAN_ALL_BUT, choice);
         trials++;
-        trials_run++;
-        trials_skipped += race_skipped;
       end
     end
     if (baseline.size() > 1) begin
-      trial_label = race_prefix;
-      trial(write, target, count, PLAN_ALL, 0);
+      section_trial(PLAN_ALL, 0);
       trials++;
-      trials_run++;
-      trials_skipped += race_skipped;
     end
+  endtask
 
+  task automatic trials_at(input bit write, input target_t target, input int count);
+    int baseline [$];
+    string names;
+    int trials;
+    section_error = 0;
+    section_write = write;
+    section_target = target;
+    section_count = count;
+    race_prefix = $sformatf("%s of CAL_DELAY, hresetn at %s", write ? "write" : "read", target_text(target, count));
+    plans_at(target != AT_BUS_EDGE, baseline, names, trials);
     if (section_failures == 0) begin
       $display("PASS %s: split %s", race_prefix, names);
+    end else begin
+      $display("FAIL %s: %0d failures in %0d trials, split %s", race_prefix, section_failures, trials, names);
+    end
+  endtask
+
+  // Both outcomes must come up, or hresetn or the ERROR never won the race at E
+  task automatic error_trials_at(input cause_t cause);
+    int baseline [$];
+    string names;
+    int trials;
+    section_error = 1;
+    section_cause = cause;
+    race_prefix = cause_text(cause);
+    errors_seen = 0;
+    okays_seen = 0;
+    plans_at(1'b1, baseline, names, trials);
+    trial_label = race_prefix;
+    if (errors_seen == 0) begin
+      fail("no trial ended with ERROR");
+    end
+    if (okays_seen == 0) begin
+      fail("no trial ended OKAY with the reset");
+    end
+    if (section_failures == 0) begin
+      $display("PASS %s: split %s, ERROR in %0d trials, OKAY with the reset in %0d", race_prefix, names,
+               errors_seen, okays_seen);
     end else begin
       $display("FAIL %s: %0d failures in %0d trials, split %s", race_prefix, section_failures, trials, names);
     end
@@ -976,6 +1279,11 @@ module reset_race_tb;
       for (int count = 0; count <= 9; count++) begin
         trials_at(write, AT_BUS_EDGE, count);
       end
+    end
+
+    // ERROR started at the edge under test
+    for (int cause = CAUSE_STATUS_WRITE; cause <= CAUSE_READY_LOST; cause++) begin
+      error_trials_at(cause_t'(cause));
     end
     $display("NOTE %0d race trials, %0d skipped with an edge of the other clock inside the window", trials_run,
              trials_skipped);
