@@ -154,7 +154,7 @@ reason = "the slave loads the held registers only while it waits with req low an
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_engine.rsp_data", "u_reg_engine.rsp_error"]
-to = ["u_ahb_slave.hrdata", "u_ahb_slave.hresp", "u_ahb_slave.ready_code", "u_ahb_slave.state"]
+to = ["u_ahb_slave.hrdata", "u_ahb_slave.hresp", "u_ahb_slave.state"]
 reason = "the engine writes rsp_data and rsp_error only before it raises ack, and writes them again only after a new request rise, which the slave makes only after it has seen ack fall. The slave reads them only while req is high and its synchronized ack is high"
 
 [[crossing]]
