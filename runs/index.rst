@@ -4,7 +4,7 @@ Runs
 Stage results of the committed flow, read from the stage reports of each level (slack at SS for setup
 and at FF for hold, in ps). Overflow is from global routing. The base lane's rows are from the build of
 commit 335177a, and that lane is release 1.5's layout byte for byte. Both tops were laid out again in the
-build of commit 20a28f8, after the slave's ERROR mend (runs/error-in-reset.rst). Earlier releases' rows
+build of commit c3fb6ba, after the slave's response was coded in two flops (runs/error-split.rst). Earlier releases' rows
 are in their records (runs/release-1.*.rst). The dpd_lane_m256 rows are the derivative's first full
 pass at 853.3 ps, from the flow of commit ec8be09 (runs/derivative-m256.rst), whose layout is unchanged.
 
@@ -55,42 +55,42 @@ pass at 853.3 ps, from the flow of commit ec8be09 (runs/derivative-m256.rst), wh
      - placement (before hold repair)
      - +47.2
      - 0
-     -
-     -
-     - 6,987
-     - 20a28f8
+     - 
+     - 
+     - 6,944
+     - c3fb6ba
    * - dpd_top
      - clock tree, repaired
-     - +15.2
+     - +28.4
      - 0
      - +10.1
-     -
-     - 8,666
-     - 20a28f8
+     - 
+     - 8,664
+     - c3fb6ba
    * - dpd_top
      - global route, repaired
-     - +16.4
+     - +34.2
      - 0
-     - +10.0
+     - +10.3
      - 0, routed clean
-     -
-     - 20a28f8
+     - 
+     - c3fb6ba
    * - dpd_top
      - route (extracted)
-     - +22.9
+     - +34.6
      - 0
-     - +8.2
-     -
-     -
-     - 20a28f8
+     - +7.9
+     - 
+     - 
+     - c3fb6ba
    * - dpd_top
      - ECO
-     - +22.9
+     - +34.6
      - 0
-     - +10.1
-     -
-     - 10,902 (5.8% SLVT) and 964 spares
-     - 20a28f8
+     - +10.0
+     - 
+     - 10,795 (5.6% SLVT) and 896 spares
+     - c3fb6ba
    * - dpd_lane_m256
      - clock tree, repaired
      - +0.6
@@ -117,28 +117,28 @@ pass at 853.3 ps, from the flow of commit ec8be09 (runs/derivative-m256.rst), wh
      - ec8be09
    * - dpd_top_m256
      - clock tree, repaired
-     - +40.6
+     - +26.3
      - 0
-     - +10.0
-     -
-     - 8,904 (2.8% SLVT) and 930 spares
-     - 20a28f8
+     - +8.9
+     - 
+     - 8,682 (2.9% SLVT) and 956 spares
+     - c3fb6ba
    * - dpd_top_m256
      - global route, repaired
-     - +45.5
+     - +30.0
      - 0
      - +10.1
      - 0, routed clean
-     -
-     - 20a28f8
+     - 
+     - c3fb6ba
    * - dpd_top_m256
      - ECO
-     - +45.7
+     - +32.1
      - 0
      - +10.0
-     -
-     - 11,130 (5.5% SLVT) and 930 spares
-     - 20a28f8
+     - 
+     - 10,888 (6.5% SLVT) and 956 spares
+     - c3fb6ba
 
 Runs that decided something:
 
@@ -359,6 +359,18 @@ Runs that decided something:
    * - ERROR in reset: whole sign-off of dpd_lane_m256 and dpd_top_m256, top with --record, 04f862e from an empty build folder
      - SIGNOFF PASS at both (29 checks each); top setup +67.9 ps, hold +8.3 ps, 199.25 mW; own checks passed
      - runs/error-in-reset.rst
+   * - Coded response: the race bench's new sections on the slave of f3a97ae, both designs
+     - 8 failures in each design (hreadyout 1 hresp 1 at E+1 without an ERROR's first cycle)
+     - runs/error-split.rst
+   * - Coded response: first whole sign-off of dpd_top, build of c3fb6ba
+     - FAIL crossings (ready_code named in the engine's response crossing) and levels (lane report older than the RTL); mended in c0a12d4
+     - runs/error-split.rst
+   * - Coded response: whole sign-off of dpd_lane, dpd_top, dpd_lane_m256 and dpd_top_m256, tops with --record, build of c0a12d4
+     - SIGNOFF PASS at all four (29 checks each), lanes' records 18 of 18; dpd_top +45.1 / +8.8 ps, 193.68 mW; dpd_top_m256 +44.7 / +8.5 ps, 199.20 mW
+     - runs/error-split.rst
+   * - Coded response: own checks of both designs, c0a12d4
+     - every check and bad input passed; flat hold +10.2 ps in both designs; summed IR 0.663% / 0.699% and 0.709% / 0.869%
+     - runs/error-split.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
