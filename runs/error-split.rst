@@ -281,9 +281,21 @@ All in the build of commit c0a12d4 (``make`` targets; each passed):
      - pass
      -
 
+make signoff with an empty build folder
+---------------------------------------
+
+``make signoff`` at commit ffefe4f (the layouts' and configurations' code of c0a12d4), in a clone
+whose build folder was empty, exited 0 in 58.1 minutes (58m5.96s). It rebuilt both base levels byte
+for byte the working build's (``final.def`` and ``final.gds`` of the top, the lane's GDS and the top's
+netlist by sha256), gave SIGNOFF PASS for dpd_lane (29 checks) and dpd_top (30, the lock and the
+record compared, 18 of 18, setup +45.1 ps and hold +8.8 ps as recorded), with the notes of the runs
+above, and every own check and bad input passed with the figures of the table above. The long bench
+runs passed beside the sign-off runs: window_limit in 140.0 s and window_wrap in 1,180.9 s.
+
+CI (``.ci/run`` on a clean clone of ffefe4f, empty HOME) exited 0 in 17.4 minutes.
+
 Not run
 -------
 
 - ``signoff run --release`` and ``make signoff-base-grade`` (903.3 ps) on the new base top.
-- The base's long bench runs (``make bench-long``) and ``make signoff`` as one command.
 - The derivative's hand-off, base grade and long bench runs.

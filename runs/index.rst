@@ -371,6 +371,9 @@ Runs that decided something:
    * - Coded response: own checks of both designs, c0a12d4
      - every check and bad input passed; flat hold +10.2 ps in both designs; summed IR 0.663% / 0.699% and 0.709% / 0.869%
      - runs/error-split.rst
+   * - Coded response: make signoff with an empty build folder, ffefe4f
+     - exit 0 in 58.1 minutes; SIGNOFF PASS at both base levels, records 18 of 18 and equal; layouts byte for byte the working build's; own checks and long bench runs passed
+     - runs/error-split.rst
 
 Whole sign-off runs: the lane at 765fe0d (runs/lane-signoff-765fe0d.rst), again with SIGNOFF PASS on
 the same GDS after the top's RTL changed, and the top at 8cca0d0 (runs/top-signoff-8cca0d0.rst), where
