@@ -742,6 +742,18 @@ module reset_race_tb;
   // hwdata, which a write made of it would leave in CAL_DELAY.
   bit race_done;
 
+  // Copies aligned, monitor on, one write served
+  task automatic trial_start(input bit at_bus);
+    trial_failures = 0;
+    align();
+    monitor_on = 1;
+    race_at_bus = at_bus;
+    race_edge_known = 0;
+    bus_edge();
+    checked_transfer(1'b1, ADDR_CAL_WINDOWS, $urandom & 32'hFFFF, "CAL_WINDOWS write before the reset");
+    repeat (3) bus_edge();
+  endtask
+
   task automatic trial(input bit write, input target_t target, input int count, input plan_t plan, input int choice);
     outcome_t outcome;
     logic [31:0] read_data;
@@ -749,14 +761,7 @@ module reset_race_tb;
     logic [31:0] value;
     int driven;
     int taken;
-    trial_failures = 0;
-    align();
-    monitor_on = 1;
-    race_at_bus = target == AT_BUS_EDGE;
-    race_edge_known = 0;
-    bus_edge();
-    checked_transfer(1'b1, ADDR_CAL_WINDOWS, $urandom & 32'hFFFF, "CAL_WINDOWS write before the reset");
-    repeat (3) bus_edge();
+    trial_start(target == AT_BUS_EDGE);
 
     race_done = 0;
     driven = addresses_driven;
@@ -942,15 +947,8 @@ module reset_race_tb;
     outcome_t outcome;
     sample_t samples [$];
     int driven;
-    trial_failures = 0;
-    align();
-    monitor_on = 1;
-    race_at_bus = 1;
-    race_edge_known = 0;
     master_outside_reset = 1;
-    bus_edge();
-    checked_transfer(1'b1, ADDR_CAL_WINDOWS, $urandom & 32'hFFFF, "CAL_WINDOWS write before the reset");
-    repeat (3) bus_edge();
+    trial_start(1'b1);
 
     race_done = 0;
     driven = addresses_driven;
